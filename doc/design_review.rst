@@ -1,0 +1,162 @@
+=========================
+Bigfork-IPF design review
+=========================
+
+The plan was reviewed before design work against the statement of work, by
+working concrete cases through it: area and pins against the floorplan, timing
+budgets across the ports and corners, the clock and power plans, and the
+block's own hazards. Each finding below is a case that failed, with its fix.
+The fixes are part of the block specification. The last column names the
+bench run (``+test=NAME`` of the top-level testbench) or the run record that
+covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The ring freed a slot only at completion. With 31 completions at 20
+       cycles and one at 200, allocation stopped when the tail reached the slow
+       slot, and the rate fell to 0.2 to 0.35 prefetches a cycle.
+     - serious
+     - The queue holds only unissued lines and frees an entry at issue. Tags
+       come from a 32-bit free-tag vector, and issue waits only when all 32
+       are outstanding.
+     - ``workload`` (one completion in 16 after 120 to 200 cycles, the rest
+       after about 16; prefetches per cycle at least 0.99), ``tags``
+   * - R2
+     - Training mapped the previous miss to the new one, but lines that hit
+       in the I-cache give no event. A cached loop calling a cold function
+       trained an old miss line toward the function.
+     - serious
+     - A 16-entry buffer records the fetch stream's non-sequential steps
+       (S, T). A demand miss on T trains S toward T only when (S, T) is in it.
+     - ``training`` (cached loop calling a cold function; miss gap in
+       sequential code)
+   * - R3
+     - At two sequential blocks a cycle the ring stayed full. A table hit
+       waited about 17 cycles behind sequential lines, and a second hit in the
+       same cycle was dropped.
+     - serious
+     - Sequential lines are admitted only while fewer than SEQ_LIMIT lines
+       (4 after reset) wait unissued. Table targets are admitted whenever
+       there is room.
+     - ``priority``
+   * - R4
+     - Lines X, Y, X with X[1:0] = Y[1:0] read one bank five times in three
+       cycles and held the stream to 1.2 blocks a cycle. A one-line loop
+       starved training writes to that bank.
+     - serious
+     - A 4-entry recent-lookup buffer answers repeated lines without a bank
+       read, and training writes invalidate it. A training operation that has
+       waited 16 cycles takes one bank cycle.
+     - ``bank_loop``
+   * - R5
+     - With 20 tags outstanding at a reset, the block restarted at tag 0, and
+       an old completion then freed the new request's tag. Two requests
+       shared a tag.
+     - serious
+     - No request issues for the 256-cycle table clear after each reset. The
+       integration notes require the L2 to complete or drop the block's
+       requests within it. A completion for a tag that is not outstanding is
+       ignored.
+     - ``reset`` (all tags outstanding at the reset, completions returned
+       after it), ``tags``
+   * - R6
+     - With a two-flop synchronizer, ``fb_ready`` and ``l2_req_valid`` were
+       still high when the internal reset asserted. At exit, events and
+       packets were dropped for one to three cycles after ``rst_n`` rose.
+     - serious
+     - The synchronized reset forces ``fb_ready`` and ``l2_req_valid`` low
+       after their registers. The entry and exit edges are specified, and the
+       integration notes tell senders without a ready when the first accepted
+       edge is.
+     - ``reset`` (mid-traffic reset; transfers in the last cycle of reset and
+       the first after it on every port)
+   * - R7
+     - The stage budget left out the launch clock-to-output. L4 at 650 to 800
+       ps with wire failed by up to 54 ps at 1.0 GHz.
+     - serious
+     - Budgets restated (about 750 ps a stage at 1.0 GHz). L4 is held to
+       about 650 ps of gates, on LVT. If it cannot be, the filter compare
+       moves to L3 with an exact forward check in L4.
+     - runs/ record of the first synthesis and the placed timing at 1.0417
+       and 1.0 ns
+   * - R8
+     - A clock gate enable from the accept logic failed its setup by about 46
+       ps, and a gated group whose gate stayed off in reset kept stale valid
+       bits.
+     - serious
+     - Each enable comes from state registered before L4 and is ORed with the
+       internal reset.
+     - placed timing on the gate enable pins (runs/), and the four-state
+       reset simulation
+   * - R9
+     - Repair stops at zero slack, so every repaired path would start the 1.0
+       GHz ECO at about -42 ps, more than its 4% instance limit can buffer.
+     - serious
+     - The ECO's room comes from Vt swaps and sizing. The base uses RVT and
+       LVT with at most 10% SLVT, and reports timing at 1.0 ns too.
+     - the SLVT share script and WNS at 1.0 ns in each placed run record
+   * - R10
+     - Lines 0x100 and 0x204 need record macro 0's single read port in one
+       cycle, and one random pair in four collides.
+     - serious
+     - Each record macro has a 2-entry event queue. An event that finds it
+       full counts toward the epoch but is not looked up.
+     - ``events`` (same-macro pairs every cycle, observed through the epoch
+       rule)
+   * - m1
+     - Records were never cleared, so a line that was used, evicted and missed
+       again about 300 cycles later still counted as late.
+     - minor
+     - Record valid bits in flops, cleared when an event uses the record.
+     - ``events`` (re-miss after a useful hit)
+   * - m2
+     - The useful bit could land on an entry that had been replaced between
+       issue and first hit.
+     - minor
+     - The read-modify-write sets the bit only if the entry still holds the
+       recorded target.
+     - ``training`` (entry replaced between issue and first hit)
+   * - m3
+     - Useful-bit writes were sent for entries whose bit was already set.
+     - minor
+     - The useful bit read at lookup travels with the line, and the write is
+       skipped when it was set.
+     - ``workload`` and ``training`` (no change seen in the table's behaviour
+       from repeated first hits)
+   * - m4
+     - A threshold of 0 made cleared entries hit.
+     - minor
+     - A hit also needs confidence other than 0.
+     - ``training`` (threshold 0 right after the clear)
+   * - m5
+     - The record clear and the handshake writes needed the one write port
+       at once.
+     - minor
+     - No request issues during the clear (R5).
+     - ``reset``, and the four-state reset simulation
+   * - m6
+     - The grid was sized at 960 MHz but is frozen for 1.0 GHz.
+     - minor
+     - The grid is sized for the 1.0 GHz power plus ECO margin, about 13.5
+       mV or less at 960 MHz.
+     - the ir check in both revisions' sign-off runs
+   * - m7
+     - The cell table added to 34,000, not 37,000.
+     - minor
+     - Table corrected. FILTER_ENTRIES is set from the first synthesis to come
+       nearest 50,000 cells, and L4 must close at that size.
+     - runs/ record of the first synthesis cell count
+   * - m8
+     - The clock sink count was 20 macro pins, not 24.
+     - minor
+     - Corrected: 16 table ``clk`` pins and ``rclk`` and ``wclk`` on each of
+       the four record macros.
+     - the clock tree report of the first routed run

@@ -1,0 +1,705 @@
+==============================
+Bigfork-IPF block specification
+==============================
+
+Bigfork-IPF is the instruction prefetcher beside one core's front end. It reads
+the predicted fetch stream, two 64-byte fetch blocks a cycle, and looks each
+block's line up in a 4,096-entry discontinuity table. A hit gives the line that
+followed that line last time. A sequential unit adds the next one to eight
+lines. Up to four candidates a cycle pass a filter of recently allocated lines
+into a 32-entry prefetch queue, which issues one request a cycle to the L2
+under one of 32 tags. I-cache events train the table and tell a usefulness
+tracker which prefetches were used, and the tracker sets the sequential depth.
+
+The block has one clock, one reset and two modes (functional and scan shift).
+It is implemented flat as one level, ``bigfork_ipf``, in ASAP7 at 960 MHz. A
+second revision closes at 1.0 GHz by timing ECO on the routed 960 MHz database,
+so the RTL is pipelined for 1.0 GHz.
+
+A line is a 42-bit address of a 64-byte line (byte address bits [47:6]).
+Where this document says "edge" it means a rising edge of ``clk``. A transfer
+"at edge k" is one whose valid (and ready, where there is one) is sampled high
+at edge k.
+
+The fetch-block interface follows a decoupled front end in which the branch
+predictor runs ahead of fetch and hands fetch blocks to it through a queue, as
+in "SonicBOOM: The Third Generation Berkeley Out-of-Order Machine" (Zhao,
+Korpan, Gonzalez and Asanovic), in its slides on instruction fetch. The
+prefetcher taps that stream of predicted blocks.
+
+Port-level behaviour, including every case in which two requests meet on one
+address or resource, is in the Bigfork-IPF interface specification. The rules
+for neighbouring blocks are in the integration notes.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+     - Storage
+   * - Fetch input
+     - ``ipf_lookup``
+     - fetch port, 6-entry lookup queue, per-bank pick, 4-entry recent-lookup
+       buffer
+     - 6 x 45 b, 4 x 90 b
+   * - Table bank (x4)
+     - ``ipf_table_bank``
+     - four way macros, tag compare, way select, bank result register
+     - 4 x 256x64 macros
+   * - Sequential unit
+     - ``ipf_sequential``
+     - lines L+1 to L+D of each run of blocks, proposed once per run
+     - 90 b
+   * - Candidate stage
+     - ``ipf_candidate``
+     - up to four candidates a cycle, table targets first
+     - 4 x 60 b
+   * - Filter
+     - ``ipf_filter``
+     - lines of the last FILTER_ENTRIES allocations
+     - 32 x 43 b
+   * - Prefetch queue
+     - ``ipf_prefetch_queue``
+     - 32-entry in-order ring of unissued lines, free-tag vector
+     - 32 x 60 b, 32 tags
+   * - L2 interface
+     - ``ipf_l2_interface``
+     - request register, response register, packet decode
+     - 180 b
+   * - Configuration
+     - ``ipf_config``
+     - control registers written by configuration packets
+     - 64 b
+   * - Training
+     - ``ipf_training``
+     - discontinuity buffer, training queue, table read-modify-write, table
+       clear after reset
+     - 16 x 84 b, 4-entry queue
+   * - Usefulness tracker
+     - ``ipf_usefulness``
+     - 512 issue records, event queues, epoch counters, sequential depth
+     - 4 x 128x64 macros, 512 b
+   * - Wrappers
+     - ``ipf_table_sram``, ``ipf_record_sram``, ``ipf_clock_gate``,
+       ``ipf_reset_sync``
+     - macros, clock gate, reset synchronizer
+     -
+
+FILTER_ENTRIES is the sizing parameter of the block (24 to 40 accepted). It is
+32, and is set from the first synthesis to come nearest 50,000 cells. The rules
+below hold for any value in the accepted range.
+
+Lookup pipeline
+===============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Work
+   * - 0
+     - L0
+     - fetch block accepted into the lookup queue
+   * - 1
+     - L1
+     - each bank picks its oldest waiting request; the set index is captured
+       by the bank's four macros
+   * - 2
+     - L2
+     - macro read, four tag compares, way select, bank result register
+   * - 3
+     - L3
+     - bank results and sequential lines merged into four candidate registers
+   * - 4
+     - L4
+     - filter check, duplicate check, queue allocation; filter and queue
+       written
+   * - 5
+     - L5
+     - head entry loaded into the L2 request register; ``l2_req_valid`` high
+
+A table hit without contention sets ``l2_req_valid`` at the fifth edge after the
+edge that accepted its block. The limit is seven, which leaves two stages in
+reserve for wire stages that placement may call for.
+
+Fetch input
+-----------
+
+* A block on lane 0 or lane 1 is accepted at an edge where its ``fb_valid`` bit
+  and ``fb_ready`` are high. Lane 0 is older than lane 1 when both are
+  accepted at one edge.
+* Two blocks accepted at one edge in the same line make one lookup. The pair is
+  treated as one block for the table and for the sequential unit.
+* Each block's line is written into a 6-entry lookup queue. Each cycle, every
+  bank takes its oldest waiting request. Banks are set-interleaved: bank =
+  line[1:0], row = line[9:2].
+* A 4-entry recent-lookup buffer holds the table results of the last four
+  looked-up lines. A queued line that matches it takes its result without a
+  bank read. A training write to a set removes that set's lines from the buffer,
+  and the buffer is emptied by reset.
+* ``fb_ready`` is registered. It is high when the lookup queue will have room
+  for two more blocks after this cycle's picks.
+
+Table
+-----
+
+The table has four banks of four ways. Each way is one 256x64 macro. An entry
+is 64 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:45
+     - partial tag, line[28:10]
+   * - 44:3
+     - target line
+   * - 2:1
+     - confidence (0 marks an empty entry)
+   * - 0
+     - useful
+
+A lookup hits when a way's tag equals line[28:10] and its confidence is not 0
+and is at or above the configured threshold. When several ways hit, the lowest
+way wins. The hit gives the target line, its bank, row and way, and the useful
+bit as read.
+
+Sequential unit
+---------------
+
+The unit follows runs of blocks. It holds the run's first line S, its frontier
+F (the highest line proposed or fetched in the run) and a valid bit, all
+cleared by reset.
+
+For each lookup of a cycle, in lane order, with line L:
+
+* if the run is valid and S <= L <= F + 1, L continues the run, and F becomes
+  the larger of F and L;
+* otherwise L starts a new run: S = L and F = L.
+
+After the cycle's lookups, with L the last lookup's line and D the current
+depth, the unit proposes the lines from F + 1 to the smaller of L + D and
+F + 4, in ascending order, and sets F to the last line proposed. It proposes
+nothing when F + 1 > L + D. So a new run proposes up to four lines at once and
+catches up to L + D over the following cycles, a straight run at two blocks a
+cycle proposes two new lines a cycle, and a loop back into the run proposes
+nothing. Line arithmetic is modulo 2^42. Proposals are suppressed, and the
+state still tracked, while sequential prefetch is disabled.
+
+Candidate stage
+---------------
+
+The bank results and the sequential proposals of the same lookups reach the
+candidate stage in the same cycle. It fills four candidate slots: table targets
+first, in bank order, then sequential lines in ascending order. Candidates that
+do not fit are dropped and never proposed again. Table targets are left out
+while table prefetch is disabled or the table clear is running.
+
+Filter and prefetch queue
+-------------------------
+
+At L4, in one cycle:
+
+#. Each valid candidate is compared with every valid filter entry and with
+   every valid candidate in a lower slot. A candidate that matches either is
+   dropped.
+#. The remaining candidates are admitted in slot order. With N the number of
+   unissued lines at the start of the cycle and A the number already admitted
+   this cycle, a table target is admitted when N + A < 32, and a sequential
+   line when N + A < SEQ_LIMIT as well. Candidates that are not admitted are
+   dropped.
+#. Admitted lines are appended to the queue tail and written into the filter,
+   which holds the lines of the last FILTER_ENTRIES allocations in a ring.
+
+The filter and the queue split no further, since a split would let a line
+allocated in one cycle pass the check in the next. As a consequence, a line is
+never allocated twice within FILTER_ENTRIES allocations, and requests leave in
+allocation order, so between two requests for the same line at least
+FILTER_ENTRIES other requests are made. A line that has been outstanding at the
+L2 for longer than that can be requested again.
+
+Sequential lines wait behind at most SEQ_LIMIT unissued lines, so a table hit
+that arrives during a saturating sequential stream waits for at most SEQ_LIMIT
+issues and is never dropped while the queue has room.
+
+Issue and tags
+--------------
+
+The queue is an in-order ring of unissued lines. An entry leaves when it is
+loaded into the L2 request register. The request register is loaded from the
+queue head when it is empty, or when its request is accepted at this edge
+(``l2_req_ready``, which reaches the issue logic in the same cycle), and when a
+tag is free. The tag is the lowest-numbered tag that is neither outstanding at
+the L2 nor held by the request register, taken from registered state. A tag is
+outstanding from the handshake of its request to the completion that returns
+it. So requests issue back to back at one a cycle while tags remain, and issue
+waits only when all 32 tags are taken. No request is loaded while the table
+clear runs.
+
+L2 responses
+------------
+
+``l2_rsp_data`` carries one packet when ``l2_rsp_valid`` is high. Bits [63:62]
+give its kind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - [63:62]
+     - Packet
+     - Fields
+   * - 0
+     - completion
+     - tag in [4:0]; other bits are ignored
+   * - 1
+     - configuration write
+     - register in [59:56], value in [31:0]; other bits are ignored
+   * - 2, 3
+     - none
+     - ignored
+
+A completion frees its tag if the tag is outstanding, and is ignored
+otherwise, at any time.
+
+Configuration registers
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Name
+     - Bits
+     - Reset
+     - Meaning
+   * - 0
+     - ENABLE
+     - [0] table, [1] sequential, [2] training, [3] adaptive depth
+     - 0xF
+     - table prefetch, sequential prefetch, table training, and the depth
+       rule
+   * - 1
+     - THRESHOLD
+     - [1:0]
+     - 1
+     - lowest confidence that hits (confidence 0 never hits)
+   * - 2
+     - SEQ_LIMIT
+     - [5:0]
+     - 4
+     - sequential lines are admitted only while fewer than this many lines
+       wait unissued; 0 admits none, values above 32 act as 32
+   * - 3
+     - DEPTH
+     - [3:0]
+     - 4
+     - writes set the current sequential depth D; 0 is taken as 1 and values
+       above 8 as 8
+
+Writes to other registers are ignored, as are the bits not listed. A write
+sampled at edge k is in effect from edge k + 2. Work that is already past the
+stage that reads a register may use the old value for up to eight more cycles.
+
+Training
+--------
+
+The training unit records each non-sequential step of the fetch stream. A
+block's predecessor is the block accepted just before it: for lane 1, lane 0 of
+the same edge; for lane 0, the last block of the previous accepting edge. There
+is no predecessor after reset. A block at line T whose predecessor is at line S
+makes a step (S, T) when T is neither S nor S + 1. The 16-entry discontinuity
+buffer keeps the last 16 steps, two a cycle at most, and overwrites the oldest.
+
+A demand miss (``ic_kind`` 0) on line T that finds a step with target T in the
+buffer asks to train the entry for S, using the newest such step. A demand miss
+sampled at edge k is matched against the steps of blocks accepted at edge k - 2
+or earlier. Steps of blocks accepted at edges k - 1 and k may or may not match.
+A miss that finds no step trains nothing.
+
+Training requests, and the useful-bit requests of the tracker, wait in a
+4-entry training queue. When more requests arrive than there is room, lane 0's
+is taken first, then lane 1's, then the tracker's, and the rest are dropped.
+While training is disabled, no request is queued.
+
+One request is worked at a time, as a read-modify-write of one row of the four
+ways of one bank. It reads the bank in a cycle in which no lookup uses that
+bank. A request that has waited 16 cycles takes the bank for its read, and
+lookups of that bank wait one cycle. The write takes the bank in the same way.
+
+Training (S, T), at row S[9:2] of bank S[1:0], with ways whose confidence is
+not 0 and whose tag equals S[28:10] called matching:
+
+* a matching way whose target is T (the lowest if several) gains one
+  confidence, up to 3;
+* otherwise the lowest matching way loses one confidence if it has 2 or more,
+  and is replaced by target T with confidence 1 and useful 0 if it has 1;
+* otherwise the lowest way with confidence 0 is filled with tag S[28:10],
+  target T, confidence 1 and useful 0; failing that, the lowest way whose
+  useful bit is 0; failing that, nothing is filled and the useful bits of all
+  four ways are cleared.
+
+A useful-bit request (bank, row, way, T) sets the useful bit of that way only
+if its confidence is not 0 and it still holds target T.
+
+Without contention (an idle training queue, no lookup waiting for the bank) a
+demand miss sampled at edge k has its entry written by edge k + 12, and a block
+accepted at edge k + 12 or later sees it.
+
+Usefulness tracker
+------------------
+
+Each request that is accepted by the L2 writes an issue record, chosen by
+line[8:0]: record macro line[1:0], row line[8:2]. The record holds line[41:9],
+the source (table or sequential), the sequential distance, the table location
+(bank, row, way) and the useful bit read at lookup. Its valid bit, a flop, is
+set at the handshake and cleared when an event uses the record. A later
+handshake to the same record replaces it.
+
+Each event (both kinds) is routed to its record macro's 2-entry event queue.
+An event enters when the queue will hold fewer than two entries after this
+cycle's read, lane 0 first. Otherwise it is dropped. Each macro reads the head
+of its queue every cycle. A read finds the record when its valid bit is set and
+its stored line[41:9] equals the event's. Then:
+
+* a first hit on a sequential record counts as useful, and a demand miss on a
+  sequential record counts as late;
+* a first hit on a table record whose useful bit read at lookup was 0 sends a
+  useful-bit request to the training queue;
+* the record's valid bit is cleared.
+
+Every event sampled by the tracker counts toward the epoch, whether it is
+queued or dropped. Each 1,024th event ends an epoch, and with D the current
+depth, U the useful count and La the late count of the epoch:
+
+* if La >= 32, D becomes the smaller of D + 1 and 8;
+* else if U + La < 16, D becomes the larger of D - 1 and 1;
+* otherwise D is unchanged.
+
+The counts then restart from zero. A lookup that completes after the epoch's
+last event counts in the next epoch. The rule applies only while adaptive depth
+is enabled, and a DEPTH write sets D at any time. D is 4 after reset.
+
+Clocks, reset and modes
+=======================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock on ``clk``
+     - Period
+     - ``scan_en``
+   * - func
+     - ``core_clk``
+     - 1.0417 ns (960 MHz); 1.0 ns in the 1.0 GHz revision
+     - 0
+   * - shift
+     - ``scan_clk``
+     - 10 ns (100 MHz)
+     - 1
+
+The core clock is 3/10 of the 3.2 GHz DDR5-6400 channel clock and arrives as
+``clk`` from outside, so the block has no divider. Uncertainty is 30 ps for
+setup and 8 ps for hold in both modes. On-chip variation is 5%, and 10% on the
+macros, whose timing views are typical only. Setup is timed at SS (0.63 V,
+100 C) and hold at SS and FF.
+
+Reset
+-----
+
+``rst_n`` is asynchronous and active low, and the clock runs during reset.
+``ipf_reset_sync`` samples it with two flops. Every register has a synchronous
+reset from the second flop, because the ASAP7 scan flops have no asynchronous
+reset.
+
+* Entry: with A the first edge that samples ``rst_n`` low, the internal reset
+  is asserted just after edge A + 1. ``fb_ready`` and ``l2_req_valid`` fall just
+  after edge A + 1, and every register takes its reset value at edges A + 2 and
+  later. A transfer at edge A + 1 or earlier completes. What was accepted is
+  then discarded by the reset, and a request accepted by the L2 stays
+  outstanding there.
+* Exit: with R the first edge that samples ``rst_n`` high, registers take their
+  reset values up to and including edge R + 1. ``fb_ready`` is high in the cycle
+  after edge R + 1, and every port accepts a transfer at edge R + 2, the first
+  edge after the reset. Events and packets sampled at edges A + 1 to R + 1 have
+  no effect.
+
+After each reset the training unit clears every row of the 16 table macros
+(256 cycles, all banks at once) and the tracker clears its 128 record rows.
+The clear writes at edges R + 2 to R + 257. During it:
+
+* lookups find no table hit, and the fetch port and the sequential unit work
+  as usual; admitted lines wait in the queue;
+* no request is loaded, so ``l2_req_valid`` is first high in the cycle after
+  edge R + 258 at the earliest;
+* the tracker ignores events, while demand misses are matched for training and
+  their requests wait in the training queue until the clear ends;
+* configuration writes and completions are taken as usual. No tag is
+  outstanding after a reset, so every completion is ignored.
+
+The L2 must complete or drop the block's outstanding requests within the clear,
+so that no completion of a tag issued before the reset arrives after it. The
+integration notes state this rule.
+
+Clock gates
+-----------
+
+``ipf_clock_gate`` wraps the ASAP7 ICG, with its test enable on ``scan_en``.
+Gates cover the filter entries and the queue entries in groups of eight, the
+training pipeline and the tracker pipeline. Each enable comes from state
+registered before L4, never from the L4 accept logic, because the ICG enable
+has about 65 ps of setup and its clock arrives early. Each enable is ORed with
+the internal reset, so gated registers reset.
+
+Scan
+----
+
+Scan has eight chains between ``scan_in[7:0]`` and ``scan_out[7:0]``, shifted
+with ``scan_en`` high. Flops are swapped to scan flops after the floorplan and
+the chains are stitched by location after global placement. The ASAP7 scan
+flop has only an inverted output, so a chain inverts at each stage. No chain
+ends on the first stage of the reset synchronizer.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Budget (func)
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - west, mid-height
+     -
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - west
+     - asynchronous
+     - reset, active low
+   * - ``fb_valid``
+     - in
+     - 2
+     - west
+     - 40%
+     - block valid, lanes 0 and 1
+   * - ``fb_addr_0``, ``fb_addr_1``
+     - in
+     - 48 each
+     - west
+     - 40%
+     - block byte address; bits [5:0] are not used
+   * - ``fb_ready``
+     - out
+     - 1
+     - west
+     - 40%
+     - both lanes can be accepted
+   * - ``ic_valid``
+     - in
+     - 2
+     - west
+     - 40%
+     - event valid, lanes 0 and 1
+   * - ``ic_kind``
+     - in
+     - 2
+     - west
+     - 40%
+     - per lane: 0 demand miss, 1 first hit on a prefetched line
+   * - ``ic_line_0``, ``ic_line_1``
+     - in
+     - 42 each
+     - west
+     - 40%
+     - event line
+   * - ``l2_req_valid``
+     - out
+     - 1
+     - east
+     - 50%
+     - prefetch request valid
+   * - ``l2_req_ready``
+     - in
+     - 1
+     - east
+     - 50%
+     - L2 accepts the request
+   * - ``l2_req_line``
+     - out
+     - 42
+     - east
+     - 50%
+     - line to prefetch
+   * - ``l2_req_tag``
+     - out
+     - 5
+     - east
+     - 50%
+     - request tag
+   * - ``l2_rsp_valid``
+     - in
+     - 1
+     - east
+     - 50%
+     - response valid, no ready
+   * - ``l2_rsp_data``
+     - in
+     - 64
+     - east
+     - 50%
+     - completion or configuration packet
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - shift: 50%
+     - shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - south
+     - shift: 50%
+     - scan chains
+
+Every input is registered at the edge, except ``l2_req_ready``, which must
+reach the issue logic in the same cycle. ``fb_ready`` and ``l2_req_valid`` are
+registers ANDed with the inverted internal reset. Inputs are driven by
+``BUFx2_ASAP7_75t_R`` (``BUFx4_ASAP7_75t_R`` on ``clk``). Loads are 5 fF on the
+west and test ports and 10 fF on the L2 side, which runs through the core's L2
+interface.
+
+Timing budget
+=============
+
+Port delays are shares of the period, counted from the mean clock arrival at
+the port registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Share
+     - At 960 MHz
+     - Left inside the block
+   * - ``fb_``, ``ic_``
+     - 40%
+     - 417 ps
+     - 625 ps (600 ps at 1.0 GHz)
+   * - ``l2_``, others
+     - 50%
+     - 521 ps
+     - 521 ps (500 ps at 1.0 GHz)
+
+A register-to-register stage at 1.0 GHz has 1,000 ps. Less 30 ps of
+uncertainty, about 35 ps of setup, 25 ps of skew and about 118 ps of launch
+clock-to-output (SDFHx1 at SS), 792 ps remain, or about 750 ps of logic and
+wire once the 5% derate is taken off. At 960 MHz the same sum gives about
+790 ps. Each RTL stage is sized to 750 ps.
+
+* L2: the macro clock-to-output is 218 ps in its typical view, about 240 ps
+  with its 10% derate, then the tag compare and way select, about 550 ps in
+  all.
+* L4 is the critical stage: candidate register, fan-out to every filter entry,
+  42-bit compare, OR over the entries, duplicate check, prefix count of
+  admitted lines, entry enables and data select. That is about 18 gates, 600 to
+  750 ps at SS, plus about 50 ps of wire across the filter and queue region.
+  The RTL precomputes the tail enables for 0 to 4 allocations and duplicates the
+  candidate registers for each group of entries.
+* ``l2_req_ready`` at 50% leaves about 460 ps to the issue logic, so its fan-out
+  is small and placed at the east edge.
+* Placed timing at SS with scan flops, clock gates, OCV and uncertainty must be
+  within 5% of the period (52 ps at 960 MHz) before routing starts, and is
+  reported at 1.0 ns as well.
+* The ECO's room comes from Vt swaps and sizing, which do not count toward its
+  4% limit on added or moved instances. The base therefore uses RVT and LVT
+  cells and at most 10% SLVT, which leaves 15 points of the 25% SLVT cap to the
+  ECO.
+
+Floorplan
+=========
+
+The macros are sixteen table macros of 16.72 x 42 um and four record macros of
+8.36 x 33.6 um, 12,359 um2 in all. With about 5,600 um2 of standard cells after
+scan, 52% starting utilization gives a core of about 34,500 um2, or 131 um
+(east to west) by 262 um (north to south) at 2:1. The flow recomputes the
+outline from the synthesized netlist, and the figure becomes the die area goal
+at RTL freeze.
+
+::
+
+   north +---------------------------------------+
+         | bank 0       | bank 1       |keep-out |
+         | MY | ch | R0 | MY | ch | R0 | 30 x 30 |
+         | MY | ch | R0 | MY | ch | R0 |---------|
+   west  |   lookup   training   candidates      | east
+   fb_*  |   queue    sequential  filter  queue  | l2_*
+   ic_*  |                               L2 i/f  |
+   clk   |---------------------------------------|
+         | bank 2       | bank 3       | records |
+         | MY | ch | R0 | MY | ch | R0 | 2 x 2   |
+   south +---------------------------------------+
+                      scan_*
+
+* Each bank is a 2 x 2 cluster of about 47 x 84 um. The macro pins are on one
+  long edge, so the west column is mirrored (MY) and both columns face a 14 um
+  channel that holds the set-index drivers, the way select and the bank result
+  register. The farthest read pin is about 42 um from the select.
+* Banks 0 and 1 are flush with the north edge, banks 2 and 3 with the south
+  edge, so no short rows form beside them. The 30 x 30 um keep-out at the
+  northeast corner holds the core's droop detector and process monitor. It is
+  a hard placement blockage with a routing blockage on M1 to M4 and no pins,
+  and it sets bank 1's east limit.
+* The central band, about 90 um tall, holds the logic in data-flow order from
+  the west pins to the east pins. The filter and queue form one compact region
+  near the east edge, so the L4 loop is short. The record cluster sits in the
+  southeast corner, near the issue side that writes it.
+* Fetch and event pins are on the west edge and L2 pins on the east edge, on
+  M4 and M6, along the band's height. ``clk`` is at the west edge's
+  mid-height. Scan pins are on the south edge, on M5 and M7.
+* Signals route on M2 to M7. The macros block M1 to M4, so M5 to M7 pass over
+  them.
+
+Power and clock tree
+====================
+
+The grid has M1 and M2 rails, M5 and M6 straps over the whole core, each
+macro's M4 supply pins joined by M5, and M7 straps that carry the block's
+supply pins. Static IR drop is limited to 2% per rail, 14 mV at 0.7 V at the
+typical corner. The load is 3 mW for each macro, 60 mW for all 20, plus the
+logic's power on the sustained workload. The grid is frozen for the 1.0 GHz
+revision, so it is sized for that revision's power and ECO margin, which means
+about 13.5 mV or less at 960 MHz. The block is one level, so it takes the
+whole 2%. In a hierarchy the drops of the levels add and the limit would be
+shared out between them.
+
+The clock root is at the band's centre, with a tree to the band and to each
+bank channel. The 24 macro clock pins (16 table ``clk`` pins, and ``rclk`` and
+``wclk`` on each record macro) join the register tree. Skew at the port
+registers must be within 30 ps of the mean.
+
+Level, names and the 1.0 GHz revision
+=====================================
+
+The block has one level, ``bigfork_ipf``, with modes ``func`` and ``shift``,
+clocks ``core_clk`` and ``scan_clk``, and port prefixes ``fb_``, ``ic_``,
+``l2_`` and ``scan_``. Flat timing across a hierarchy does not apply, since
+there is no hierarchy of hardened blocks.
+
+The 1.0 GHz revision has its own sign-off configuration with a 1.0 ns
+``core_clk``. Its ECO rounds are scripts on the 960 MHz routed database. They
+add or move at most 4% of instances, keep SLVT within 25% of cells, and leave
+RTL, macros, pins, power grid and flop placement as frozen.
