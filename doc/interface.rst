@@ -51,10 +51,10 @@ Hit latency
 
 With the queue empty, every tag free, ``l2_req_ready`` high, no training
 pending and the table entry for line S in place, a block at S accepted at edge
-a sets ``l2_req_valid`` with the target line at edge a + 5, so the request is
-first sampled at edge a + 6. The figure is that launching edge less a::
+a sets ``l2_req_valid`` with the target line at edge a + 6, so the request is
+first sampled at edge a + 7. The figure is that launching edge less a::
 
-   FIGURE hit_latency_cycles 5
+   FIGURE hit_latency_cycles 6
 
 The limit is seven.
 
@@ -115,9 +115,11 @@ L2 request port
    * - all 32 tags outstanding
      - no request is presented until a completion frees one
    * - a line already requested
-     - not requested again until at least FILTER_ENTRIES (32) other requests
+     - not requested again until at least FILTER_ENTRIES (24) other requests
        have been made since; then it may be requested again, even while
        outstanding
+   * - ``l2_req_line`` and ``l2_req_tag`` while ``l2_req_valid`` is low
+     - undefined; they can change in any cycle
    * - table clear after reset
      - no request before the cycle after edge R + 258
 
@@ -179,9 +181,10 @@ Resource collisions
    * - configuration write during traffic
      - the register changes at edge k + 2; candidates in flight may use the
        old value for up to eight cycles
-   * - handshake and event on one record in one cycle
-     - the event is looked up against the record as it was before the
-       handshake
+   * - handshake at edge h and an event on the same record sampled at edge k
+     - with k at or before h, the event is looked up against the record as it
+       was before the handshake; with k at h + 3 or later, against the new
+       record; with k at h + 1 or h + 2, against either
    * - two events on one recorded line
      - the first that is looked up uses the record; the second finds nothing
 

@@ -61,7 +61,7 @@ Units
    * - Filter
      - ``ipf_filter``
      - lines of the last FILTER_ENTRIES allocations
-     - 32 x 43 b
+     - 24 x 43 b
    * - Prefetch queue
      - ``ipf_prefetch_queue``
      - 32-entry in-order ring of unissued lines, free-tag vector
@@ -78,7 +78,7 @@ Units
      - ``ipf_training``
      - discontinuity buffer, training queue, table read-modify-write, table
        clear after reset
-     - 16 x 84 b, 4-entry queue
+     - 16 x 71 b, 4-entry queue
    * - Usefulness tracker
      - ``ipf_usefulness``
      - 512 issue records, event queues, epoch counters, sequential depth
@@ -90,8 +90,12 @@ Units
      -
 
 FILTER_ENTRIES is the sizing parameter of the block (24 to 40 accepted). It is
-32, and is set from the first synthesis to come nearest 50,000 cells. The rules
-below hold for any value in the accepted range.
+set from the first synthesis to come nearest 50,000 cells. That synthesis gave
+74,670 cells at 32 entries, so FILTER_ENTRIES is 24. The rules below hold for
+any value in the accepted range. With fewer than 32 entries the filter does not
+cover every line that waits in the queue, so a line that was allocated more
+than FILTER_ENTRIES allocations ago can be allocated again while its first
+copy still waits.
 
 Lookup pipeline
 ===============
@@ -117,15 +121,25 @@ Lookup pipeline
      - bank results and sequential lines merged into four candidate registers
    * - 4
      - L4
-     - filter check, duplicate check, queue allocation; filter and queue
-       written
+     - filter check, duplicate check and admission; accepted lines held in
+       four pending registers
    * - 5
      - L5
+     - pending lines written into the queue ring and the filter ring
+   * - 6
+     - L6
      - head entry loaded into the L2 request register; ``l2_req_valid`` high
 
-A table hit without contention sets ``l2_req_valid`` at the fifth edge after the
-edge that accepted its block. The limit is seven, which leaves two stages in
-reserve for wire stages that placement may call for.
+A table hit without contention sets ``l2_req_valid`` at the sixth edge after the
+edge that accepted its block. The limit is seven, which leaves one stage in
+reserve.
+
+The plan had the queue and filter written at L4 and the request at L5. The
+first placement showed L4 about 300 ps over a 1.0 ns stage, because each
+queue entry's data select waited for the admission result and the candidate
+data fanned out to every entry through it. The writes therefore moved to L5,
+and L4 ends at the admission decision. The check stays exact, as described
+under the filter below.
 
 Fetch input
 -----------
@@ -139,8 +153,10 @@ Fetch input
   bank takes its oldest waiting request. Banks are set-interleaved: bank =
   line[1:0], row = line[9:2].
 * A 4-entry recent-lookup buffer holds the table results of the last four
-  looked-up lines. A queued line that matches it takes its result without a
-  bank read. A training write to a set removes that set's lines from the buffer,
+  bank reads, hits and misses alike. A queued line that matches it, once it
+  has waited a cycle, takes its result without a bank read, at most two lines
+  a cycle. A line that is the oldest for its bank reads the bank at once, so
+  the buffer never adds latency. A THRESHOLD write empties the buffer. A training write to a set removes that set's lines from the buffer,
   and the buffer is emptied by reset.
 * ``fb_ready`` is registered. It is high when the lookup queue will have room
   for two more blocks after this cycle's picks.
@@ -186,7 +202,8 @@ For each lookup of a cycle, in lane order, with line L:
 After the cycle's lookups, with L the last lookup's line and D the current
 depth, the unit proposes the lines from F + 1 to the smaller of L + D and
 F + 4, in ascending order, and sets F to the last line proposed. It proposes
-nothing when F + 1 > L + D. So a new run proposes up to four lines at once and
+nothing when F + 1 > L + D. The compares are unsigned, so a run does not wrap
+through line 0. So a new run proposes up to four lines at once and
 catches up to L + D over the following cycles, a straight run at two blocks a
 cycle proposes two new lines a cycle, and a loop back into the run proposes
 nothing. Line arithmetic is modulo 2^42. Proposals are suppressed, and the
@@ -214,11 +231,15 @@ At L4, in one cycle:
    this cycle, a table target is admitted when N + A < 32, and a sequential
    line when N + A < SEQ_LIMIT as well. Candidates that are not admitted are
    dropped.
-#. Admitted lines are appended to the queue tail and written into the filter,
-   which holds the lines of the last FILTER_ENTRIES allocations in a ring.
+#. Admitted lines are held for one cycle in four pending registers, and are
+   then appended to the queue tail and written into the filter, which holds
+   the lines of the last FILTER_ENTRIES allocations in a ring.
 
-The filter and the queue split no further, since a split would let a line
-allocated in one cycle pass the check in the next. As a consequence, a line is
+The check and the admission are one stage, since a split would let a line
+allocated in one cycle pass the check in the next. The late write keeps the
+check exact: each candidate is also compared with the pending lines, the
+filter entries that the pending write will overwrite are left out, and N
+counts the pending lines. As a consequence, a line is
 never allocated twice within FILTER_ENTRIES allocations, and requests leave in
 allocation order, so between two requests for the same line at least
 FILTER_ENTRIES other requests are made. A line that has been outstanding at the
@@ -431,7 +452,7 @@ reset.
   no effect.
 
 After each reset the training unit clears every row of the 16 table macros
-(256 cycles, all banks at once) and the tracker clears its 128 record rows.
+(256 cycles, all banks at once), writing confidence 0 and useful 0, and the tracker clears its 128 record rows.
 The clear writes at edges R + 2 to R + 257. During it:
 
 * lookups find no table hit, and the fetch port and the sequential unit work
@@ -451,8 +472,8 @@ Clock gates
 -----------
 
 ``ipf_clock_gate`` wraps the ASAP7 ICG, with its test enable on ``scan_en``.
-Gates cover the filter entries and the queue entries in groups of eight, the
-training pipeline and the tracker pipeline. Each enable comes from state
+Each filter entry and each queue entry has its own gate, so their flops need no
+hold multiplexer. Further gates cover the training and tracker pipelines. Each enable comes from state
 registered before L4, never from the L4 accept logic, because the ICG enable
 has about 65 ps of setup and its clock arrives early. Each enable is ORed with
 the internal reset, so gated registers reset.
@@ -613,12 +634,10 @@ wire once the 5% derate is taken off. At 960 MHz the same sum gives about
 * L2: the macro clock-to-output is 218 ps in its typical view, about 240 ps
   with its 10% derate, then the tag compare and way select, about 550 ps in
   all.
-* L4 is the critical stage: candidate register, fan-out to every filter entry,
-  42-bit compare, OR over the entries, duplicate check, prefix count of
-  admitted lines, entry enables and data select. That is about 18 gates, 600 to
-  750 ps at SS, plus about 50 ps of wire across the filter and queue region.
-  The RTL precomputes the tail enables for 0 to 4 allocations and duplicates the
-  candidate registers for each group of entries.
+* L4 is the critical stage: candidate register, fan-out to every filter entry
+  and pending line, 42-bit compare, OR over the entries, duplicate check and
+  admission into the pending registers. The queue and filter writes, with
+  their rank select and entry enables, take L5 from registered state.
 * ``l2_req_ready`` at 50% leaves about 460 ps to the issue logic, so its fan-out
   is small and placed at the east edge.
 * Placed timing at SS with scan flops, clock gates, OCV and uncertainty must be
