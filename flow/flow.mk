@@ -1,0 +1,123 @@
+# FLOW SETTINGS
+NUM_CORES ?= 8
+FLOW_BUILD ?= build/flow
+DESIGN_JSON ?= design.json
+OPENROAD ?= openroad
+PYTHON_EXE ?= python3
+
+STAGE := flow/stage.sh
+FLOW_COMMON := flow/settings.tcl flow/load.tcl constraints/bigfork_ipf_func.sdc
+RUN_OPENROAD = env FLOW_BUILD=$(FLOW_BUILD) FLOW_FREE_SCAN_EN=1 $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES)
+
+# SYNTHESIS
+# ORFS runs only this stage. The platform sets DONT_USE_CELLS itself, so the list goes on the command line.
+# The SDC gives synthesis nothing that config.mk does not, so it is not hashed here.
+ORFS_WORK := $(FLOW_BUILD)/orfs
+SYNTH_NETLIST := $(ORFS_WORK)/results/asap7/bigfork_ipf/base/1_2_yosys.v
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+RTL_FILES = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
+
+.PHONY: synth
+synth:
+	@test -f $(DESIGN_JSON) || { echo "synth: $(DESIGN_JSON) is missing"; exit 1; }
+	@FLOW_BUILD=$(FLOW_BUILD) $(STAGE) synth $(SYNTH_NETLIST) \
+	    "$(DESIGN_JSON) $(RTL_FILES) flow/config.mk" "$(SYNTH_DONT_USE)" \
+	    sh -c 'rm -rf $(ORFS_WORK) && $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
+	        DESIGN_JSON=$(abspath $(DESIGN_JSON)) WORK_HOME=$(abspath $(ORFS_WORK)) NUM_CORES=$(NUM_CORES) \
+	        "DONT_USE_CELLS=$(SYNTH_DONT_USE)" synth'
+	@awk '$$3 == "cells" {total = $$1} $$3 ~ /^(BUF|TIE)/ {spare += $$1} \
+	    END {printf "synth: %d cells, %d without buffers and ties\n", total, total - spare}' \
+	    $(ORFS_WORK)/reports/asap7/bigfork_ipf/base/synth_stat.txt
+
+# FLOORPLAN STAGES
+.PHONY: floorplan macros pins taps pdn scan
+floorplan: synth
+	@FLOW_BUILD=$(FLOW_BUILD) $(STAGE) floorplan $(FLOW_BUILD)/2_1_floorplan.odb \
+	    "$(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_COMMON)" "" \
+	    env SYNTH_NETLIST=$(SYNTH_NETLIST) $(RUN_OPENROAD) flow/floorplan.tcl
+	@grep "^floorplan:" $(FLOW_BUILD)/logs/floorplan.log
+
+macros: floorplan
+	@FLOW_BUILD=$(FLOW_BUILD) $(STAGE) macros $(FLOW_BUILD)/2_2_macros.odb \
+	    "$(FLOW_BUILD)/2_1_floorplan.odb flow/macros.tcl $(FLOW_COMMON)" "" $(RUN_OPENROAD) flow/macros.tcl
+
+pins: macros
+	@FLOW_BUILD=$(FLOW_BUILD) $(STAGE) pins $(FLOW_BUILD)/2_3_pins.odb \
+	    "$(FLOW_BUILD)/2_2_macros.odb flow/pins.tcl $(FLOW_COMMON)" "" $(RUN_OPENROAD) flow/pins.tcl
+
+taps: pins
+	@FLOW_BUILD=$(FLOW_BUILD) $(STAGE) taps $(FLOW_BUILD)/2_4_taps.odb \
+	    "$(FLOW_BUILD)/2_3_pins.odb flow/taps.tcl $(FLOW_COMMON)" "" $(RUN_OPENROAD) flow/taps.tcl
+
+pdn: taps
+	@FLOW_BUILD=$(FLOW_BUILD) $(STAGE) pdn $(FLOW_BUILD)/2_5_pdn.odb \
+	    "$(FLOW_BUILD)/2_4_taps.odb flow/pdn.tcl $(FLOW_COMMON)" "" $(RUN_OPENROAD) flow/pdn.tcl
+
+scan: pdn
+	@FLOW_BUILD=$(FLOW_BUILD) $(STAGE) scan $(FLOW_BUILD)/2_6_scan.odb \
+	    "$(FLOW_BUILD)/2_5_pdn.odb flow/scan_swap.tcl $(FLOW_COMMON)" "" $(RUN_OPENROAD) flow/scan_swap.tcl
+
+# PLACEMENT STAGES
+.PHONY: global-place resize stitch place
+global-place: scan
+	@FLOW_BUILD=$(FLOW_BUILD) $(STAGE) global_place $(FLOW_BUILD)/3_1_global.odb \
+	    "$(FLOW_BUILD)/2_6_scan.odb flow/global_place.tcl $(FLOW_COMMON)" "" $(RUN_OPENROAD) flow/global_place.tcl
+
+resize: global-place
+	@FLOW_BUILD=$(FLOW_BUILD) $(STAGE) resize $(FLOW_BUILD)/3_2_resized.odb \
+	    "$(FLOW_BUILD)/3_1_global.odb flow/repair_design.tcl $(FLOW_COMMON)" "" $(RUN_OPENROAD) flow/repair_design.tcl
+
+stitch: resize
+	@FLOW_BUILD=$(FLOW_BUILD) $(STAGE) stitch $(FLOW_BUILD)/3_3_stitched.odb \
+	    "$(FLOW_BUILD)/3_2_resized.odb flow/scan_stitch.tcl $(FLOW_COMMON)" "" $(RUN_OPENROAD) flow/scan_stitch.tcl
+
+place: stitch
+	@FLOW_BUILD=$(FLOW_BUILD) $(STAGE) place $(FLOW_BUILD)/3_4_placed.odb \
+	    "$(FLOW_BUILD)/3_3_stitched.odb flow/detail_place.tcl $(FLOW_COMMON)" "" $(RUN_OPENROAD) flow/detail_place.tcl
+
+# REPORTS
+# Placed timing at the 960 MHz clock and at the 1.0 GHz revision's.
+.PHONY: place-report place-picture
+place-report: place
+	@FLOW_BUILD=$(FLOW_BUILD) $(STAGE) report_1042ps $(FLOW_BUILD)/reports/place_1042ps.rpt \
+	    "$(FLOW_BUILD)/3_4_placed.odb flow/report_place.tcl $(FLOW_COMMON)" "1041.7" \
+	    env CORE_PERIOD_PS=1041.7 $(RUN_OPENROAD) flow/report_place.tcl
+	@FLOW_BUILD=$(FLOW_BUILD) $(STAGE) report_1000ps $(FLOW_BUILD)/reports/place_1000ps.rpt \
+	    "$(FLOW_BUILD)/3_4_placed.odb flow/report_place.tcl $(FLOW_COMMON)" "1000" \
+	    env CORE_PERIOD_PS=1000 $(RUN_OPENROAD) flow/report_place.tcl
+	@tail -n 1 $(FLOW_BUILD)/reports/place_1042ps.rpt $(FLOW_BUILD)/reports/place_1000ps.rpt
+
+place-picture: place
+	@FLOW_BUILD=$(FLOW_BUILD) $(STAGE) picture $(FLOW_BUILD)/placed.png \
+	    "$(FLOW_BUILD)/3_4_placed.odb flow/picture.tcl flow/picture.py" "" \
+	    sh -c '$(RUN_OPENROAD) flow/picture.tcl && FLOW_BUILD=$(FLOW_BUILD) $(PYTHON_EXE) flow/picture.py'
+
+# CHECKS
+# The CI gate: constraints, macros, supplies and placement of the stitched, placed design.
+.PHONY: flow-check check-floorplan check-floorplan-fault
+flow-check: place
+	@FLOW_BUILD=$(FLOW_BUILD) FLOW_CHECK_STAGE=3_4_placed $(RUN_OPENROAD) flow/flow_check.tcl \
+	    > $(FLOW_BUILD)/logs/flow_check.log 2>&1; status=$$?; \
+	    grep "^flow check:\|^FLOW CHECK" $(FLOW_BUILD)/logs/flow_check.log; exit $$status
+
+check-floorplan: place
+	@$(OPENROAD) -no_init -no_splash -db $(FLOW_BUILD)/3_4_placed.odb -exit scripts/check_floorplan.tcl \
+	    > $(FLOW_BUILD)/logs/check_floorplan.log 2>&1; status=$$?; \
+	    grep "^check floorplan:\|^CHECK FLOORPLAN" $(FLOW_BUILD)/logs/check_floorplan.log; exit $$status
+
+# A table macro moved into the keep-out and a fetch pin moved to the east edge must fail the check.
+check-floorplan-fault: place
+	@mkdir -p $(FLOW_BUILD)/fault
+	@FAULT_DB=$(FLOW_BUILD)/fault/moved.odb $(OPENROAD) -no_init -no_splash -db $(FLOW_BUILD)/3_4_placed.odb \
+	    -exit tests/faults/floorplan_moved.tcl > $(FLOW_BUILD)/logs/fault_build.log 2>&1
+	@if $(OPENROAD) -no_init -no_splash -db $(FLOW_BUILD)/fault/moved.odb -exit scripts/check_floorplan.tcl \
+	    > $(FLOW_BUILD)/logs/fault_check.log 2>&1; then \
+	    echo "check-floorplan-fault: the check passed a broken floorplan"; exit 1; fi
+	@grep -q "^CHECK FLOORPLAN FAIL" $(FLOW_BUILD)/logs/fault_check.log || \
+	    { echo "check-floorplan-fault: the check stopped without its verdict"; tail $(FLOW_BUILD)/logs/fault_check.log; exit 1; }
+	@grep "^check floorplan: FAIL" $(FLOW_BUILD)/logs/fault_check.log
+	@echo "check-floorplan-fault: the check failed as it should"
+
+# WHOLE FLOW
+.PHONY: flow
+flow: place place-report place-picture flow-check check-floorplan check-floorplan-fault
