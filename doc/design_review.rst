@@ -82,11 +82,12 @@ covers the finding.
      - The stage budget left out the launch clock-to-output. L4 at 650 to 800
        ps with wire failed by up to 54 ps at 1.0 GHz.
      - serious
-     - Budgets restated (about 750 ps a stage at 1.0 GHz). L4 is held to
-       about 650 ps of gates, on LVT. If it cannot be, the filter compare
-       moves to L3 with an exact forward check in L4.
-     - runs/ record of the first synthesis and the placed timing at 1.0417
-       and 1.0 ns
+     - Budgets restated (about 750 ps a stage at 1.0 GHz). The first
+       placement still put L4 about 300 ps over, so the queue and filter
+       writes moved to L5 behind four pending registers, with an exact check
+       against the pending lines in L4. A table hit now takes 6 cycles.
+     - runs p1 and p3 (placed timing at 1041.7 and 1000 ps), and every bench
+       run, which checks the filter window and the hit latency
    * - R8
      - A clock gate enable from the accept logic failed its setup by about 46
        ps, and a gated group whose gate stayed off in reset kept stale valid

@@ -42,8 +42,9 @@ Port budgets
      - 50% of the scan period
      - ``BUFx2_ASAP7_75t_R``, 5 fF
 
-``l2_req_ready`` goes to the issue logic in the same cycle, so it must arrive
-within its 50% budget and must not be pipelined by the neighbour.
+``l2_req_ready`` pops the block's two-entry output buffer in the same cycle,
+so it must arrive within its 50% budget and must not be pipelined by the
+neighbour.
 
 Reset
 =====

@@ -68,7 +68,7 @@ Units
      - 32 x 60 b, 32 tags
    * - L2 interface
      - ``ipf_l2_interface``
-     - request register, response register, packet decode
+     - two-entry output buffer, response register, packet decode
      - 180 b
    * - Configuration
      - ``ipf_config``
@@ -128,7 +128,7 @@ Lookup pipeline
      - pending lines written into the queue ring and the filter ring
    * - 6
      - L6
-     - head entry loaded into the L2 request register; ``l2_req_valid`` high
+     - head entry loaded into the L2 output buffer; ``l2_req_valid`` high
 
 A table hit without contention sets ``l2_req_valid`` at the sixth edge after the
 edge that accepted its block. The limit is seven, which leaves one stage in
@@ -252,16 +252,18 @@ issues and is never dropped while the queue has room.
 Issue and tags
 --------------
 
-The queue is an in-order ring of unissued lines. An entry leaves when it is
-loaded into the L2 request register. The request register is loaded from the
-queue head when it is empty, or when its request is accepted at this edge
-(``l2_req_ready``, which reaches the issue logic in the same cycle), and when a
-tag is free. The tag is the lowest-numbered tag that is neither outstanding at
-the L2 nor held by the request register, taken from registered state. A tag is
-outstanding from the handshake of its request to the completion that returns
-it. So requests issue back to back at one a cycle while tags remain, and issue
-waits only when all 32 tags are taken. No request is loaded while the table
-clear runs.
+The queue is an in-order ring of unissued lines. An entry leaves, and is
+issued, when it is loaded into the two-entry L2 output buffer, whose oldest
+entry drives the request ports. The buffer is loaded from the queue head when
+its registered count is below two and a tag is free. The tag is the
+lowest-numbered tag that is neither outstanding at the L2 nor held in the
+buffer, taken from registered state. ``l2_req_ready`` only pops the buffer in
+the same cycle, so the head pointer, the counts and the tags are decided from
+registered state. A tag is outstanding from the handshake of its request to the
+completion that returns it. With one entry in the buffer, a load and a pop at
+every edge keep requests going back to back at one a cycle while tags remain,
+and issue waits only when all 32 tags are taken. No request is loaded while
+the table clear runs.
 
 L2 responses
 ------------
@@ -596,8 +598,8 @@ Ports
      - shift: 50%
      - scan chains
 
-Every input is registered at the edge, except ``l2_req_ready``, which must
-reach the issue logic in the same cycle. ``fb_ready`` and ``l2_req_valid`` are
+Every input is registered at the edge, except ``l2_req_ready``, which pops the
+output buffer in the same cycle. ``fb_ready`` and ``l2_req_valid`` are
 registers ANDed with the inverted internal reset. Inputs are driven by
 ``BUFx2_ASAP7_75t_R`` (``BUFx4_ASAP7_75t_R`` on ``clk``). Loads are 5 fF on the
 west and test ports and 10 fF on the L2 side, which runs through the core's L2
@@ -638,8 +640,10 @@ wire once the 5% derate is taken off. At 960 MHz the same sum gives about
   and pending line, 42-bit compare, OR over the entries, duplicate check and
   admission into the pending registers. The queue and filter writes, with
   their rank select and entry enables, take L5 from registered state.
-* ``l2_req_ready`` at 50% leaves about 460 ps to the issue logic, so its fan-out
-  is small and placed at the east edge.
+* ``l2_req_ready`` at 50% leaves about 460 ps inside the block. The first
+  placement showed it 85 ps late when it selected every bit of a single request
+  register and moved the queue head, so it now drives only the output buffer's
+  read pointer, count and handshake flag.
 * Placed timing at SS with scan flops, clock gates, OCV and uncertainty must be
   within 5% of the period (52 ps at 960 MHz) before routing starts, and is
   reported at 1.0 ns as well.

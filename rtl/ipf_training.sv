@@ -68,8 +68,13 @@ module ipf_training
   logic [SOURCE_BITS-1:0] step_source [STEPS];
   line_t step_target [STEPS];
 
-  // miss match
+  // miss match, over two cycles
   logic [1:0][STEPS-1:0] step_hit;
+  logic [1:0] match_valid;
+  logic [1:0][STEPS-1:0] match_hit;
+  logic [STEPS-1:0] match_below;            // entry below the write pointer at the compare
+  logic [STEPS-1:0] match_replaced;         // entry overwritten at the edge after the compare
+  line_t [1:0] match_target;
   logic [1:0][STEPS-1:0] step_newest;
   logic [1:0] found;
   logic [1:0][SOURCE_BITS-1:0] found_source;
@@ -85,6 +90,8 @@ module ipf_training
   logic [QUEUE-1:0][2:0] queue_load;
   logic [1:0] queue_head;
   logic [1:0] head_next;
+  logic [1:0][1:0] next_bank;               // set of the head, then of the entry after it
+  logic [1:0][ROW_BITS-1:0] next_row;
   logic [1:0] incoming_bank [3];
   logic [ROW_BITS-1:0] incoming_row [3];
   logic [2:0] queue_count;
@@ -104,6 +111,7 @@ module ipf_training
   logic [1:0] operation_way;
   line_t operation_target;
   logic data_clock;
+  logic [BANKS-1:0] capture_bank;           // bank accessed at the last edge, one-hot
   logic [WAYS-1:0][63:0] row_read;
   logic [WAYS-1:0][63:0] data;
   logic [WAYS-1:0] same_tag;
@@ -247,24 +255,49 @@ module ipf_training
   end
 
   // MISS MATCH
-  // The newest step is the nearest one below the write pointer, else the highest above it.
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      logic [STEPS-1:0] below;
-      logic [STEPS-1:0] candidates;
-      logic seen;
       for (int e = 0; e < STEPS; e++) begin
         step_hit[k][e] = step_valid[e] & (step_target[e] == event_line[k]);
-        below[e] = e[3:0] < step_pointer;
       end
-      candidates = |(step_hit[k] & below) ? step_hit[k] & below : step_hit[k];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      match_valid <= '0;
+    end else begin
+      match_valid <= event_valid & ~event_kind & {2{training_enable}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    match_hit <= step_hit;
+    match_replaced <= step_load | step_load_second;
+    match_target <= event_line;
+    for (int e = 0; e < STEPS; e++) begin
+      match_below[e] <= e[3:0] < step_pointer;
+    end
+  end
+
+  // NEWEST STEP
+  // A step overwritten at the edge after the compare is left out, since it was the oldest
+  // in the buffer. The newest of the others is the nearest one below the old write pointer,
+  // else the highest above it.
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      logic [STEPS-1:0] kept;
+      logic [STEPS-1:0] candidates;
+      logic seen;
+      kept = match_hit[k] & ~match_replaced;
+      candidates = |(kept & match_below) ? kept & match_below : kept;
       seen = 1'b0;
       for (int e = STEPS - 1; e >= 0; e--) begin
         step_newest[k][e] = candidates[e] & ~seen;
         seen = seen | candidates[e];
       end
 
-      found[k] = event_valid[k] & ~event_kind[k] & training_enable & |step_hit[k];
+      found[k] = match_valid[k] & |kept;
       found_source[k] = '0;
       for (int e = 0; e < STEPS; e++) begin
         found_source[k] = found_source[k] | ({SOURCE_BITS{step_newest[k][e]}} & step_source[e]);
@@ -282,7 +315,7 @@ module ipf_training
 
   always_ff @(posedge clk) begin
     request_source <= found_source;
-    request_target <= event_line;
+    request_target <= match_target;
   end
 
   // TRAINING QUEUE
@@ -355,15 +388,26 @@ module ipf_training
   assign operation_target = queue_target[queue_head];
   assign head_next = queue_head + {1'b0, done};
 
-  always_ff @(posedge clk) begin
-    train_bank <= queue_bank[head_next];
-    train_row <= queue_row[head_next];
-    for (int s = 0; s < 3; s++) begin
-      if (queue_load[head_next][s]) begin
-        train_bank <= incoming_bank[s];
-        train_row <= incoming_row[s];
+  // Both possible sets are prepared and done picks one last, since done comes late from the
+  // decision and the bank arbitration.
+  always_comb begin
+    for (int n = 0; n < 2; n++) begin
+      logic [1:0] slot;
+      slot = queue_head + 2'(n);
+      next_bank[n] = queue_bank[slot];
+      next_row[n] = queue_row[slot];
+      for (int s = 0; s < 3; s++) begin
+        if (queue_load[slot][s]) begin
+          next_bank[n] = incoming_bank[s];
+          next_row[n] = incoming_row[s];
+        end
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    train_bank <= next_bank[done];
+    train_row <= next_row[done];
   end
 
   assign train_write = phase == WRITE;
@@ -407,7 +451,8 @@ module ipf_training
 
   // ROW CAPTURE
   // The tag and target compares are made on the row as it is captured, so that the decision
-  // starts from registers.
+  // starts from registers. The row is selected by a one-hot copy of the last bank access, which
+  // keeps the train_bank decode out of this 256-bit select.
   ipf_clock_gate u_gate_data (
     .clk(clk),
     .enable(rst | (phase == CAPTURE)),
@@ -415,7 +460,16 @@ module ipf_training
     .gclk(data_clock)
   );
 
-  assign row_read = read_data[train_bank];
+  always_ff @(posedge clk) begin
+    capture_bank <= table_access;
+  end
+
+  always_comb begin
+    row_read = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      row_read = row_read | ({WAYS * 64{capture_bank[b]}} & read_data[b]);
+    end
+  end
 
   always_ff @(posedge data_clock) begin
     data <= row_read;

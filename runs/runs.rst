@@ -1,0 +1,63 @@
+====
+Runs
+====
+
+Each row is one run of the flow on the full-size design. Timing is setup at
+SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAM views and 30 ps of
+uncertainty, reported at the 960 MHz period (1041.7 ps) and at the 1.0 GHz
+revision's (1000 ps). Placed timing has ideal clocks and estimated wires.
+Cells are standard cells without the 20 macros. Area is the standard-cell
+area from synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - Cells (synth / placed)
+     - Cell area (um2)
+     - WNS 960 MHz (ps)
+     - TNS 960 MHz (ns)
+     - WNS 1.0 GHz (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Record
+   * - p1
+     - first full RTL, FILTER_ENTRIES 32
+     - placed
+     - 74,670 / 78,038
+     - 8,702
+     - not reported
+     - not reported
+     - -303.1
+     - not run
+     - not run
+     - not run
+     - ``p1_first_placement.rst``
+   * - p2
+     - as p1, front-end fixes from the bench
+     - placed
+     - 74,904 / 81,767
+     - 9,242
+     - -455.8
+     - -890.3
+     - -497.5
+     - not run
+     - not run
+     - not run
+     - ``p1_first_placement.rst``
+   * - p3
+     - L4 admission ends at pending registers, FILTER_ENTRIES 24, a clock
+       gate for each filter and queue entry
+     - placed
+     - 63,877 / 66,419
+     - 8,133
+     - -84.6
+     - -22.5
+     - -110.6
+     - not run
+     - not run
+     - not run
+     - ``p3_l4_split.rst``
