@@ -95,8 +95,9 @@ covers the finding.
      - serious
      - Each enable comes from state registered before L4 and is ORed with the
        internal reset.
-     - placed timing on the gate enable pins (runs/), and the four-state
-       reset simulation
+     - ``reset`` (gated registers emptied by a reset); the gate enables
+       come from the pending registers since run p3, and their placed timing
+       is in that run's report
    * - R9
      - Repair stops at zero slack, so every repaired path would start the 1.0
        GHz ECO at about -42 ps, more than its 4% instance limit can buffer.
@@ -130,8 +131,8 @@ covers the finding.
      - minor
      - The useful bit read at lookup travels with the line, and the write is
        skipped when it was set.
-     - ``workload`` and ``training`` (no change seen in the table's behaviour
-       from repeated first hits)
+     - not covered: a skipped write is not visible at the ports, and no
+       test counts training writes
    * - m4
      - A threshold of 0 made cleared entries hit.
      - minor
@@ -142,7 +143,7 @@ covers the finding.
        at once.
      - minor
      - No request issues during the clear (R5).
-     - ``reset``, and the four-state reset simulation
+     - ``reset`` (no request before the clear ends)
    * - m6
      - The grid was sized at 960 MHz but is frozen for 1.0 GHz.
      - minor

@@ -71,7 +71,8 @@ is high, from the first edge after a reset on (edge R + 2). ``ic_kind[i]`` is
    * - Case
      - Outcome
    * - demand miss on T, with a step (S, T) from a block accepted at edge
-       k - 2 or earlier in the discontinuity buffer
+       k - 2 or earlier still in the discontinuity buffer after the steps of
+       edge k are written
      - training of S toward T is queued; the entry is in place by edge k + 12
        without contention
    * - demand miss whose step came from a block accepted at edge k - 1 or k

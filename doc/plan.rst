@@ -199,7 +199,7 @@ For each lookup of a cycle, in lane order, with line L:
   the larger of F and L;
 * otherwise L starts a new run: S = L and F = L.
 
-After the cycle's lookups, with L the last lookup's line and D the current
+After a cycle's lookups (the unit proposes nothing in a cycle without one), with L the last lookup's line and D the current
 depth, the unit proposes the lines from F + 1 to the smaller of L + D and
 F + 4, in ascending order, and sets F to the last line proposed. It proposes
 nothing when F + 1 > L + D. The compares are unsigned, so a run does not wrap
@@ -342,7 +342,8 @@ buffer keeps the last 16 steps, two a cycle at most, and overwrites the oldest.
 A demand miss (``ic_kind`` 0) on line T that finds a step with target T in the
 buffer asks to train the entry for S, using the newest such step. A demand miss
 sampled at edge k is matched against the steps of blocks accepted at edge k - 2
-or earlier. Steps of blocks accepted at edges k - 1 and k may or may not match.
+or earlier. Steps of blocks accepted at edges k - 1 and k may or may not match, and so may
+a step that the blocks accepted at edge k push out of the buffer.
 A miss that finds no step trains nothing.
 
 Training requests, and the useful-bit requests of the tracker, wait in a
@@ -350,7 +351,9 @@ Training requests, and the useful-bit requests of the tracker, wait in a
 is taken first, then lane 1's, then the tracker's, and the rest are dropped.
 While training is disabled, no request is queued.
 
-One request is worked at a time, as a read-modify-write of one row of the four
+The request being worked stays in the queue, as its head, until its write is
+done or found unnecessary, so it holds one of the four entries. One request is
+worked at a time, as a read-modify-write of one row of the four
 ways of one bank. It reads the bank in a cycle in which no lookup uses that
 bank. A request that has waited 16 cycles takes the bank for its read, and
 lookups of that bank wait one cycle. The write takes the bank in the same way.

@@ -8,6 +8,8 @@ PYTHON_EXE ?= python3
 STAGE := flow/stage.sh
 FLOW_COMMON := flow/settings.tcl flow/load.tcl constraints/bigfork_ipf_func.sdc
 RUN_OPENROAD = env FLOW_BUILD=$(FLOW_BUILD) FLOW_FREE_SCAN_EN=1 $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES)
+# Reports that judge functional timing hold scan_en at 0, as the func mode of sign-off does.
+RUN_OPENROAD_FUNC = env FLOW_BUILD=$(FLOW_BUILD) $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES)
 
 # SYNTHESIS
 # ORFS runs only this stage. The platform sets DONT_USE_CELLS itself, so the list goes on the command line.
@@ -81,10 +83,10 @@ place: stitch
 place-report: place
 	@FLOW_BUILD=$(FLOW_BUILD) $(STAGE) report_1042ps $(FLOW_BUILD)/reports/place_1042ps.rpt \
 	    "$(FLOW_BUILD)/3_4_placed.odb flow/report_place.tcl $(FLOW_COMMON)" "1041.7" \
-	    env CORE_PERIOD_PS=1041.7 $(RUN_OPENROAD) flow/report_place.tcl
+	    env CORE_PERIOD_PS=1041.7 $(RUN_OPENROAD_FUNC) flow/report_place.tcl
 	@FLOW_BUILD=$(FLOW_BUILD) $(STAGE) report_1000ps $(FLOW_BUILD)/reports/place_1000ps.rpt \
 	    "$(FLOW_BUILD)/3_4_placed.odb flow/report_place.tcl $(FLOW_COMMON)" "1000" \
-	    env CORE_PERIOD_PS=1000 $(RUN_OPENROAD) flow/report_place.tcl
+	    env CORE_PERIOD_PS=1000 $(RUN_OPENROAD_FUNC) flow/report_place.tcl
 	@tail -n 1 $(FLOW_BUILD)/reports/place_1042ps.rpt $(FLOW_BUILD)/reports/place_1000ps.rpt
 
 place-picture: place

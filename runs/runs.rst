@@ -61,3 +61,20 @@ area from synthesis.
      - not run
      - not run
      - ``p3_l4_split.rst``
+   * - p4
+     - commit 3f9ecfa: two-entry L2 output buffer, two-stage training match
+     - placed
+     - 59,541 / 60,220
+     - 7,720
+     - -14.6
+     - -0.40
+     - -56.3
+     - not run
+     - not run
+     - not run
+     - ``p4_output_buffer.rst``
+
+From p4 on, the placed report holds ``scan_en`` at 0, as the func mode of
+sign-off does. Earlier reports left it free, so p1 to p3 also contain
+``scan_en`` paths at the functional period. Those were not the worst paths in
+p1 to p3, whose worst paths are quoted in their records.
