@@ -1578,6 +1578,7 @@ module bigfork_ipf_tb;
   task automatic test_priority();
     line_t sources [12];
     line_t targets [12];
+    line_t expected [$];
     line_t base;
     int injected_at [12];
     longint accepted [12];
@@ -1677,6 +1678,39 @@ module bigfork_ipf_tb;
     ready_mode = READY_HIGH;
     wait_idle(20);
     for (int i = 0; i < 12; i++) expect_requested("burst of table hits with the L2 stalled", from, targets[i]);
+
+    // sequential admission at the SEQ_LIMIT boundary while the last edge's lines are still pending
+    for (int depth = 1; depth <= 4; depth++) begin
+      configure(3, 32'(depth));
+      for (int limit = 1; limit <= 6; limit++) begin
+        line_t runs [3];
+        int room;
+        configure(2, 32'(limit));
+        go_exact();
+        from = mark();
+        ready_mode = READY_LOW;
+        foreach (runs[i]) begin
+          runs[i] = fresh_line();
+          push_block(runs[i]);
+        end
+        wait_fetch_done();
+        tick(12);
+        ready_mode = READY_HIGH;
+        wait_idle(14);
+        expected.delete();
+        room = limit;
+        foreach (runs[i]) begin
+          int admitted;
+          admitted = depth < room ? depth : room;
+          for (int line = 1; line <= admitted; line++) expected.push_back(runs[i] + line_t'(line));
+          room -= admitted;
+        end
+        expect_lines($sformatf("runs on consecutive edges with the L2 stalled, depth %0d, SEQ_LIMIT %0d", depth, limit), from, expected);
+        if (!model.exact) bench_fail($sformatf("SEQ_LIMIT %0d boundary: exact comparison lost (%s)", limit, model.exact_lost));
+      end
+    end
+    configure(2, 32'd4);
+    configure(3, 32'd4);
   endtask
 
   task automatic measure_lookups(string what, int edges);
@@ -1689,6 +1723,96 @@ module bigfork_ipf_tb;
     if (rate < 1.99) bench_fail($sformatf("%s: expected at least 1.99 lookups per cycle, seen %0.4f", what, rate));
   endtask
 
+  function automatic bit same_lines(line_t seen [$], line_t expected [$]);
+    if (seen.size() != expected.size()) return 0;
+    foreach (seen[i]) if (seen[i] != expected[i]) return 0;
+    return 1;
+  endfunction
+
+  // Two recent-lookup answers and two bank results reach the candidate stage in one cycle. Two
+  // untrained lines ahead of the answered ones hold their bank for two edges, so the answered
+  // lines wait a cycle and then match the buffer. In the bank 0 round the third slot carries a
+  // table target whose useful bit was 0 at lookup, and its first hit must protect it from
+  // replacement.
+  task automatic answers_with_bank_results();
+    for (int bank = 0; bank < 4; bank++) begin
+      line_t answered [2];
+      line_t read [2];
+      line_t sources [$];
+      line_t targets [$];
+      line_t row_lines [4];
+      line_t row_targets [4];
+      line_t order [$];
+      line_t swapped [$];
+      line_t seen [$];
+      int row;
+      int from;
+      row = below(256);
+      foreach (answered[i]) answered[i] = fresh_in_bank(bank);
+      read[0] = (bank == 0) ? line_at(1, row, 19'h200) : fresh_in_bank((bank + 1) % 4);
+      read[1] = fresh_in_bank((bank + 2) % 4);
+      foreach (answered[i]) sources.push_back(answered[i]);
+      foreach (read[i]) sources.push_back(read[i]);
+      foreach (sources[i]) targets.push_back(fresh_line());
+      if (bank == 0) begin
+        for (int way = 1; way < 4; way++) begin
+          row_lines[way] = line_at(1, row, 19'h200 + way);
+          row_targets[way] = fresh_line();
+          sources.push_back(row_lines[way]);
+          targets.push_back(row_targets[way]);
+        end
+      end
+      teach_batch(sources, targets);
+
+      // answered lines into the buffer, targets never requested
+      configure(0, 32'hC);
+      foreach (answered[i]) push_block(answered[i]);
+      wait_idle(12);
+      configure(0, 32'hD);
+
+      from = mark();
+      push_pair(fresh_in_bank(bank), fresh_in_bank(bank));
+      push_pair(answered[0], answered[1]);
+      push_pair(read[0], read[1]);
+      wait_fetch_done();
+      wait_idle(20);
+
+      // bank order; the two answers share a bank, so either may come first
+      for (int b = 0; b < 4; b++) begin
+        if (b == bank) begin
+          order.push_back(targets[0]);
+          order.push_back(targets[1]);
+          swapped.push_back(targets[1]);
+          swapped.push_back(targets[0]);
+        end
+        for (int i = 0; i < 2; i++) if (read[i][1:0] == 2'(b)) begin
+          order.push_back(targets[2 + i]);
+          swapped.push_back(targets[2 + i]);
+        end
+      end
+      requested_since(from, seen);
+      if (!same_lines(seen, order) && !same_lines(seen, swapped))
+        bench_fail($sformatf("two buffer answers and two bank results in one cycle, bank %0d: expected requests %s in bank order, seen %s", bank, line_list(order), line_list(seen)));
+
+      if (bank == 0) begin
+        line_t extra;
+        line_t extra_target;
+        tick(10);
+        push_event(FIRST_HIT, targets[2]);
+        wait_idle(30);
+        extra = line_at(1, row, 19'h204);
+        extra_target = fresh_line();
+        teach(extra, extra_target);
+        probe(row_lines[1], from);
+        expect_absent("useful bit set by a first hit on the third slot's target, so way 1 is replaced", from, row_targets[1]);
+        probe(extra, from);
+        expect_requested("new entry in way 1", from, extra_target);
+      end
+    end
+    configure(0, 32'hF);
+    wait_idle(20);
+  endtask
+
   task automatic test_bank_loop();
     line_t x;
     line_t y;
@@ -1699,6 +1823,7 @@ module bigfork_ipf_tb;
     longint k;
     start_run();
     model.release_exact();
+    answers_with_bank_results();
 
     // X, Y, X with one bank
     x = fresh_in_bank(2);

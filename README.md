@@ -13,8 +13,9 @@ at 960 MHz, with a 1.0 GHz revision to follow by timing ECO.
 
 ## Targets and results
 
-Figures come from commit 3f9ecfa: the bench through `signoff`, and flow run
-p4 (`runs/p4_output_buffer.rst`) for the placed design. Nothing is routed yet,
+Placed figures come from flow run p4 (`runs/p4_output_buffer.rst`) on commit
+3f9ecfa, whose RTL has not changed since. Bench figures and mutants come from
+`signoff` runs on the RTL of 3f9ecfa with the bench of this commit. Nothing is routed yet,
 so no figure below is a sign-off figure.
 
 | Target | Specification | Measured | Where |
@@ -33,7 +34,7 @@ so no figure below is a sign-off figure.
 | Lookups per cycle | at least 1.99 | 2.00 | bench, `workload` |
 | Prefetches per cycle | at least 0.99 | 1.00 | bench, `workload` |
 | Size | about 50,000 cells | 59,541 after synthesis, 60,220 placed, FILTER_ENTRIES 24 | run p4 |
-| Mutants | 26 of 30, 14 of 20 in control | 23 of 30, 17 of 20 | `signoff --only mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `signoff --only mutants` |
 
 ## What is closed and what is open
 
@@ -47,8 +48,10 @@ Open, and not signed off:
 
 - Clock tree, routing, GDS and the whole `signoff` run (`make signoff` does
   not exist yet). Hold, IR drop, power, DRC and LVS are not measured.
-- Mutants: 23 of 30 are caught against a bar of 26, listed in
-  `signoff/pending`. The survivors need directed tests.
+- Four mutants survive: the recent-lookup insert pointer and a constant bit
+  of the lookup queue's read (`ipf_lookup.sv`), the record write clock, and the
+  filter's wrap-lane select, which equals the normal select at 24 entries and
+  so changes nothing. The bar is met.
 - Coverage is not yet run in CI, and the RTL is not frozen.
 - The project's own scripts for the scan shift simulation, the four-state
   reset simulation and the SLVT share of a routed layout are not written yet.
