@@ -131,8 +131,10 @@ covers the finding.
      - minor
      - The useful bit read at lookup travels with the line, and the write is
        skipped when it was set.
-     - not covered: a skipped write is not visible at the ports, and no
-       test counts training writes
+     - ``training`` (a burst of first hits on table prefetches whose useful
+       bit was already set, with four demand misses in the same cycles that
+       must all train; redundant requests would fill the training queue and
+       drop some)
    * - m4
      - A threshold of 0 made cleared entries hit.
      - minor

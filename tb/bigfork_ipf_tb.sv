@@ -1199,6 +1199,94 @@ module bigfork_ipf_tb;
     wait_idle(20);
   endtask
 
+  // A first hit on a table record whose useful bit was read as 1 sends no useful-bit request.
+  // Redundant requests would fill the training queue during the burst and drop demand-miss
+  // trainings, so the check is that every training of the burst lands.
+  task automatic useful_requests_skipped();
+    line_t hit_sources [24];
+    line_t hit_targets [24];
+    line_t miss_sources [4];
+    line_t miss_targets [4];
+    line_t group_sources [$];
+    line_t group_targets [$];
+    int from;
+    int hit;
+    int miss;
+
+    // record indices kept apart so that no other handshake replaces a target's record
+    for (int i = 0; i < 24; i++) begin
+      hit_sources[i] = fresh_line();
+      hit_sources[i][8:0] = 9'h100 + 9'(8 * i) + 9'(i % 4);
+      hit_targets[i] = fresh_line();
+      hit_targets[i][8:0] = 9'h20 + 9'(i);
+    end
+    for (int j = 0; j < 4; j++) begin
+      miss_sources[j] = fresh_line();
+      miss_sources[j][8:0] = 9'h1C0 + 9'(9 * j);
+      miss_targets[j] = fresh_line();
+      miss_targets[j][8:0] = 9'h1E0 + 9'(4 * j);
+    end
+
+    // train the entries in groups that fit the discontinuity buffer
+    for (int group = 0; group < 4; group++) begin
+      group_sources.delete();
+      group_targets.delete();
+      for (int i = 6 * group; i < 6 * group + 6; i++) begin
+        group_sources.push_back(hit_sources[i]);
+        group_targets.push_back(hit_targets[i]);
+      end
+      teach_batch(group_sources, group_targets);
+    end
+
+    // first table prefetch of each target, then its first hit sets the useful bit
+    flush_filter();
+    for (int i = 0; i < 24; i++) begin
+      probe(hit_sources[i], from);
+      expect_requested("entry for the useful-bit burst", from, hit_targets[i]);
+    end
+    for (int i = 0; i < 24; i++) begin
+      push_event(FIRST_HIT, hit_targets[i]);
+      push_event_gap(12);
+    end
+    wait_idle(30);
+
+    // second prefetch of each target, now looked up with the useful bit set
+    flush_filter();
+    for (int i = 0; i < 24; i++) begin
+      probe(hit_sources[i], from);
+      expect_requested("entry looked up with its useful bit set", from, hit_targets[i]);
+    end
+
+    // steps for the demand misses of the burst
+    for (int j = 0; j < 4; j++) begin
+      push_block(miss_sources[j]);
+      push_block(miss_targets[j]);
+    end
+    wait_idle(12);
+
+    // First hits two a cycle with demand misses on lane 0 of every other cycle from the
+    // eighth. Only the four trainings need the queue, so none may be dropped.
+    hit = 0;
+    miss = 0;
+    for (int cycle = 0; cycle < 14; cycle++) begin
+      if (cycle >= 7 && cycle % 2 == 1) begin
+        push_event_pair(MISS, miss_targets[miss], FIRST_HIT, hit_targets[hit]);
+        miss++;
+        hit++;
+      end else begin
+        push_event_pair(FIRST_HIT, hit_targets[hit], FIRST_HIT, hit_targets[hit + 1]);
+        hit += 2;
+      end
+    end
+    if (hit != 24 || miss != 4) bench_fail($sformatf("useful-bit burst built with %0d hits and %0d misses", hit, miss));
+    wait_idle(40);
+
+    for (int j = 0; j < 4; j++) begin
+      probe(miss_sources[j], from);
+      expect_requested($sformatf("training %0d of the useful-bit burst", j), from, miss_targets[j]);
+    end
+  endtask
+
   task automatic test_training();
     line_t s1;
     line_t t1;
@@ -1573,6 +1661,9 @@ module bigfork_ipf_tb;
     probe(s, from);
     expect_requested("confidence 3 under threshold 3", from, targets[1]);
     configure(1, 32'd1);
+
+    // first hits on entries already useful (m3)
+    useful_requests_skipped();
   endtask
 
   task automatic test_priority();
@@ -2689,6 +2780,7 @@ module bigfork_ipf_tb;
     case (test_name)
       "workload": max_edges = 12000;
       "events": max_edges = 14000;
+      "training": max_edges = 16000;
       "random": max_edges = 12000;
       default: max_edges = 12000;
     endcase

@@ -57,9 +57,9 @@ Open, and not signed off:
   reset simulation and the SLVT share of a routed layout are not written yet.
   The placed report gives the Vt shares.
 - The 1.0 GHz revision and its ECO have not started.
-- Known weakness: the skipped useful-bit write of the design review's m3 is
-  not visible at the ports and is not tested. Lines within 16 of the top of the
-  42-bit line space are not covered by a test.
+- Known weakness: lines within 16 of the top of the 42-bit line space, where
+  the sequential unit's unsigned compares stop a run, are not covered by a
+  test.
 
 ## Layout of the repository
 
