@@ -46,17 +46,17 @@
   "timescale": "1ns/1ps",
   "plusargs": [
    "+test=workload",
-   "+test=hit_latency",
+   "+test=hit_latency,tags,config",
    "+test=reset",
+   "+test=reset +reset_sync_late=1",
    "+test=training",
-   "+test=priority",
+   "+test=priority,refill",
    "+test=bank_loop",
-   "+test=events",
-   "+test=tags",
-   "+test=config",
+   "+test=events,records",
    "+test=filter",
+   "+test=line_top",
    "+test=random +seed=1",
-   "+test=random +seed=2"
+   "+test=random +seed=2 +reset_sync_late=1"
   ]
  },
  "spec": "doc/plan.rst",

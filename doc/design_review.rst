@@ -25,8 +25,8 @@ covers the finding.
        slot, and the rate fell to 0.2 to 0.35 prefetches a cycle.
      - serious
      - The queue holds only unissued lines and frees an entry at issue. Tags
-       come from a 32-bit free-tag vector, and issue waits only when all 32
-       are outstanding.
+       are tracked apart from the ring, in outstanding and taken vectors, and
+       issue waits only when all 32 are in use.
      - ``workload`` (one completion in 16 after 120 to 200 cycles, the rest
        after about 16; prefetches per cycle at least 0.99), ``tags``
    * - R2
@@ -164,3 +164,60 @@ covers the finding.
      - Corrected: 16 table ``clk`` pins and ``rclk`` and ``wclk`` on each of
        the four record macros.
      - the clock tree report of the first routed run
+
+Second review
+-------------
+
+A second reading of the plan against the statement of work worked four more
+cases through it. Each case held, and each is fixed in the specification, the
+RTL or the floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Depth 8, SEQ_LIMIT 4, an empty queue and a jump to line L. One cycle
+       allocated L+1 to L+4, the next refused L+5 to L+8, and the frontier
+       already stood at L+8, so those four lines were never requested.
+     - serious
+     - A sequential line refused for room or SEQ_LIMIT, or left without a
+       candidate slot, moves the frontier back to it one cycle after L4. It
+       is given up only when its run ends or the lookups reach it.
+     - ``refill`` (paces of one to four edges a block, drops behind table
+       targets), ``filter``
+   * - S2
+     - ``rst_n`` rising close to an edge can leave the first synchronizer
+       stage undecided, so the internal reset can end one edge later than
+       stated. A configuration packet sent in the promised first cycle was
+       then lost, since ``l2_rsp_`` has no ready.
+     - serious
+     - The reset's end is stated as a one-cycle range, every later edge is
+       counted from the actual end, and senders without ready start only
+       after the later end.
+     - ``reset`` and ``random`` with ``+reset_sync_late=1``, which shows the
+       block the rise one edge late; the configuration packet test at both
+       ends
+   * - S3
+     - The keep-out blocked routing only on M1 to M4, and the M5 to M7
+       straps crossed it. Monitor wiring placed there by the integrator
+       would short to the block's grid or signals.
+     - serious
+     - Obstructions on M1 to M7 over the keep-out, no rails or straps in it,
+       and the hand-off LEF leaves it free on every layer.
+     - the floorplan check (keep-out on every layer, no supply or signal
+       shape inside) and its fault case
+   * - S4
+     - An event read A's record while the L2 accepted B at the same index.
+       The event matched A's old data and cleared the valid bit that by then
+       belonged to B, so B's first hit went uncounted. A same-row read and
+       write in one cycle had no defined result.
+     - moderate
+     - A record write wins over a clear from an older read, and an event read
+       at the edge of a write to its record finds nothing.
+     - ``records`` (B's handshake at every offset around A's read)

@@ -51,18 +51,23 @@ Reset
 
 ``rst_n`` is asynchronous, active low, and may assert and release at any time
 while the clock runs. The block synchronizes it with two flops. With A the
-first edge at which ``rst_n`` is sampled low and R the first edge at which it
-is sampled high again:
+first edge at which the synchronizer takes ``rst_n`` low and R the first edge
+at which ``rst_n`` is high again, the internal reset ends at edge X, which is
+R + 1 or R + 2. A ``rst_n`` that rises close to edge R can leave the first
+flop undecided there, and it then takes the high value one edge later. No
+neighbour can tell which end occurred.
 
 * ``fb_ready`` and ``l2_req_valid`` fall just after edge A + 1. Transfers up to
   edge A + 1 complete. The fetch sender and the L2 see the ready or valid fall
   and need no other rule.
 * ``ic_`` and ``l2_rsp_`` have no ready. Events and packets sampled from edge
-  A + 1 through edge R + 1 are ignored.
-* Edge R + 2 is the first at which every port takes a transfer. Senders on
-  ``ic_`` and ``l2_rsp_`` can find it without a reset synchronizer of their
-  own, because ``fb_ready`` rises in the cycle before it: the first edge at
-  which ``fb_ready`` is sampled high after a reset is edge R + 2.
+  A + 1 through edge X are ignored.
+* Edge X + 1 is the first at which every port takes a transfer. Senders on
+  ``ic_`` and ``l2_rsp_`` must start only after the later end of the range, at
+  edge R + 3 or later, since an event or packet at R + 2 is lost when X is
+  R + 2. Instead of counting edges, a sender can wait for ``fb_ready``, which
+  rises just after X: the first edge at which ``fb_ready`` is sampled high
+  after a reset is X + 1.
 
 L2 rules
 ========
@@ -73,11 +78,13 @@ L2 rules
   The block ignores a completion for a tag that is not outstanding.
 * After a reset the block forgets the requests that were outstanding. The L2
   must complete or drop every outstanding request of this block before edge
-  R + 258, when the block may issue again and reuse those tags. A completion
-  that arrives later for a tag issued before the reset could free a tag issued
-  after it, and two requests would then share a tag.
+  R + 258. The block may issue again and reuse those tags from edge X + 257,
+  which is R + 258 at the earlier end. A completion that arrives later for a
+  tag issued before the reset could free a tag issued after it, and two
+  requests would then share a tag.
 * Configuration packets share the response channel. They can be sent at any
-  time from edge R + 2 on, and take effect two edges after they are sampled.
+  time from edge R + 3 on (see Reset), and take effect two edges after they
+  are sampled.
 
 Configuration packets
 =====================

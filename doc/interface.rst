@@ -29,7 +29,7 @@ Fetch port
        sequential step
 
 ``fb_ready`` is a register. After reset it is high from the cycle after edge
-R + 1 (see Reset), and it stays high while the lookup queue drains as fast as
+X (see Reset), and it stays high while the lookup queue drains as fast as
 it fills.
 
 Sustained rate
@@ -62,7 +62,7 @@ I-cache events
 ==============
 
 Events have no ready. Lane i's event is taken at an edge where ``ic_valid[i]``
-is high, from the first edge after a reset on (edge R + 2). ``ic_kind[i]`` is
+is high, from the first edge after a reset on (edge X + 1). ``ic_kind[i]`` is
 0 for a demand miss and 1 for the first hit on a prefetched line.
 
 .. list-table::
@@ -110,11 +110,11 @@ L2 request port
    * - ``l2_req_ready`` while ``l2_req_valid`` is low
      - ignored
    * - request tag
-     - never a tag that is outstanding at that edge; the block takes the
-       lowest free tag, but which free tag is used is not part of the
-       interface
-   * - all 32 tags outstanding
-     - no request is presented until a completion frees one
+     - a free tag, which is one that is neither outstanding nor taken by an
+       output slot. The block takes the lowest free tag, but which free tag
+       is used is not part of the interface
+   * - all 32 tags outstanding or taken by the output slots
+     - no request is loaded until a completion frees one
    * - a line already requested
      - not requested again until at least FILTER_ENTRIES (24) other requests
        have been made since; then it may be requested again, even while
@@ -122,17 +122,20 @@ L2 request port
    * - ``l2_req_line`` and ``l2_req_tag`` while ``l2_req_valid`` is low
      - undefined; they can change in any cycle
    * - table clear after reset
-     - no request before the cycle after edge R + 258
+     - no request before the cycle after edge X + 257
 
 Requests leave in the order in which their lines were allocated. A table
-target is never dropped while the queue has room, and waits behind at most
-SEQ_LIMIT sequential lines.
+target is never dropped while the queue has room. Lines in the two-slot output
+buffer are issued and are not counted among the lines that wait unissued, so
+at most SEQ_LIMIT + 2 sequential requests are accepted between the admission
+of a table target and its own handshake: up to SEQ_LIMIT in the queue and two
+in the output buffer.
 
 L2 response port
 ================
 
 Responses have no ready. A packet is taken at each edge where ``l2_rsp_valid``
-is high, from edge R + 2 on.
+is high, from edge X + 1 on.
 
 .. list-table::
    :header-rows: 1
@@ -182,10 +185,16 @@ Resource collisions
    * - configuration write during traffic
      - the register changes at edge k + 2; candidates in flight may use the
        old value for up to eight cycles
-   * - handshake at edge h and an event on the same record sampled at edge k
-     - with k at or before h, the event is looked up against the record as it
-       was before the handshake; with k at h + 3 or later, against the new
-       record; with k at h + 1 or h + 2, against either
+   * - handshake at edge h and an event on the same record (same
+       line[8:0]) sampled at edge k and read at edge r, which is k + 2, or
+       k + 3 when another event is ahead of it in its queue
+     - the record is written and its valid bit set at edge h + 3. With r at
+       or before h + 2, the event is looked up against the record as it was
+       before the handshake, and a clear that it makes does not reach the new
+       record. With r = h + 3, the read and the write meet on one row, so
+       the event finds nothing: it is not counted, sends no useful-bit
+       request and clears nothing. With r at h + 4 or later, the event is
+       looked up against the new record
    * - two events on one recorded line
      - the first that is looked up uses the record; the second finds nothing
 
@@ -216,7 +225,8 @@ Configuration registers
      - [5:0]
      - 4
      - sequential lines are admitted while fewer than this many lines wait
-       unissued; 0 admits none; above 32 acts as 32
+       unissued, which excludes the two output slots; 0 admits none; above 32
+       acts as 32
    * - 3
      - DEPTH
      - [3:0]
@@ -229,8 +239,10 @@ Sequential depth and the epoch rule
 With the depth D, a block at line L that starts a run is followed by requests
 for L + 1 up to L + D, in ascending order, proposed at four a cycle at most. A
 block that continues a run adds the lines up to its own L + D that were not
-yet proposed. See the sequential unit in the block specification for the exact
-rule.
+yet proposed. A sequential line that finds no candidate slot, or is refused at
+admission for lack of room or by SEQ_LIMIT, is proposed again while its run
+lasts and the lookups have not reached it. See the sequential unit in the block
+specification for the exact rule and its timing.
 
 Each 1,024 events counted by the tracker end an epoch. With U the number of
 first hits and La the number of demand misses that found a valid record of a
@@ -241,28 +253,34 @@ is disabled, D changes only by a DEPTH write.
 Reset
 =====
 
-``rst_n`` is asynchronous. With A the first edge that samples it low and R the
-first edge that samples it high again:
+``rst_n`` is asynchronous. With A the first edge at which the block's
+synchronizer takes it low and R the first edge at which it is high again, the
+internal reset falls just after edge X, which is R + 1 or R + 2. The
+synchronizer's first flop can take a ``rst_n`` that rises close to edge R only
+at R + 1, and the block cannot tell which end occurred. Every row below counts
+from the actual X, so both ends are exact.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - What is seen
-   * - up to A + 1
-     - normal operation; transfers complete
+   * - up to A
+     - normal operation
+   * - A + 1
+     - fetch and request transfers complete; events and packets are ignored
    * - just after A + 1
      - ``fb_ready`` and ``l2_req_valid`` fall; ``l2_req_line`` and
        ``l2_req_tag`` are then undefined
-   * - A + 2 to R + 1
+   * - A + 2 to X
      - no transfer on any port; events and packets are ignored
-   * - just after R + 1
+   * - just after X
      - ``fb_ready`` rises
-   * - R + 2
+   * - X + 1 (R + 2 or R + 3)
      - first edge at which every port takes a transfer
-   * - R + 2 to R + 257
+   * - X + 1 to X + 256
      - table clear: no table hits, no requests, the tracker ignores events
-   * - after R + 258
+   * - after X + 257
      - requests may be presented
 
 A reset empties the lookup queue, candidates, prefetch queue, filter,
@@ -270,7 +288,7 @@ discontinuity buffer, training queue, record valid bits and epoch counts,
 frees every tag and returns the configuration registers to their reset
 values. Requests that the L2 accepted before the reset are forgotten by the
 block. The integration notes require the L2 to complete or drop them before
-edge R + 258.
+edge R + 258, which is X + 257 at the earlier end.
 
 Control outputs (``fb_ready``, ``l2_req_valid``, ``scan_out``) are never
 unknown from edge A + 2 on, whatever the state before the reset.

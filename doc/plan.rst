@@ -52,7 +52,8 @@ Units
      - 4 x 256x64 macros
    * - Sequential unit
      - ``ipf_sequential``
-     - lines L+1 to L+D of each run of blocks, proposed once per run
+     - lines L+1 to L+D of each run of blocks, proposed once per run and
+       again when refused
      - 90 b
    * - Candidate stage
      - ``ipf_candidate``
@@ -64,11 +65,12 @@ Units
      - 24 x 43 b
    * - Prefetch queue
      - ``ipf_prefetch_queue``
-     - 32-entry in-order ring of unissued lines, free-tag vector
+     - 32-entry in-order ring of unissued lines, taken and outstanding tag
+       vectors
      - 32 x 60 b, 32 tags
    * - L2 interface
      - ``ipf_l2_interface``
-     - two-entry output buffer, response register, packet decode
+     - two-slot output buffer, response register, packet decode
      - 180 b
    * - Configuration
      - ``ipf_config``
@@ -199,15 +201,40 @@ For each lookup of a cycle, in lane order, with line L:
   the larger of F and L;
 * otherwise L starts a new run: S = L and F = L.
 
-After a cycle's lookups (the unit proposes nothing in a cycle without one), with L the last lookup's line and D the current
-depth, the unit proposes the lines from F + 1 to the smaller of L + D and
-F + 4, in ascending order, and sets F to the last line proposed. It proposes
-nothing when F + 1 > L + D. The compares are unsigned, so a run does not wrap
-through line 0. So a new run proposes up to four lines at once and
-catches up to L + D over the following cycles, a straight run at two blocks a
-cycle proposes two new lines a cycle, and a loop back into the run proposes
-nothing. Line arithmetic is modulo 2^42. Proposals are suppressed, and the
-state still tracked, while sequential prefetch is disabled.
+After a cycle's lookups (the unit proposes nothing in a cycle without one),
+with L the last lookup's line and D the current depth, the unit proposes the
+lines from F + 1 to the smaller of L + D and F + 4, in ascending order, and
+sets F to the last line proposed. It proposes nothing when F + 1 > L + D. The
+compares are unsigned, so a run does not wrap through line 0. So a new run
+proposes up to four lines at once and catches up to L + D over the following
+cycles, a straight run at two blocks a cycle proposes two new lines a cycle,
+and a loop back into the run proposes nothing. Line arithmetic is modulo 2^42.
+Proposals are suppressed, and the state still tracked, while sequential
+prefetch is disabled.
+
+A proposed line that does not reach the queue for lack of room is proposed
+again. The candidates of the blocks accepted at edge a are admitted at edge
+a + 4 (L4). At the admission of edge e, a sequential line is refused when
+either
+
+* it got no candidate slot (see the candidate stage), or
+* it holds a candidate slot above the highest slot allocated at edge e (any
+  slot, when none was allocated), and N + A >= 32 or N + A >= SEQ_LIMIT, with
+  N and A as in the admission rule below and A the number of lines allocated
+  at edge e.
+
+The second case also covers a line in such a slot that the filter or the
+duplicate check dropped, because the check results are not kept after L4. The
+filter drops that line again when it comes back.
+
+With R the lowest line refused at the admission of edge e, the unit first
+handles the blocks accepted at the same edge e, if there are any, as described
+above, proposals included. Then F becomes R - 1 if the run was valid and
+S <= R <= F before those blocks were handled, and none of them started a new
+run. Otherwise R is forgotten. The next lookup that continues the run proposes
+from R again. A refused line is thus given up only when its run ends or the
+lookups reach it. The refusal is registered at the end of L4 and its lowest
+line is picked in the following cycle, so L4 carries none of this logic.
 
 Candidate stage
 ---------------
@@ -215,8 +242,11 @@ Candidate stage
 The bank results and the sequential proposals of the same lookups reach the
 candidate stage in the same cycle. It fills four candidate slots: table targets
 first, in bank order, then sequential lines in ascending order. Candidates that
-do not fit are dropped and never proposed again. Table targets are left out
-while table prefetch is disabled or the table clear is running.
+do not fit are dropped. A table target dropped here is lost, while a
+sequential line dropped here counts as refused at the admission of these
+candidates and is proposed again, as the sequential unit describes. Table
+targets are left out while table prefetch is disabled or the table clear is
+running.
 
 Filter and prefetch queue
 -------------------------
@@ -230,7 +260,9 @@ At L4, in one cycle:
    unissued lines at the start of the cycle and A the number already admitted
    this cycle, a table target is admitted when N + A < 32, and a sequential
    line when N + A < SEQ_LIMIT as well. Candidates that are not admitted are
-   dropped.
+   dropped, and refused sequential lines are proposed again, as the
+   sequential unit describes. Lines in the L2 output buffer are issued and are
+   not counted in N.
 #. Admitted lines are held for one cycle in four pending registers, and are
    then appended to the queue tail and written into the filter, which holds
    the lines of the last FILTER_ENTRIES allocations in a ring.
@@ -245,25 +277,38 @@ allocation order, so between two requests for the same line at least
 FILTER_ENTRIES other requests are made. A line that has been outstanding at the
 L2 for longer than that can be requested again.
 
-Sequential lines wait behind at most SEQ_LIMIT unissued lines, so a table hit
-that arrives during a saturating sequential stream waits for at most SEQ_LIMIT
-issues and is never dropped while the queue has room.
+A sequential line is admitted only while fewer than SEQ_LIMIT lines wait
+unissued, and table targets take the lower slots. A table target admitted
+during a saturating sequential stream therefore has at most SEQ_LIMIT
+sequential lines ahead of it in the queue, and at most two more requests ahead
+of it in the output buffer, so at most SEQ_LIMIT + 2 sequential requests are
+accepted by the L2 between its admission and its own handshake. It is never
+dropped while the queue has room.
 
 Issue and tags
 --------------
 
 The queue is an in-order ring of unissued lines. An entry leaves, and is
-issued, when it is loaded into the two-entry L2 output buffer, whose oldest
-entry drives the request ports. The buffer is loaded from the queue head when
-its registered count is below two and a tag is free. The tag is the
-lowest-numbered tag that is neither outstanding at the L2 nor held in the
-buffer, taken from registered state. ``l2_req_ready`` only pops the buffer in
-the same cycle, so the head pointer, the counts and the tags are decided from
-registered state. A tag is outstanding from the handshake of its request to the
-completion that returns it. With one entry in the buffer, a load and a pop at
-every edge keep requests going back to back at one a cycle while tags remain,
-and issue waits only when all 32 tags are taken. No request is loaded while
-the table clear runs.
+issued, when it is loaded into one of the two slots of the L2 output buffer.
+The older of the two occupied slots drives the request ports. Lines in the
+output buffer are issued and are not counted in N.
+
+A tag is outstanding from the handshake of its request to the completion that
+returns it, and is taken by an output slot from the load of its request to
+that handshake. A tag is free when it is neither outstanding nor taken by an
+output slot. The queue head is loaded at an edge when, before that edge, the
+buffer held fewer than two requests, a tag was free and the head line had been
+written into the ring at an earlier edge. The request takes the lowest-numbered
+free tag. A completion sampled at edge k frees its tag at edge k + 1, so the tag
+can be loaded again at edge k + 2.
+
+``l2_req_ready`` only pops the buffer in the same cycle. The head pointer, the
+buffer count and both tag vectors are decided from registered state, and the
+handshake marks its tag outstanding one edge later, while the tag stays taken
+in the meantime. With one request in the buffer, a load and a pop at every edge
+keep requests going back to back at one a cycle while tags remain, and issue
+waits only when all 32 tags are outstanding or taken. No request is loaded
+while the table clear runs.
 
 L2 responses
 ------------
@@ -317,7 +362,8 @@ Configuration registers
      - [5:0]
      - 4
      - sequential lines are admitted only while fewer than this many lines
-       wait unissued; 0 admits none, values above 32 act as 32
+       wait unissued (lines in the output buffer are issued); 0 admits none,
+       values above 32 act as 32
    * - 3
      - DEPTH
      - [3:0]
@@ -383,21 +429,33 @@ Usefulness tracker
 Each request that is accepted by the L2 writes an issue record, chosen by
 line[8:0]: record macro line[1:0], row line[8:2]. The record holds line[41:9],
 the source (table or sequential), the sequential distance, the table location
-(bank, row, way) and the useful bit read at lookup. Its valid bit, a flop, is
-set at the handshake and cleared when an event uses the record. A later
-handshake to the same record replaces it.
+(bank, row, way) and the useful bit read at lookup. A request accepted at edge
+h writes its record, and sets the record's valid bit (a flop), at edge h + 3.
+The valid bit is cleared when an event uses the record. A later handshake to
+the same record replaces it.
 
 Each event (both kinds) is routed to its record macro's 2-entry event queue.
 An event enters when the queue will hold fewer than two entries after this
 cycle's read, lane 0 first. Otherwise it is dropped. Each macro reads the head
-of its queue every cycle. A read finds the record when its valid bit is set and
-its stored line[41:9] equals the event's. Then:
+of its queue at every edge, so an event sampled at edge k is read at edge
+k + 2, or at edge k + 3 when another event is ahead of it in the queue after
+edge k + 1. A read at edge r finds the record when its valid bit is set after
+the clear of the event read at edge r - 1, its stored line[41:9] equals the
+event's, and no record write to the same index lands at edge r. Then:
 
 * a first hit on a sequential record counts as useful, and a demand miss on a
   sequential record counts as late;
 * a first hit on a table record whose useful bit read at lookup was 0 sends a
   useful-bit request to the training queue;
-* the record's valid bit is cleared.
+* the record's valid bit is cleared at edge r + 1.
+
+A read and a write of the same macro row at one edge have no defined read
+result. An event that is read at the edge at which a record with its index is
+written therefore finds nothing: it is not counted as useful or late, sends no
+useful-bit request and clears nothing. A record write at edge r + 1 wins over
+the clear of the event read at edge r, so the new record stays valid. An event
+read before the write is looked up against the old record, and one read after
+it against the new record.
 
 Every event sampled by the tracker counts toward the epoch, whether it is
 queued or dropped. Each 1,024th event ends an epoch, and with D the current
@@ -444,34 +502,42 @@ Reset
 reset from the second flop, because the ASAP7 scan flops have no asynchronous
 reset.
 
-* Entry: with A the first edge that samples ``rst_n`` low, the internal reset
-  is asserted just after edge A + 1. ``fb_ready`` and ``l2_req_valid`` fall just
-  after edge A + 1, and every register takes its reset value at edges A + 2 and
-  later. A transfer at edge A + 1 or earlier completes. What was accepted is
+* Entry: with A the first edge at which the first flop takes ``rst_n`` low,
+  the internal reset is asserted just after edge A + 1. ``fb_ready`` and
+  ``l2_req_valid`` fall just after edge A + 1, and every register takes its
+  reset value at edges A + 2 and later. A transfer at edge A + 1 or earlier
+  completes. What was accepted is
   then discarded by the reset, and a request accepted by the L2 stays
   outstanding there.
-* Exit: with R the first edge that samples ``rst_n`` high, registers take their
-  reset values up to and including edge R + 1. ``fb_ready`` is high in the cycle
-  after edge R + 1, and every port accepts a transfer at edge R + 2, the first
-  edge after the reset. Events and packets sampled at edges A + 1 to R + 1 have
-  no effect.
+* Exit: with R the first edge at which ``rst_n`` is high, the internal reset
+  falls just after edge X, which is R + 1 or R + 2. A ``rst_n`` that rises
+  close to edge R can leave the first flop undecided at R, and it then takes
+  the high value only at R + 1. Registers take their reset values up to and
+  including edge X. ``fb_ready`` is high in the cycle after edge X, and every
+  port accepts a transfer at edge X + 1, the first edge after the reset.
+  Events and packets sampled at edges A + 1 to X have no effect.
+
+Every rule that follows from the end of a reset is counted from X, so it holds
+exactly at either end of the range. Senders without a ready must therefore
+wait for the later end, as the integration notes state.
 
 After each reset the training unit clears every row of the 16 table macros
-(256 cycles, all banks at once), writing confidence 0 and useful 0, and the tracker clears its 128 record rows.
-The clear writes at edges R + 2 to R + 257. During it:
+(256 cycles, all banks at once), writing confidence 0 and useful 0, and the
+tracker clears its 128 record rows. The clear writes at edges X + 1 to
+X + 256. During it:
 
 * lookups find no table hit, and the fetch port and the sequential unit work
   as usual; admitted lines wait in the queue;
 * no request is loaded, so ``l2_req_valid`` is first high in the cycle after
-  edge R + 258 at the earliest;
+  edge X + 257 at the earliest;
 * the tracker ignores events, while demand misses are matched for training and
   their requests wait in the training queue until the clear ends;
 * configuration writes and completions are taken as usual. No tag is
   outstanding after a reset, so every completion is ignored.
 
 The L2 must complete or drop the block's outstanding requests within the clear,
-so that no completion of a tag issued before the reset arrives after it. The
-integration notes state this rule.
+by edge R + 257 at the latest, so that no completion of a tag issued before the
+reset arrives after it. The integration notes state this rule.
 
 Clock gates
 -----------

@@ -36,6 +36,7 @@ module bigfork_ipf
   logic [1:0] event_kind;
   line_t [1:0] event_line;
   config_t config_value;
+  logic [5:0] seq_limit_next;
   logic [3:0] depth;
   useful_request_t useful_request;
   candidate_t [CANDIDATES-1:0] candidate_next;
@@ -49,7 +50,6 @@ module bigfork_ipf
   candidate_t head;
   logic [TAG_BITS-1:0] free_tag;
   logic issue;
-  logic [TAGS-1:0] held_tags;
   candidate_t accepted;
   logic [TAG_BITS-1:0] accepted_tag;
   logic completion_valid;
@@ -89,6 +89,10 @@ module bigfork_ipf
     .depth(depth),
     .useful_request(useful_request),
     .candidate_next(candidate_next),
+    .room(room),
+    .sequential_room(sequential_room),
+    .pending(pending),
+    .pending_allocated(pending_allocated),
     .clear_active(clear_active),
     .clear_row(clear_row)
   );
@@ -112,7 +116,7 @@ module bigfork_ipf
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
-    .seq_limit(config_value.seq_limit),
+    .seq_limit_next(seq_limit_next),
     .clear_active(clear_active),
     .room(room),
     .sequential_room(sequential_room),
@@ -122,7 +126,6 @@ module bigfork_ipf
     .head(head),
     .free_tag(free_tag),
     .issue(issue),
-    .held_tags(held_tags),
     .accepted_valid(accepted.valid),
     .accepted_tag(accepted_tag),
     .completion_valid(completion_valid),
@@ -143,7 +146,6 @@ module bigfork_ipf
     .head(head),
     .free_tag(free_tag),
     .issue(issue),
-    .held_tags(held_tags),
     .accepted(accepted),
     .accepted_tag(accepted_tag),
     .completion_valid(completion_valid),
@@ -161,6 +163,7 @@ module bigfork_ipf
     .write_register(config_register),
     .write_value(config_data),
     .config_value(config_value),
+    .seq_limit_next(seq_limit_next),
     .depth_write(depth_write),
     .depth_value(depth_value)
   );

@@ -19,7 +19,10 @@ module ipf_candidate
   input  logic [CANDIDATES-1:0] proposal_valid,
   input  line_t [CANDIDATES-1:0] proposal_line,
   input  logic [CANDIDATES-1:0][2:0] proposal_distance,
-  output candidate_t [CANDIDATES-1:0] candidate_next
+  output candidate_t [CANDIDATES-1:0] candidate_next,
+  // what the sequential unit needs to know of its proposals
+  output logic [CANDIDATES-1:0] sequential_slot,    // slot s takes a sequential line
+  output logic [CANDIDATES-1:0] proposal_dropped    // proposal i finds no slot
 );
 
   localparam int TARGETS = BANKS + 2;
@@ -106,6 +109,19 @@ module ipf_candidate
       for (int i = 0; i < CANDIDATES; i++) begin
         proposal_select[s][i] = {1'b0, target_count} + i[3:0] == s[3:0];
       end
+    end
+  end
+
+  // SEQUENTIAL PLACES
+  always_comb begin
+    for (int s = 0; s < CANDIDATES; s++) begin
+      sequential_slot[s] = 1'b0;
+      for (int i = 0; i < CANDIDATES; i++) begin
+        sequential_slot[s] = sequential_slot[s] | (proposal_select[s][i] & proposal_valid[i]);
+      end
+    end
+    for (int i = 0; i < CANDIDATES; i++) begin
+      proposal_dropped[i] = proposal_valid[i] & ({1'b0, target_count} + i[3:0] >= 4'(CANDIDATES));
     end
   end
 

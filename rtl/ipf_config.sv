@@ -8,6 +8,7 @@ module ipf_config
   input  logic [3:0] write_register,
   input  logic [5:0] write_value,
   output config_t config_value,
+  output logic [5:0] seq_limit_next,        // SEQ_LIMIT as it will be after this edge
   output logic depth_write,
   output logic [3:0] depth_value
 );
@@ -41,6 +42,11 @@ module ipf_config
       end
     end
   end
+
+  // The queue prepares its admission limits one edge ahead, so it takes the
+  // value being written.
+  assign seq_limit_next = (write_valid && write_register == REGISTER_SEQ_LIMIT) ? write_value
+                                                                                : config_value.seq_limit;
 
   // DEPTH WRITE
   // The depth itself lives in the tracker, which also moves it at each epoch.

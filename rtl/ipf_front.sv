@@ -23,6 +23,11 @@ module ipf_front
   input  logic [3:0] depth,
   input  useful_request_t useful_request,
   output candidate_t [CANDIDATES-1:0] candidate_next,
+  // admission, for the sequential unit's refusals
+  input  logic [CANDIDATES-1:0] room,
+  input  logic [CANDIDATES-1:0] sequential_room,
+  input  candidate_t [CANDIDATES-1:0] pending,
+  input  logic [CANDIDATES-1:0] pending_allocated,
   output logic clear_active,
   output logic [ROW_BITS-1:0] clear_row
 );
@@ -65,6 +70,8 @@ module ipf_front
   logic [CANDIDATES-1:0] proposal_valid;
   line_t [CANDIDATES-1:0] proposal_line;
   logic [CANDIDATES-1:0][2:0] proposal_distance;
+  logic [CANDIDATES-1:0] sequential_slot;
+  logic [CANDIDATES-1:0] proposal_dropped;
 
   // LOOKUP
   ipf_lookup u_lookup (
@@ -202,7 +209,13 @@ module ipf_front
     .sequential_enable(config_value.sequential_enable),
     .proposal_valid(proposal_valid),
     .proposal_line(proposal_line),
-    .proposal_distance(proposal_distance)
+    .proposal_distance(proposal_distance),
+    .sequential_slot(sequential_slot),
+    .proposal_dropped(proposal_dropped),
+    .room(room),
+    .sequential_room(sequential_room),
+    .pending(pending),
+    .pending_allocated(pending_allocated)
   );
 
   // CANDIDATE STAGE
@@ -227,7 +240,9 @@ module ipf_front
     .proposal_valid(proposal_valid),
     .proposal_line(proposal_line),
     .proposal_distance(proposal_distance),
-    .candidate_next(candidate_next)
+    .candidate_next(candidate_next),
+    .sequential_slot(sequential_slot),
+    .proposal_dropped(proposal_dropped)
   );
 
   // TRAINING

@@ -18,7 +18,6 @@ module ipf_l2_interface
   input  candidate_t head,                  // valid when the head may be issued
   input  logic [TAG_BITS-1:0] free_tag,
   output logic issue,
-  output logic [TAGS-1:0] held_tags,        // in the buffer, or accepted at the previous edge
   // request accepted at the previous edge
   output candidate_t accepted,
   output logic [TAG_BITS-1:0] accepted_tag,
@@ -49,9 +48,8 @@ module ipf_l2_interface
   logic write_pointer;
   logic nonempty;                           // one or two requests held
   logic full;                               // two requests held
-  logic [1:0] occupied;
   logic handshake;
-  logic handshake_seen;
+  logic handshake_seen;                     // handshake at the previous edge
   logic response_valid;
   logic [1:0] response_kind;
   logic [3:0] response_register;
@@ -128,21 +126,6 @@ module ipf_l2_interface
   end
 
   assign accepted_tag = popped.tag;
-
-  // HELD TAGS
-  always_comb begin
-    occupied[0] = read_pointer ? full : nonempty;
-    occupied[1] = read_pointer ? nonempty : full;
-    held_tags = '0;
-    for (int s = 0; s < 2; s++) begin
-      if (occupied[s]) begin
-        held_tags[slot[s].tag] = 1'b1;
-      end
-    end
-    if (handshake_seen) begin
-      held_tags[popped.tag] = 1'b1;
-    end
-  end
 
   // RESPONSE REGISTER
   always_ff @(posedge clk) begin

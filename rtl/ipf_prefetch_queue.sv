@@ -5,7 +5,7 @@ module ipf_prefetch_queue
   input  logic clk,
   input  logic rst,
   input  logic scan_en,
-  input  logic [5:0] seq_limit,
+  input  logic [5:0] seq_limit_next,        // SEQ_LIMIT from the next edge on
   input  logic clear_active,
   // admission in this cycle
   output logic [CANDIDATES-1:0] room,
@@ -18,7 +18,6 @@ module ipf_prefetch_queue
   output candidate_t head,                  // valid when the output buffer may load it
   output logic [TAG_BITS-1:0] free_tag,
   input  logic issue,
-  input  logic [TAGS-1:0] held_tags,
   // handshake at the previous edge, and the completion sampled then
   input  logic accepted_valid,
   input  logic [TAG_BITS-1:0] accepted_tag,
@@ -63,9 +62,9 @@ module ipf_prefetch_queue
   logic [2*CANDIDATES-1:0] space;           // [s]: stored + s < 32
   logic [2*CANDIDATES-1:0] sequential_space;  // [s]: stored + s < SEQ_LIMIT
   logic [2*CANDIDATES:0] fits;              // [s]: N + s <= 32
-  logic [2*CANDIDATES:0] sequential_fits;   // [s]: N + s <= SEQ_LIMIT
+  logic [2*CANDIDATES:0] sequential_fits;   // [s]: N + s <= next SEQ_LIMIT
+  logic [TAGS-1:0] taken;                   // loaded into the output buffer and not yet completed
   logic [TAGS-1:0] outstanding;
-  logic [TAGS-1:0] free_tags;
 
   // ROOM
   // N + k is stored + k plus the pending count, so each room bit picks one of the
@@ -150,7 +149,7 @@ module ipf_prefetch_queue
     queued = stored + pending_count;
     for (int s = 0; s <= 2 * CANDIDATES; s++) begin
       fits[s] = {1'b0, queued} + 7'(s) <= 7'(QUEUE_ENTRIES);
-      sequential_fits[s] = {1'b0, queued} + 7'(s) <= {1'b0, seq_limit};
+      sequential_fits[s] = {1'b0, queued} + 7'(s) <= {1'b0, seq_limit_next};
     end
   end
 
@@ -172,12 +171,17 @@ module ipf_prefetch_queue
   end
 
   // TAGS
-  // A handshake marks its tag outstanding one edge late, to keep l2_req_ready off
-  // the tag vector. Until then the output buffer holds the tag out of the free
-  // tags. A completion sampled at the handshake edge came before the handshake,
-  // so the mark wins over it.
+  // A tag is taken from its load into the output buffer, and outstanding from
+  // one edge after its handshake, so that l2_req_ready reaches neither vector.
+  // Only a completion of an outstanding tag frees it. A completion sampled at the
+  // handshake edge came before the handshake, so the mark wins over it.
   always_ff @(posedge clk) begin
     for (int t = 0; t < TAGS; t++) begin
+      if (completion_valid && completion_tag == TAG_BITS'(t) && outstanding[t]) begin
+        taken[t] <= 1'b0;
+      end else if (issue && free_tag == TAG_BITS'(t)) begin
+        taken[t] <= 1'b1;
+      end
       if (accepted_valid && accepted_tag == TAG_BITS'(t)) begin
         outstanding[t] <= 1'b1;
       end else if (completion_valid && completion_tag == TAG_BITS'(t)) begin
@@ -185,15 +189,15 @@ module ipf_prefetch_queue
       end
     end
     if (rst) begin
+      taken <= '0;
       outstanding <= '0;
     end
   end
 
   always_comb begin
-    free_tags = ~outstanding & ~held_tags;
     free_tag = '0;
     for (int t = TAGS - 1; t >= 0; t--) begin
-      if (free_tags[t]) begin
+      if (!taken[t]) begin
         free_tag = TAG_BITS'(t);
       end
     end
@@ -203,7 +207,7 @@ module ipf_prefetch_queue
   assign head_entry = entry[head_index];
 
   always_comb begin
-    head.valid = stored != '0 && free_tags != '0 && !clear_active;
+    head.valid = stored != '0 && taken != '1 && !clear_active;
     head.line = head_entry.line;
     head.from_table = head_entry.from_table;
     head.distance = head_entry.distance;

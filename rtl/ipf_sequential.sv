@@ -10,7 +10,17 @@ module ipf_sequential
   input  logic sequential_enable,
   output logic [CANDIDATES-1:0] proposal_valid,
   output line_t [CANDIDATES-1:0] proposal_line,
-  output logic [CANDIDATES-1:0][2:0] proposal_distance
+  output logic [CANDIDATES-1:0][2:0] proposal_distance,
+  // fate of the proposals at the candidate stage (L3)
+  input  logic [CANDIDATES-1:0] sequential_slot,
+  input  logic [CANDIDATES-1:0] proposal_dropped,
+  // admission (L4) and its result, registered at the end of L4
+  input  logic [CANDIDATES-1:0] room,
+  input  logic [CANDIDATES-1:0] sequential_room,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  candidate_t [CANDIDATES-1:0] pending,  // only the lines and allocated bits are read
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [CANDIDATES-1:0] pending_allocated
 );
 
   // Lines are split into a 4-bit offset and an upper part. Every step of the unit is
@@ -29,7 +39,7 @@ module ipf_sequential
   logic [UPPER-1:0] first_next;             // A[41:4] + 1
   logic [UPPER-1:0] second_next;            // B[41:4] + 1
   logic second_from_first;                  // A <= B
-  logic second_to_first;                    // B <= A + 1
+  logic second_to_first;                    // B <= A + 1, which is line 0 when A is the top line
   logic second_after_first;                 // B == A + 1
   logic [2:0] back_count;                   // lines A + 1 to B + D, for B behind A
   logic [2:0] back_distance;
@@ -65,6 +75,26 @@ module ipf_sequential
   logic [2:0] proposal_count;
   logic [2:0] proposal_first_distance;
   logic [UPPER-1:0] proposal_upper_next;
+
+  // refusals
+  logic [CANDIDATES-1:0] candidate_sequential;  // candidate registers that hold sequential lines
+  logic [CANDIDATES-1:0] pending_sequential;  // the same slots, beside the pending registers
+  line_t dropped_first;                     // the lowest proposal without a slot
+  logic dropped_valid;                      // a proposal found no slot
+  line_t dropped_line;
+  logic pending_dropped_valid;
+  line_t pending_dropped_line;
+  logic [CANDIDATES-1:0] admission_open;    // [k]: a sequential line fitted after k allocations
+  logic admission_shut;                     // no sequential line fitted after the allocations made
+  logic [CANDIDATES-1:0] above_allocated;   // [s]: no slot from s up was allocated
+  logic [CANDIDATES-1:0] refused_slot;
+  logic refusal_next_valid;
+  line_t refusal_next_line;
+  logic refusal_valid;                      // R, for the run update of this cycle
+  line_t refusal_line;
+  logic refusal_inside;                     // run valid and S <= R <= F
+  logic run_kept;                           // no lookup of this cycle starts a new run
+  logic refusal_taken;
 
   // x == y + 1 modulo 2^42 without a carry chain: x ^ y must be a run of low ones,
   // and y must hold ones below the top bit of that run and a zero at it
@@ -127,7 +157,8 @@ module ipf_sequential
     first_next <= first_upper_next;
     second_next <= second_upper_next;
     second_from_first <= fetch_line[0] <= fetch_line[1];
-    second_to_first <= (fetch_line[1] <= fetch_line[0]) | successor(fetch_line[1], fetch_line[0]);
+    second_to_first <= ((fetch_line[1] <= fetch_line[0]) & ~&fetch_line[0])
+                     | successor(fetch_line[1], fetch_line[0]);
     second_after_first <= successor(fetch_line[1], fetch_line[0]);
     back_count <= ahead(back_near, {1'b0, back_gap} + 5'd1, depth);
     back_distance <= back_gap[2:0];
@@ -197,6 +228,14 @@ module ipf_sequential
     end
   end
 
+  // A refusal moves F + 1 back to R after this cycle's lookups, unless they start a
+  // new run. The checks use the run as it stood before them, so only the last
+  // select of run_next waits for them.
+  assign refusal_inside = refusal_valid & run_valid & (refusal_line >= run_start)
+                        & ((refusal_line < run_next) | (run_next == '0));
+  assign run_kept = ~first_in | (first_cont & (~second_in | second_cont));
+  assign refusal_taken = refusal_inside & run_kept;
+
   // While sequential prefetch is disabled the run is still followed and F still moves.
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -213,6 +252,9 @@ module ipf_sequential
       run_start <= start_next;
       run_next <= frontier_next;
     end
+    if (refusal_taken) begin
+      run_next <= refusal_line;
+    end
     proposal_base <= base;
     proposal_upper_next <= base_upper_next;
     proposal_first_distance <= distance;
@@ -225,6 +267,72 @@ module ipf_sequential
       proposal_valid[i] = proposal_count > i[2:0];
       proposal_line[i] = advance(proposal_base, proposal_upper_next, i[2:0]);
       proposal_distance[i] = proposal_first_distance + i[2:0];
+    end
+  end
+
+  // REFUSALS
+  // What the candidate stage dropped is kept beside the candidate registers and
+  // then beside the pending registers. The admission is judged from those
+  // registers in the cycle after L4, so L4 itself only gains the loads of the
+  // room bits.
+  always_comb begin
+    dropped_first = proposal_line[CANDIDATES-1];
+    for (int i = CANDIDATES - 2; i >= 0; i--) begin
+      if (proposal_dropped[i]) begin
+        dropped_first = proposal_line[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_sequential <= sequential_slot;
+    pending_sequential <= candidate_sequential;
+    dropped_valid <= |proposal_dropped;
+    pending_dropped_valid <= dropped_valid;
+    dropped_line <= dropped_first;
+    pending_dropped_line <= dropped_line;
+    admission_open <= room & sequential_room;
+    if (rst) begin
+      candidate_sequential <= '0;
+      pending_sequential <= '0;
+      dropped_valid <= 1'b0;
+      pending_dropped_valid <= 1'b0;
+    end
+  end
+
+  // A sequential line in a slot above every allocated one was refused when no
+  // sequential line fitted after the allocations made. Such a line may also have
+  // been a filter hit, which comes back and is dropped again.
+  always_comb begin
+    admission_shut = ~pending_allocated[0] & ~admission_open[0];
+    for (int k = 1; k < CANDIDATES; k++) begin
+      admission_shut = admission_shut | (pending_allocated[k-1] & ~pending_allocated[k] & ~admission_open[k]);
+    end
+    for (int s = 0; s < CANDIDATES; s++) begin
+      above_allocated[s] = 1'b1;
+      for (int t = s; t < CANDIDATES; t++) begin
+        above_allocated[s] = above_allocated[s] & ~pending[t].valid;
+      end
+      refused_slot[s] = pending_sequential[s] & above_allocated[s] & admission_shut;
+    end
+  end
+
+  // Lines without a slot come after every sequential line in a slot.
+  always_comb begin
+    refusal_next_valid = (|refused_slot) | pending_dropped_valid;
+    refusal_next_line = pending_dropped_line;
+    for (int s = CANDIDATES - 1; s >= 0; s--) begin
+      if (refused_slot[s]) begin
+        refusal_next_line = pending[s].line;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    refusal_valid <= refusal_next_valid;
+    refusal_line <= refusal_next_line;
+    if (rst) begin
+      refusal_valid <= 1'b0;
     end
   end
 

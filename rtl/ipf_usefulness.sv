@@ -154,7 +154,6 @@ module ipf_usefulness
     logic lookup_replaced;
     logic [ROWS-1:0] valid;
     logic found;
-    logic used;
 
     // Lane 0 always finds room after the read; lane 1 is dropped only behind a full queue and lane 0.
     assign arriving[0] = event_taken[0] && event_line[0][1:0] == 2'(m);
@@ -187,11 +186,11 @@ module ipf_usefulness
     assign read_row[m] = head.row;
 
     // The valid bit is sampled with the read, less a clear made at the same edge
-    // by the previous lookup. A write to the row at the read edge marks the lookup
-    // as replaced: the old record was read, and the new one must stay valid.
+    // by the previous lookup. A write to the row at the read edge leaves the read
+    // data undefined, so that lookup finds nothing and clears nothing.
     always_ff @(posedge event_clock) begin
       lookup <= head;
-      lookup_record_valid <= valid[head.row] & ~(used && lookup.row == head.row);
+      lookup_record_valid <= valid[head.row] & ~(found && lookup.row == head.row);
       lookup_replaced <= write_enable[m] && write_row == head.row;
     end
 
@@ -201,17 +200,19 @@ module ipf_usefulness
     /* verilator lint_on UNUSEDSIGNAL */
 
     assign record = read_data[m][RECORD_BITS-1:0];
-    assign found = lookup_valid && lookup_record_valid && record.line_high == lookup.line_high;
-    assign used = found & ~lookup_replaced;
+    assign found = lookup_valid && lookup_record_valid && !lookup_replaced
+                 && record.line_high == lookup.line_high;
     assign sequential_hit[m] = found && !record.from_table && lookup.kind == KIND_HIT;
     assign sequential_miss[m] = found && !record.from_table && lookup.kind == KIND_MISS;
     assign table_hit[m] = found && record.from_table && lookup.kind == KIND_HIT && !record.useful;
     assign hit_location[m] = record.location;
     assign hit_target[m] = {lookup.line_high, lookup.row, 2'(m)};
 
-    // record valid bits
+    // RECORD VALID BITS
+    // A record written at the edge of a clear is newer than the one the clear
+    // found, so its set comes last and wins.
     always_ff @(posedge clk) begin
-      if (used) begin
+      if (found) begin
         valid[lookup.row] <= 1'b0;
       end
       if (write_valid_2 && write_index_2[1:0] == 2'(m)) begin

@@ -67,6 +67,8 @@ module bigfork_ipf_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic dut_rst_n;                      // rst_n as the block's synchronizer resolves it
+  logic rst_n_sampled = 1'b0;
   logic [1:0] fb_valid = '0;
   logic [47:0] fb_addr_0 = '0;
   logic [47:0] fb_addr_1 = '0;
@@ -87,7 +89,7 @@ module bigfork_ipf_tb;
 
   bigfork_ipf dut (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(dut_rst_n),
     .fb_valid(fb_valid),
     .fb_addr_0(fb_addr_0),
     .fb_addr_1(fb_addr_1),
@@ -183,6 +185,16 @@ module bigfork_ipf_tb;
   longint issue_count = 0;
   longint reset_a = -1;
   longint reset_r = -1;
+  int release_delay = 0;                // +reset_sync_late: the internal reset ends at R+2
+
+  // LATE RESET RELEASE
+  // A rising rst_n that the first synchronizer stage resolves one edge late is modelled by
+  // showing the block the rise one edge later. Assertion is never delayed.
+  always @(posedge clk) begin
+    rst_n_sampled <= rst_n;
+  end
+
+  assign dut_rst_n = (release_delay != 0) ? (rst_n & rst_n_sampled) : rst_n;
   longint first_reset_a = -1;
   bit rst_prev = 1'b1;
   bit prev_valid = 0;
@@ -514,14 +526,19 @@ module bigfork_ipf_tb;
 
   // PORT CHECKS
 
+  // last edge of the internal reset, X
+  function automatic longint reset_x();
+    return reset_r + 1 + release_delay;
+  endfunction
+
   function automatic bit in_reset_window(longint k);
     if (reset_a < 0 || k < reset_a + 2) return 0;
-    return reset_r < reset_a || k <= reset_r + 1;
+    return reset_r < reset_a || k <= reset_x();
   endfunction
 
   function automatic bit ports_ignored(longint k);
     if (reset_a < 0 || k < reset_a + 1) return 0;
-    return reset_r < reset_a || k <= reset_r + 1;
+    return reset_r < reset_a || k <= reset_x();
   endfunction
 
   function automatic void check_ports(longint k, ipf_model::sample_t s);
@@ -546,14 +563,14 @@ module bigfork_ipf_tb;
     end
 
     if (in_reset_window(k)) begin
-      if (s.fb_ready) bench_fail($sformatf("fb_ready: expected low during reset (edges A+2=%0d to R+1), seen high", reset_a + 2));
-      if (s.req_valid) bench_fail($sformatf("l2_req_valid: expected low during reset (edges A+2=%0d to R+1), seen high", reset_a + 2));
+      if (s.fb_ready) bench_fail($sformatf("fb_ready: expected low during reset (edges A+2=%0d to X=%0d), seen high", reset_a + 2, reset_x()));
+      if (s.req_valid) bench_fail($sformatf("l2_req_valid: expected low during reset (edges A+2=%0d to X=%0d), seen high", reset_a + 2, reset_x()));
     end
     if (reset_r > reset_a && reset_a >= 0) begin
-      if (k == reset_r + 2 && !s.fb_ready)
-        bench_fail($sformatf("fb_ready: expected high at edge R+2 (R=%0d), seen low", reset_r));
-      if (k >= reset_r + 2 && k <= reset_r + CLEAR_CYCLES + 2 && s.req_valid)
-        bench_fail($sformatf("l2_req_valid: expected no request before the cycle after edge R+258 (R=%0d), seen line %h", reset_r, s.req_line));
+      if (k == reset_x() + 1 && !s.fb_ready)
+        bench_fail($sformatf("fb_ready: expected high at edge X+1 (R=%0d, X=%0d), seen low", reset_r, reset_x()));
+      if (k >= reset_x() + 1 && k <= reset_x() + CLEAR_CYCLES + 1 && s.req_valid)
+        bench_fail($sformatf("l2_req_valid: expected no request before the cycle after edge X+257 (X=%0d), seen line %h", reset_x(), s.req_line));
     end
     if (k == reset_a + 2) begin
       outstanding = '0;
@@ -688,7 +705,7 @@ module bigfork_ipf_tb;
   endtask
 
   task automatic wait_clear();
-    wait_edge(reset_r + CLEAR_CYCLES + 4);
+    wait_edge(reset_x() + CLEAR_CYCLES + 3);
   endtask
 
   task automatic start_run();
@@ -836,8 +853,8 @@ module bigfork_ipf_tb;
   longint random_reset_at = -1;
   int random_reset_length = 1;
 
-  // Runs compare lines unsigned and do not wrap through line 0, and the frontier's own wrap is
-  // not fixed by the specification, so random streams stay clear of the top of the line space.
+  // Random streams stay clear of the top of the line space, where runs end. The line_top test
+  // covers it.
   function automatic line_t away_from_wrap(line_t line);
     if (line > line_t'(-64) || line < 64) return fresh_line();
     return line;
@@ -989,10 +1006,10 @@ module bigfork_ipf_tb;
     l2_mode = L2_WORKLOAD;
     ready_mode = READY_HIGH;
     power_on();
-    tick(1);
+    tick(2);
     write_config(2, 32'd16);
     workload_on = 1;
-    window_start = reset_r + CLEAR_CYCLES + 2 + WINDOW_DELAY;
+    window_start = reset_x() + CLEAR_CYCLES + 1 + WINDOW_DELAY;
     wait_edge(window_start + WINDOW_EDGES + 2);
     workload_on = 0;
     lookups_rate = real'(window_blocks) / real'(WINDOW_EDGES);
@@ -1050,8 +1067,10 @@ module bigfork_ipf_tb;
     line_t stale_step_source;
     line_t stale_step_target;
     int from;
+    int limit;
     longint a;
     longint r;
+    longint x;
     start_run();
 
     // traffic with every tag but one held at the L2 and one request waiting
@@ -1099,39 +1118,45 @@ module bigfork_ipf_tb;
     push_pair(base, base + 1);
     for (int i = 1; i < 200; i++) push_pair(base + line_t'(2 * i), base + line_t'(2 * i + 1));
 
-    // exit: R is the next edge; a write at R+1 is dropped and one at R+2 is taken
+    // Exit: R is the next edge. A packet at R+1 is dropped at either end of the release, one at
+    // R+2 is taken only when the reset ends at R+1, and one at R+3 is taken at both ends.
     rst_drive = 1'b1;
     tick(1);
     r = edge_index;
+    x = reset_x();
     packet_queue.delete();
-    write_config(2, 32'd0);
+    write_config(0, 32'h5);
+    write_config(2, 32'd3);
     write_config(3, 32'd2);
     push_event_pair(MISS, base + 5, FIRST_HIT, base + 6);
     push_event_pair(MISS, base + 9, MISS, base + 10);
     tick(2);
-    if (requests.size() != 32) bench_fail("reset: no request may be accepted between A+2 and R+258");
-    wait_edge(r + CLEAR_CYCLES + 2);
+    if (requests.size() != 32) bench_fail("reset: no request may be accepted between A+2 and X+258");
+
+    // the first lines admitted during the clear wait for its end, SEQ_LIMIT of them
+    wait_edge(x + CLEAR_CYCLES + 1);
     from = mark();
-    wait_edge(r + CLEAR_CYCLES + 12);
+    wait_edge(x + CLEAR_CYCLES + 11);
     requested_since(from, seen);
-    run_lines(base + 2, 4, expected);
-    if (seen.size() < 4) bench_fail($sformatf("queue after reset: expected the four lines allocated during the clear, seen %s", line_list(seen)));
+    limit = release_delay ? 4 : 3;
+    run_lines(base + 2, limit, expected);
+    if (seen.size() < limit) bench_fail($sformatf("queue after reset: expected the %0d lines admitted during the clear, seen %s", limit, line_list(seen)));
     else begin
-      while (seen.size() > 4) void'(seen.pop_back());
+      while (seen.size() > limit) void'(seen.pop_back());
       foreach (seen[i]) if (seen[i] != expected[i]) begin
-        bench_fail($sformatf("queue after reset: expected first requests %s, seen %s", line_list(expected), line_list(seen)));
+        bench_fail($sformatf("queue after reset (X=R+%0d): expected first requests %s, seen %s", x - r, line_list(expected), line_list(seen)));
         break;
       end
     end
     fetch_queue.delete();
     wait_idle(20);
 
-    // depth 2 from the write at R+2, SEQ_LIMIT 4 since the write at R+1 was dropped
+    // DEPTH 2 from the write at R+3, at either end
     go_exact();
     probe_line = fresh_line();
     probe(probe_line, from);
     run_lines(probe_line + 1, 2, expected);
-    expect_lines("new run after reset with DEPTH 2 written at R+2", from, expected);
+    expect_lines($sformatf("new run after reset with DEPTH 2 written at R+3 (X=R+%0d)", x - r), from, expected);
     for (int i = 0; i < 2; i++) begin
       probe(stale_source[i], from);
       expect_absent("training request in flight at the reset must be discarded", from, stale_target[i]);
@@ -1190,11 +1215,10 @@ module bigfork_ipf_tb;
     tick(1);
     rst_drive = 1'b1;
     tick(1);
-    r = edge_index;
-    wait_edge(r + CLEAR_CYCLES + 2);
+    wait_edge(reset_x() + CLEAR_CYCLES + 1);
     from = mark();
     tick(40);
-    if (requests.size() - from < 20) bench_fail($sformatf("after a one-edge reset: expected requests to flow from edge R+259, seen %0d in 40 edges", requests.size() - from));
+    if (requests.size() - from < 20) bench_fail($sformatf("after a one-edge reset: expected requests to flow from edge X+258, seen %0d in 40 edges", requests.size() - from));
     fetch_queue.delete();
     wait_idle(20);
   endtask
@@ -1582,6 +1606,37 @@ module bigfork_ipf_tb;
       go_exact();
     end
 
+    // S + 1 + 2^(k+1), with k low ones in S and zeros at bits k and k+1, on both lanes: the carry
+    // of S + 1 stops at bit k, and a step is made. From k = 10 on these sources share one row,
+    // so each is probed as soon as its entry is written.
+    configure(2, 32'd0);
+    go_exact();
+    for (int index = 0; index < 82; index++) begin
+      line_t source;
+      line_t target;
+      int carry;
+      carry = index % 41;
+      source = fresh_line() | ((line_t'(1) << carry) - 1);
+      source[carry] = 1'b0;
+      source[carry + 1] = 1'b0;
+      source[41] = 1'b0;
+      target = source + 1 + (line_t'(1) << (carry + 1));
+      if (index >= 41) push_pair(source, target);
+      else begin
+        push_block(source);
+        push_block(target);
+      end
+      wait_fetch_done();
+      tick(2);
+      push_event(MISS, target);
+      tick(12);
+      probe(source, from);
+      expect_requested($sformatf("step to S + 1 + 2^%0d on lane %0d", carry + 1, index / 41), from, target);
+    end
+    if (!model.exact) bench_fail($sformatf("steps just past S + 1: exact comparison lost (%s)", model.exact_lost));
+    configure(2, 32'd4);
+    go_exact();
+
     // a training write removes the set's results from the recent-lookup buffer
     for (int round = 0; round < 8; round++) begin
       line_t looked [4];
@@ -1804,6 +1859,93 @@ module bigfork_ipf_tb;
     configure(3, 32'd4);
   endtask
 
+  // Refused sequential lines are proposed again. At depth 8 and SEQ_LIMIT 4 a new run proposes
+  // L+1 to L+4, which fill the queue, and the next block's L+5 to L+8 are refused.
+  task automatic test_refill();
+    line_t start;
+    line_t expected [$];
+    line_t table_sources [$];
+    line_t table_targets [$];
+    int from;
+    start_run();
+    configure(3, 32'd8);
+    go_exact();
+
+    // one block every PACE edges from line L on; from two edges a block, L+1 to L+8 come back
+    // before the stream reaches them
+    for (int pace = 1; pace <= 4; pace++) begin
+      start = fresh_line();
+      from = mark();
+      for (int i = 0; i < 16; i++) begin
+        push_block(start + line_t'(i));
+        push_fetch_gap(pace - 1);
+      end
+      wait_fetch_done();
+      wait_idle(20);
+      if (pace > 1) for (int i = 1; i <= 8; i++)
+        expect_requested($sformatf("refused line L+%0d with a block every %0d edges", i, pace), from, start + line_t'(i));
+      if (!model.exact) bench_fail($sformatf("refill, a block every %0d edges: exact comparison lost (%s)", pace, model.exact_lost));
+    end
+
+    // the same with two blocks an edge, and with a loop back into the run
+    for (int pace = 1; pace <= 3; pace++) begin
+      start = fresh_line();
+      for (int i = 0; i < 8; i++) begin
+        push_pair(start + line_t'(2 * i), start + line_t'(2 * i + 1));
+        push_fetch_gap(pace - 1);
+        if (i == 3) begin
+          push_block(start + 2);
+          push_fetch_gap(pace);
+        end
+      end
+      wait_fetch_done();
+      wait_idle(20);
+      if (!model.exact) bench_fail($sformatf("refill, pairs every %0d edges: exact comparison lost (%s)", pace, model.exact_lost));
+    end
+
+    // Lines that find no candidate slot behind table targets are refused as well, and the next
+    // block of the run proposes them again: behind two targets from L+3 on, behind one from L+4.
+    // Bit 9 of those lines is 0 in the first round and 1 in the second.
+    configure(2, 32'd32);
+    configure(3, 32'd4);
+    for (int i = 0; i < 8; i++) begin
+      line_t source;
+      source = fresh_in_bank(i % 4);
+      source[9:6] = (i < 4) ? 4'h0 : 4'hF;
+      if (i >= 4) source[5:2] = 4'h0;
+      table_sources.push_back(source);
+      table_targets.push_back(fresh_line());
+    end
+    teach_batch(table_sources, table_targets);
+    flush_filter();
+    go_exact();
+    for (int round = 0; round < 2; round++) begin
+      line_t second;
+      line_t single;
+      second = table_sources[4 * round + 2];
+      single = table_sources[4 * round + 3];
+      from = mark();
+      push_pair(table_sources[4 * round], second);
+      push_fetch_gap(6);
+      push_block(second + 1);
+      wait_idle(20);
+      run_lines(second + 1, 5, expected);
+      expected.push_front(table_targets[4 * round + 2]);
+      expected.push_front(table_targets[4 * round]);
+      expect_lines($sformatf("sequential lines without a slot behind two table targets, round %0d", round), from, expected);
+      from = mark();
+      push_block(single);
+      push_fetch_gap(6);
+      push_block(single + 1);
+      wait_idle(20);
+      run_lines(single + 1, 5, expected);
+      expected.push_front(table_targets[4 * round + 3]);
+      expect_lines($sformatf("sequential line without a slot behind one table target, round %0d", round), from, expected);
+    end
+    if (!model.exact) bench_fail($sformatf("refill after the candidate stage: exact comparison lost (%s)", model.exact_lost));
+    configure(2, 32'd4);
+  endtask
+
   task automatic measure_lookups(string what, int edges);
     longint start_blocks;
     real rate;
@@ -1855,9 +1997,13 @@ module bigfork_ipf_tb;
       end
       teach_batch(sources, targets);
 
-      // answered lines into the buffer, targets never requested
+      // Answered lines into the buffer, targets never requested. The first goes in beside a line
+      // of another bank, so that two results enter the buffer in one cycle, and two single results
+      // follow. All four entries are then in use, and the first answered line is the oldest.
       configure(0, 32'hC);
-      foreach (answered[i]) push_block(answered[i]);
+      push_pair(answered[0], fresh_in_bank((bank + 3) % 4));
+      push_block(answered[1]);
+      push_block(fresh_in_bank((bank + 1) % 4));
       wait_idle(12);
       configure(0, 32'hD);
 
@@ -1904,6 +2050,67 @@ module bigfork_ipf_tb;
     wait_idle(20);
   endtask
 
+  // A block written into a queue slot is matched against the buffer by its own line, not by
+  // what the slot held before. Slot 3 is left holding a buffered line S, whose target has never
+  // been requested. A lone block then takes slot 0, so the next pair lands on slots 1 and 2,
+  // and lane 1 in slot 2 waits a cycle behind lane 0 for their bank: it must read the bank and
+  // find nothing.
+  task automatic stale_slot_line();
+    line_t buffered;
+    line_t buffered_target;
+    line_t sources [$];
+    line_t targets [$];
+    int from;
+    buffered = fresh_in_bank(0);
+    buffered_target = fresh_line();
+    sources.push_back(buffered);
+    targets.push_back(buffered_target);
+    teach_batch(sources, targets);
+    configure(0, 32'hC);
+    push_pair(fresh_in_bank(1), fresh_in_bank(2));
+    push_pair(fresh_in_bank(3), buffered);
+    wait_idle(12);
+    configure(0, 32'hD);
+    from = mark();
+    push_block(fresh_in_bank(1));
+    push_pair(fresh_in_bank(2), fresh_in_bank(2));
+    wait_idle(20);
+    expect_absent("untrained lines in queue slots that held a buffered line", from, buffered_target);
+    configure(0, 32'hF);
+  endtask
+
+  // The buffer keeps the results of the last four bank reads, two of them from one cycle. Line
+  // Z then waits behind three untrained lines of its bank and is answered by the buffer, so its
+  // target comes a cycle ahead of that of line W, looked up two edges later in a lower bank.
+  task automatic buffer_holds_four();
+    line_t answered;
+    line_t later;
+    line_t sources [$];
+    line_t targets [$];
+    line_t expected [$];
+    int from;
+    answered = fresh_in_bank(2);
+    later = fresh_in_bank(0);
+    sources = '{answered, later};
+    targets = '{fresh_line(), fresh_line()};
+    teach_batch(sources, targets);
+    configure(0, 32'hC);
+    push_pair(answered, fresh_in_bank(1));
+    push_block(fresh_in_bank(3));
+    push_block(fresh_in_bank(0));
+    wait_idle(12);
+    configure(0, 32'hD);
+    from = mark();
+    push_pair(fresh_in_bank(2), fresh_in_bank(2));
+    push_pair(fresh_in_bank(2), answered);
+    push_fetch_gap(1);
+    push_block(later);
+    wait_idle(20);
+    expected = '{targets[0], targets[1]};
+    expect_lines("line answered by the buffer after two results entered it in one cycle", from, expected);
+    configure(0, 32'hF);
+  endtask
+
   task automatic test_bank_loop();
     line_t x;
     line_t y;
@@ -1915,6 +2122,8 @@ module bigfork_ipf_tb;
     start_run();
     model.release_exact();
     answers_with_bank_results();
+    stale_slot_line();
+    buffer_holds_four();
 
     // X, Y, X with one bank
     x = fresh_in_bank(2);
@@ -2259,7 +2468,11 @@ module bigfork_ipf_tb;
     finish_epoch(16);
     probe_depth(1, "after 15 useful hits and one first hit sampled at the handshake edge of its line");
 
-    // epoch 10: adaptive depth off, then DEPTH writes
+    // epoch 10: nothing found at depth 1 leaves the depth at 1
+    finish_epoch(0);
+    probe_depth(1, "after an epoch with nothing found at depth 1");
+
+    // epoch 11: adaptive depth off, then DEPTH writes
     configure(0, 32'h7);
     build_region(region, 1);
     for (int i = 0; i < 40; i++) push_event(MISS, region[i]);
@@ -2269,6 +2482,120 @@ module bigfork_ipf_tb;
     probe_depth(3, "after DEPTH 3");
     configure(3, 32'd0);
     probe_depth(1, "after DEPTH 0");
+    configure(0, 32'hF);
+  endtask
+
+  // RECORD RACE
+
+  // read edge against handshake edge h, as text
+  function automatic string read_at(int offset);
+    if (offset == 0) return "at edge h";
+    return $sformatf("at edge h%s%0d", (offset < 0) ? "+" : "-", (offset < 0) ? -offset : offset);
+  endfunction
+
+  // Times a handshake against an event on the same record index: the event is sampled at edge
+  // k and read at k+2, and the request waiting at the output is accepted at edge k+2+offset.
+  task automatic race(bit kind, line_t line, int offset, line_t waiting);
+    longint k;
+    longint h;
+    longint last;
+    int from;
+    from = mark();
+    k = edge_index + 6;
+    h = k + 2 + offset;
+    last = (k > h) ? k : h;
+    while (edge_index < last) begin
+      if (edge_index + 1 == k) push_event(kind, line);
+      if (edge_index + 1 == h) ready_once = 1;
+      tick(1);
+    end
+    if (requests.size() != from + 1 || requests[from].line != waiting || requests[from].at != h)
+      bench_fail($sformatf("record race: expected the handshake of line %h at edge h=%0d, with the read of the event %s", waiting, h, read_at(offset)));
+  endtask
+
+  task automatic present(line_t block, line_t expected);
+    ready_mode = READY_LOW;
+    push_block(block);
+    wait_fetch_done();
+    tick(10);
+    if (!last_req_valid || l2_req_line != expected) bench_fail($sformatf("record race: expected line %h waiting at the output", expected));
+  endtask
+
+  // Lines A and B share line[8:0]. A's record is valid, an event on A is read, and B's request is
+  // accepted at every offset around that read. B's record must stay valid, so that its first hit
+  // is counted useful, or, for a table target, sets the entry's useful bit.
+  task automatic test_records();
+    line_t region [$];
+    line_t a_lines [8];
+    int offsets [8];
+    int from;
+    offsets = '{-5, -4, -3, -2, -1, 0, 1, 2};
+    start_run();
+    configure(2, 32'd32);
+
+    // sequential B: the event on A (a demand miss) counts as late only when read at or before
+    // h+2, which an epoch of 31 other late events shows, and B's first hit then completes 16 useful
+    for (int i = 0; i < 8; i++) begin
+      line_t a;
+      line_t b;
+      bit counted;
+      int base;
+      configure(3, 32'd3);
+      if (i % 3 == 0) build_region(region, 3);
+      base = (i % 3) * 46;
+      go_exact();
+      a = fresh_line();
+      a[8:0] = 9'(300 + 8 * i);
+      b = a + (line_t'(1 + below(4096)) << 9);
+      probe(a - 1, from);
+      expect_requested("record of line A", from, a);
+      present(b - 1, b);
+      race(MISS, a, offsets[i], b);
+      ready_mode = READY_HIGH;
+      wait_idle(12);
+      counted = offsets[i] >= -2;
+      for (int j = 0; j < 31; j++) push_event(MISS, region[base + j]);
+      finish_epoch(32);
+      probe_depth(counted ? 4 : 3, $sformatf("after 31 late events and a demand miss on A read %s, B accepted at h", read_at(offsets[i])));
+      push_event(FIRST_HIT, b);
+      for (int j = 31; j < 46; j++) push_event(FIRST_HIT, region[base + j]);
+      finish_epoch(16);
+      probe_depth(counted ? 4 : 3, $sformatf("after 15 useful events and the first hit on B, accepted at h with the read on A %s", read_at(offsets[i])));
+    end
+
+    // table B: its first hit sets the useful bit of its way, which then outlives way 1
+    configure(3, 32'd4);
+    for (int i = 0; i < 8; i++) begin
+      a_lines[i] = fresh_line();
+      a_lines[i][8:0] = 9'(400 + 8 * i);
+      probe(a_lines[i] - 1, from);
+      expect_requested("record of line A", from, a_lines[i]);
+    end
+    configure(0, 32'hD);
+    for (int i = 0; i < 8; i++) begin
+      line_t sources [5];
+      line_t targets [5];
+      int row;
+      row = (37 * i + 11) % 256;
+      for (int w = 0; w < 5; w++) begin
+        sources[w] = line_at(i % 4, row, 19'h100 + w);
+        targets[w] = fresh_line();
+      end
+      targets[0][8:0] = a_lines[i][8:0];
+      for (int w = 0; w < 4; w++) teach(sources[w], targets[w]);
+      go_exact();
+      present(sources[0], targets[0]);
+      race(MISS, a_lines[i], offsets[i], targets[0]);
+      ready_mode = READY_HIGH;
+      wait_idle(12);
+      push_event(FIRST_HIT, targets[0]);
+      wait_idle(30);
+      teach(sources[4], targets[4]);
+      probe(sources[1], from);
+      expect_absent($sformatf("useful bit of table target B, accepted at h with the read on A %s, so way 1 is replaced", read_at(offsets[i])), from, targets[1]);
+      probe(sources[4], from);
+      expect_requested("new entry in way 1", from, targets[4]);
+    end
     configure(0, 32'hF);
   endtask
 
@@ -2545,6 +2872,23 @@ module bigfork_ipf_tb;
     start_run();
     go_exact();
     run_decisions();
+
+    // Lane 0 extends the run by one line and lane 1 falls back inside it, with lane 0 at the end
+    // of a 16-line group: the unit proposes from lane 0's line + 1 up to lane 1's line + D.
+    begin
+      line_t end_of_group;
+      end_of_group = fresh_line() | 42'hF;
+      end_of_group[41] = 1'b0;
+      go_exact();
+      from = mark();
+      push_block(end_of_group - 5);
+      push_fetch_gap(6);
+      push_pair(end_of_group, end_of_group - 2);
+      wait_idle(20);
+      expected = '{end_of_group - 4, end_of_group - 3, end_of_group - 2, end_of_group - 1, end_of_group + 1, end_of_group + 2};
+      expect_lines("lane 1 behind lane 0 at the end of a 16-line group", from, expected);
+    end
+
     configure(3, 32'd1);
     go_exact();
 
@@ -2552,7 +2896,7 @@ module bigfork_ipf_tb;
     b = fresh_line();
     held_lines.push_back(b + 1);
     probe(b, from);
-    expected.push_back(b + 1);
+    expected = '{b + 1};
     expect_lines("first allocation of the window line", from, expected);
     for (int i = 0; i < FILTER_ENTRIES - 1; i++) begin
       push_block(fresh_line());
@@ -2596,7 +2940,8 @@ module bigfork_ipf_tb;
     expected = '{x + 1, x + 2, x + 3, x + 4, s + 1, s + 2, s + 3};
     expect_lines("table target equal to the fourth line admitted on the previous edge", from, expected);
 
-    // the filter window at every alignment of its ring, with one to four lines written a cycle
+    // The filter window at every alignment of its ring, with one to four lines written a cycle.
+    // Blocks x - 1 and x then propose every line of the first block again.
     for (int depth = 1; depth <= 4; depth++) begin
       configure(3, 32'(depth));
       go_exact();
@@ -2606,6 +2951,7 @@ module bigfork_ipf_tb;
         push_block(x);
         push_fetch_gap(2);
         push_block(x - 1);
+        push_block(x);
         wait_idle(12);
         run_lines(x + 1, depth, expected);
         expected.push_back(x);
@@ -2697,8 +3043,67 @@ module bigfork_ipf_tb;
     from = mark();
     push_block(x + 1);
     wait_idle(14);
-    expected = '{x + 5};
-    expect_lines("sequential lines that did not fit are not proposed again", from, expected);
+    expected = '{x + 3, x + 4, x + 5};
+    expect_lines("sequential lines that did not fit are proposed again by the next block of the run", from, expected);
+  endtask
+
+  // Lines at the top of the 42-bit line space. Line arithmetic wraps through line 0, while the
+  // unsigned compares of the run rule end a run there.
+  task automatic test_line_top();
+    line_t top;
+    line_t seen [$];
+    line_t expected [$];
+    int from;
+    top = '1;
+    start_run();
+    configure(2, 32'd32);
+    configure(3, 32'd8);
+    go_exact();
+
+    // a stream through the top, a block every other edge, asks for every line once
+    from = mark();
+    for (int i = -9; i <= 5; i++) begin
+      push_block(line_t'(i));
+      push_fetch_gap(1);
+    end
+    wait_idle(20);
+    requested_since(from, seen);
+    for (int i = -8; i <= 13; i++) expect_requested($sformatf("line %0d from the top in a stream through line 0", i), from, line_t'(i));
+    if (seen.size() != 22) bench_fail($sformatf("stream through line 0: expected 22 requests, seen %s", line_list(seen)));
+
+    // runs that start on each of the last eight lines
+    configure(3, 32'd4);
+    for (int back = 0; back < 8; back++) begin
+      flush_filter();
+      go_exact();
+      probe(top - line_t'(back), from);
+      run_lines(top - line_t'(back) + 1, 4, expected);
+      expect_lines($sformatf("new run %0d lines below the top", back), from, expected);
+    end
+
+    // a step from the line below the top to line 0 is a discontinuity and trains
+    flush_filter();
+    go_exact();
+    teach(top - 1, '0);
+    flush_filter();
+    probe(top - 1, from);
+    if (requests.size() == from || requests[from].line != '0)
+      bench_fail("step from the line below the top to line 0: expected line 0 as a table target first");
+
+    // lane 0 on the top line extends the run to F = top, so F + 1 is 0 and lane 1 a few lines
+    // behind starts a run of its own
+    flush_filter();
+    go_exact();
+    from = mark();
+    push_block(top - 5);
+    push_fetch_gap(6);
+    push_pair(top, top - 2);
+    wait_idle(20);
+    expected = '{top - 4, top - 3, top - 2, top - 1, top, '0, 1};
+    expect_lines("lane 1 behind lane 0 on the top line", from, expected);
+
+    if (!model.exact) bench_fail($sformatf("line space top: exact comparison lost (%s)", model.exact_lost));
+    configure(2, 32'd4);
   endtask
 
   task automatic test_random();
@@ -2766,9 +3171,59 @@ module bigfork_ipf_tb;
 
   // MAIN
 
+  // Bench settings that a test may change, restored before the next test of the same run.
+  task automatic bench_defaults();
+    ready_mode = READY_HIGH;
+    ready_percent = 100;
+    ready_once = 0;
+    l2_mode = L2_FIXED;
+    l2_latency = 12;
+    l2_latency_min = 1;
+    l2_latency_max = 200;
+    held_lines.delete();
+    workload_on = 0;
+    random_on = 0;
+    exact_random_on = 0;
+    model.release_exact();
+  endtask
+
+  function automatic longint edge_budget(string name);
+    case (name)
+      "events": return 14000;
+      "training": return 20000;
+      "records": return 16000;
+      default: return 12000;
+    endcase
+  endfunction
+
+  task automatic run_test(string name);
+    bench_defaults();
+    case (name)
+      "workload": test_workload();
+      "hit_latency": test_hit_latency();
+      "reset": test_reset();
+      "training": test_training();
+      "priority": test_priority();
+      "refill": test_refill();
+      "bank_loop": test_bank_loop();
+      "events": test_events();
+      "records": test_records();
+      "tags": test_tags();
+      "config": test_config();
+      "filter": test_filter();
+      "line_top": test_line_top();
+      "random": test_random();
+      default: bench_fail($sformatf("unknown test '%s'", name));
+    endcase
+  endtask
+
+  // +test=NAME, or several names with commas between them, run in order
   initial begin
+    string names [$];
+    int first;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("reset_sync_late=%d", release_delay));
     verbose = $test$plusargs("verbose");
     rng = rng ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
     void'(random64());
@@ -2776,28 +3231,18 @@ module bigfork_ipf_tb;
     random_cursor = fresh_line();
     model = new(FILTER_ENTRIES);
     model.trace = $test$plusargs("trace");
+    model.release_delay = release_delay;
     for (int t = 0; t < TAGS; t++) freed_edge[t] = -1000;
-    case (test_name)
-      "workload": max_edges = 12000;
-      "events": max_edges = 14000;
-      "training": max_edges = 16000;
-      "random": max_edges = 12000;
-      default: max_edges = 12000;
-    endcase
-    case (test_name)
-      "workload": test_workload();
-      "hit_latency": test_hit_latency();
-      "reset": test_reset();
-      "training": test_training();
-      "priority": test_priority();
-      "bank_loop": test_bank_loop();
-      "events": test_events();
-      "tags": test_tags();
-      "config": test_config();
-      "filter": test_filter();
-      "random": test_random();
-      default: bench_fail($sformatf("unknown test '%s'", test_name));
-    endcase
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+    max_edges = 0;
+    foreach (names[i]) max_edges += edge_budget(names[i]);
+    foreach (names[i]) run_test(names[i]);
     tick(4);
     finish_run();
   end

@@ -118,6 +118,7 @@ class ipf_model;
   longint reset_a;
   longint reset_r;
   bit rst_prev;
+  int release_delay;                    // 1 when the synchronizer releases one edge late
 
   bit [3:0] enable;
   bit [1:0] threshold;
@@ -151,6 +152,10 @@ class ipf_model;
   bit seq_known;
 
   cand_t flight [16][$];
+  line_t flight_dropped [16][$];        // sequential lines that found no candidate slot
+  bit refusal_valid;
+  line_t refusal_line;                  // lowest sequential line refused at this edge's admission
+  bit seq_new_run;
   cand_t queue[$];
   longint queue_at[$];
   cand_t output_buffer[$];              // two-entry L2 output buffer, oldest entry presented
@@ -201,6 +206,7 @@ class ipf_model;
     reset_a = -1;
     reset_r = -1;
     rst_prev = 1;
+    release_delay = 0;
     epochs_done = 0;
     last_epoch_result = 0;
     table_requests = 0;
@@ -255,7 +261,13 @@ class ipf_model;
     seq_start = '0;
     seq_frontier = '0;
     seq_known = 1;
-    for (int i = 0; i < 16; i++) flight[i].delete();
+    for (int i = 0; i < 16; i++) begin
+      flight[i].delete();
+      flight_dropped[i].delete();
+    end
+    refusal_valid = 0;
+    refusal_line = '0;
+    seq_new_run = 0;
     queue.delete();
     queue_at.delete();
     output_buffer.delete();
@@ -290,26 +302,31 @@ class ipf_model;
     recent_late.delete();
   endfunction
 
+  // last edge of the internal reset, X
+  function longint reset_x();
+    return reset_r + 1 + release_delay;
+  endfunction
+
   function bit regs_in_reset(longint e);
     if (reset_a < 0) return 0;
     if (reset_r < reset_a) return e >= reset_a + 2;
-    return e >= reset_a + 2 && e <= reset_r + 1;
+    return e >= reset_a + 2 && e <= reset_x();
   endfunction
 
   function bit ports_ignored(longint e);
     if (reset_a < 0) return 0;
     if (reset_r < reset_a) return e >= reset_a + 1;
-    return e >= reset_a + 1 && e <= reset_r + 1;
+    return e >= reset_a + 1 && e <= reset_x();
   endfunction
 
   function bit clear_running(longint e);
     if (reset_r < 0 || reset_r < reset_a) return reset_a >= 0;
-    return e >= reset_r + 2 && e <= reset_r + CLEAR_CYCLES + 1;
+    return e >= reset_x() + 1 && e <= reset_x() + CLEAR_CYCLES;
   endfunction
 
   function longint clear_end();
     if (reset_r < 0 || reset_r < reset_a) return 64'h7fff_ffff_ffff;
-    return reset_r + CLEAR_CYCLES + 1;
+    return reset_x() + CLEAR_CYCLES;
   endfunction
 
   function bit load_allowed(longint e);
@@ -574,6 +591,7 @@ class ipf_model;
         seq_valid = 1;
         seq_start = lines[i];
         seq_frontier = lines[i];
+        seq_new_run = 1;
       end
       last = lines[i];
     end
@@ -629,6 +647,9 @@ class ipf_model;
     if (!seq_known) check_run_known(lookups);
     if (!depth_known || (lookups.size() == 2 && lookups[0][1:0] == lookups[1][1:0])) seq_known = 0;
 
+    // Without an exact queue the refusals that move the frontier back are not known.
+    if (!exact) seq_known = 0;
+
     // table results
     foreach (lookups[i]) begin
       cand_t hit;
@@ -649,8 +670,12 @@ class ipf_model;
     // sequential proposals
     sequential(lookups, proposals);
     foreach (hits[i]) slots.push_back(hits[i]);
-    if (enable[1]) foreach (proposals[i]) if (slots.size() < 4) slots.push_back(proposals[i]);
-    while (slots.size() > 4) void'(slots.pop_back());
+    if (enable[1]) begin
+      foreach (proposals[i]) begin
+        if (slots.size() < 4) slots.push_back(proposals[i]);
+        else flight_dropped[(now + ADMIT_EDGES) % 16].push_back(proposals[i].line);
+      end
+    end
     foreach (slots[i]) flight[(now + ADMIT_EDGES) % 16].push_back(slots[i]);
     if (trace) begin
       string text;
@@ -679,12 +704,17 @@ class ipf_model;
 
   function void allocate();
     cand_t slots [$];
+    line_t refused [$];
     int waiting;
     int admitted;
+    int highest;
     slots = flight[now % 16];
+    refused = flight_dropped[now % 16];
     flight[now % 16].delete();
+    flight_dropped[now % 16].delete();
     waiting = queue.size();
     admitted = 0;
+    highest = -1;
     // every slot is checked against the filter as it stood at the start of the cycle
     foreach (slots[i]) begin
       bit drop;
@@ -698,9 +728,32 @@ class ipf_model;
       queue_at.push_back(now);
       if (trace) $display("trace %0d: allocate %h (waiting %0d, admitted %0d)", now, slots[i].line, waiting, admitted);
       admitted++;
+      highest = i;
     end
     for (int i = queue.size() - admitted; i < queue.size(); i++) filter.push_back(queue[i].line);
     while (filter.size() > filter_entries) void'(filter.pop_front());
+
+    // Sequential lines above the highest allocated slot are refused when room or SEQ_LIMIT ran
+    // out, whether or not the filter dropped them, and so are those that found no slot.
+    if (waiting + admitted >= QUEUE_ENTRIES || waiting + admitted >= seq_limit_effective())
+      for (int i = highest + 1; i < slots.size(); i++) if (!slots[i].from_table) refused.push_back(slots[i].line);
+    refusal_valid = refused.size() > 0;
+    if (refusal_valid) begin
+      refusal_line = refused[0];
+      foreach (refused[i]) if (refused[i] < refusal_line) refusal_line = refused[i];
+      if (trace) $display("trace %0d: refused from %h", now, refusal_line);
+    end
+  endfunction
+
+  // The lowest refused line moves the frontier back after this edge's lookups, if the run
+  // that held it before them is still going.
+  function void take_refusal(bit run_valid, line_t run_start, line_t run_frontier);
+    if (!refusal_valid) return;
+    refusal_valid = 0;
+    if (run_valid && !seq_new_run && run_start <= refusal_line && refusal_line <= run_frontier) begin
+      seq_frontier = refusal_line - 1;
+      if (trace) $display("trace %0d: frontier back to %h", now, seq_frontier);
+    end
   endfunction
 
   // Loads depend only on registered state: the buffer count and the tags held before this edge.
@@ -784,48 +837,51 @@ class ipf_model;
     records[index].written = now;
   endfunction
 
-  function void tracker_read(int macro, ref int useful_count, ref int late_count, ref int fuzzy);
-    event_t ev;
-    int index;
-    if (event_queue[macro].size() == 0) return;
-    ev = event_queue[macro].pop_front();
-    index = int'(ev.line[8:0]);
-
-    // An event sampled at or before the handshake edge of its record sees the record from before
-    // the handshake, and one sampled three or more edges after it sees the new record. In between
-    // either may be seen.
-    if (records[index].written >= ev.at) begin
-      if (records_prior[index].written >= ev.at - 2 && records_prior[index].written != 0) begin
-        fuzzy++;
-        records[index].source_known = 0;
-      end else if (records_prior[index].valid && records_prior[index].line == ev.line) begin
-        fuzzy++;
-        records[index].source_known = 0;
-      end
-      return;
-    end
-    if (records[index].written >= ev.at - 2) begin
-      fuzzy++;
-      if (records[index].valid && records[index].line == ev.line) records[index].source_known = 0;
-      return;
-    end
-    if (!records[index].valid || records[index].line != ev.line) return;
-    records[index].valid = 0;
-    if (!records[index].source_known) begin
+  // an event read against one record
+  function void use_record(ref record_t record, input event_t ev, ref int useful_count, ref int late_count,
+                           ref int fuzzy);
+    if (!record.valid || record.line != ev.line) return;
+    record.valid = 0;
+    if (trace) $display("trace %0d: record of %h used (table %b, source known %b)", now, ev.line, record.from_table, record.source_known);
+    if (!record.source_known) begin
       fuzzy++;
       if (ev.kind) useful_unknown = 1;
       return;
     end
-    if (!records[index].from_table) begin
+    if (!record.from_table) begin
       if (ev.kind) useful_count++;
       else late_count++;
     end else if (ev.kind && enable_any()[2]) begin
-      if (!records[index].location_known) begin
+      if (!record.location_known) begin
         useful_unknown = 1;
-      end else if (!records[index].useful) begin
-        set_useful(records[index].bank, records[index].row, records[index].way, ev.line, enable[2] == enable_any()[2]);
+      end else if (!record.useful) begin
+        set_useful(record.bank, record.row, record.way, ev.line, enable[2] == enable_any()[2]);
       end
     end
+  endfunction
+
+  function void tracker_read(int macro, ref int useful_count, ref int late_count, ref int fuzzy);
+    event_t ev;
+    int index;
+    longint read_edge;
+    if (event_queue[macro].size() == 0) return;
+    ev = event_queue[macro].pop_front();
+    index = int'(ev.line[8:0]);
+    read_edge = now + 1;
+    if (trace) $display("trace %0d: event on %h read at edge %0d, record %h (valid %b, written at %0d), older %h (valid %b, written at %0d)",
+                        now, ev.line, read_edge, records[index].line, records[index].valid, records[index].written + 3,
+                        records_prior[index].line, records_prior[index].valid, records_prior[index].written + 3);
+
+    // The model pops an event one edge before its read, and a record lands three edges after
+    // its handshake. A write that lands at the read edge leaves nothing to find. A write still
+    // to come leaves the older record to the read, and the newer one keeps its valid bit.
+    if (records[index].written != 0 && records[index].written + 3 == read_edge) return;
+    if (records[index].written != 0 && records[index].written + 3 > read_edge) begin
+      if (records_prior[index].written != 0 && records_prior[index].written + 3 == read_edge) return;
+      use_record(records_prior[index], ev, useful_count, late_count, fuzzy);
+      return;
+    end
+    use_record(records[index], ev, useful_count, late_count, fuzzy);
   endfunction
 
   function int epoch_rule(int useful_count, int late_count);
@@ -867,6 +923,7 @@ class ipf_model;
     agree = (outcome[0] == outcome[1]) && (outcome[0] == outcome[2]) && (outcome[0] == outcome[3]);
     epochs_done++;
     last_epoch_result = epoch_rule(epoch_useful, epoch_late);
+    if (trace) $display("trace %0d: epoch %0d ends with %0d useful and %0d late, depth %0d", now, epochs_done, epoch_useful, epoch_late, depth);
     if (enable[3]) begin
       if (!agree || count_fuzz != 0) depth_known = 0;
       if (last_epoch_result > 0 && depth < 8) depth++;
@@ -927,7 +984,11 @@ class ipf_model;
     queue.delete();
     queue_at.delete();
     output_buffer.delete();
-    for (int i = 0; i < 16; i++) flight[i].delete();
+    for (int i = 0; i < 16; i++) begin
+      flight[i].delete();
+      flight_dropped[i].delete();
+    end
+    refusal_valid = 0;
     filter.delete();
     foreach (issued_lines[i]) filter.push_back(issued_lines[i]);
     if (trace) begin
@@ -955,6 +1016,9 @@ class ipf_model;
     bit [4:0] completion_tag;
     bit completion;
     int waiting;
+    bit run_valid;
+    line_t run_start;
+    line_t run_frontier;
     now = s.edge_index;
 
     // reset edges
@@ -972,7 +1036,7 @@ class ipf_model;
              s.req_valid ? $sformatf("line %h", s.req_line) : "none"));
         lose_exact("mismatch");
       end
-      if (!s.fb_ready && now >= reset_r + 2 && reset_r > reset_a)
+      if (!s.fb_ready && now >= reset_x() + 1 && reset_r > reset_a)
         fail("fb_ready low with no lookup contention: expected high");
     end
 
@@ -1042,7 +1106,12 @@ class ipf_model;
     end
 
     // fetch blocks, then demand misses so that this edge's steps are seen as uncertain matches
-    if (!regs_in_reset(now)) accept_blocks(s.fb_valid & {2{s.fb_ready}}, s.fb_line0, s.fb_line1);
+    run_valid = seq_valid;
+    run_start = seq_start;
+    run_frontier = seq_frontier;
+    seq_new_run = 0;
+    accept_blocks(s.fb_valid & {2{s.fb_ready}}, s.fb_line0, s.fb_line1);
+    take_refusal(run_valid, run_start, run_frontier);
     if (!ports_ignored(now) && enable_any()[2]) begin
       if (s.ic_valid[0] && s.ic_kind[0] == 1'b0) demand_miss(s.ic_line0, enable[2] == enable_any()[2]);
       if (s.ic_valid[1] && s.ic_kind[1] == 1'b0) demand_miss(s.ic_line1, enable[2] == enable_any()[2]);
