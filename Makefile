@@ -3,15 +3,17 @@ CONFIG := signoff/bigfork_ipf.toml
 SIGNOFF_OUT := build/signoff
 
 include flow/flow.mk
+include flow/handoff.mk
+include scripts/checks.mk
 
 # FUNCTION
 # The bench, coverage and mutants need only the sources.
-.PHONY: bench mutants
+.PHONY: bench function
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
-mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/mutants
+function:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # EARLY SIGN-OFF
 # Constraints and taps of the placed design in every mode and corner.
@@ -21,7 +23,18 @@ early: place
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
-ci: mutants flow-check check-floorplan check-floorplan-fault early
+ci: function flow-check check-floorplan check-floorplan-fault early
+
+# SIGN-OFF
+# Every stage from synthesis to GDS reruns where its inputs changed, so from a clean checkout this rebuilds
+# everything. The command judges both modes at every corner; the project's own checks follow, and both run
+# to the end so that every miss is seen.
+.PHONY: signoff
+signoff: finish handoff
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/bigfork_ipf; status=$$?; \
+	$(MAKE) -k own-checks; own=$$?; \
+	echo "make signoff: signoff exit $$status, own checks exit $$own"; \
+	test $$status -eq 0 -a $$own -eq 0
 
 .PHONY: clean
 clean:

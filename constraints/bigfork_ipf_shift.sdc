@@ -34,6 +34,8 @@ set_output_delay {*}$outside -min 0 $outputs
 
 # RESET
 # rst_n is asynchronous and reaches only the first stage of the two-flop synchronizer u_reset_sync.
-# Its path is bounded to one period, input delay included, and it has no hold relation to keep.
-set_max_delay -ignore_clock_latency $period -from [get_ports rst_n]
+# Its input delay counts from the mean clock arrival, about 0.45 ns after the tree is built, while the
+# bound ignores latency, so the bound is two periods: the half-period budget and the latency leave about
+# one period for the input buffer and wire. It has no hold relation to keep.
+set_max_delay -ignore_clock_latency [expr {2 * $period}] -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -123,7 +123,14 @@ Power and physical
   is held to 2% of the supply on each rail. It is the only level, so it uses
   the whole budget. A parent that adds its own grid drop must share the 2%
   out between the levels, since the drops add.
+* The core must bring M8 supply straps across the block and land them on the
+  block's M7 supply pins, one VDD and VSS pair every 21.6 um, VSS 2 um above
+  VDD, the first VDD 2.24 um above the die's south edge. The block's drop
+  figures hold for those landing points only. Fed at the block's edge alone,
+  the drop exceeds 100 mV.
 * The northeast corner of the block has a 30 x 30 um keep-out for the core's
-  droop detector and process monitor. It has no placement, no routing on M1 to
-  M4, and no pins.
+  droop detector and process monitor. It runs out to the die corner and holds
+  no cell, pin, rail, strap or wire of the block on any layer from M1 to M7,
+  and the block's LEF leaves it free, so the monitors and their wiring may use
+  any layer there.
 * Signals use M2 to M7.

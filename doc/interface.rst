@@ -290,5 +290,7 @@ values. Requests that the L2 accepted before the reset are forgotten by the
 block. The integration notes require the L2 to complete or drop them before
 edge R + 258, which is X + 257 at the earlier end.
 
-Control outputs (``fb_ready``, ``l2_req_valid``, ``scan_out``) are never
-unknown from edge A + 2 on, whatever the state before the reset.
+Control outputs (``fb_ready``, ``l2_req_valid``) are never unknown from edge
+A + 2 on, whatever the state before the reset. ``scan_out`` shows the last
+flop of a scan chain, which need not have a reset, so it is defined only in
+shift mode.

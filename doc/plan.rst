@@ -205,7 +205,9 @@ After a cycle's lookups (the unit proposes nothing in a cycle without one),
 with L the last lookup's line and D the current depth, the unit proposes the
 lines from F + 1 to the smaller of L + D and F + 4, in ascending order, and
 sets F to the last line proposed. It proposes nothing when F + 1 > L + D. The
-compares are unsigned, so a run does not wrap through line 0. So a new run
+run compares are unsigned, so a run does not continue through line 0. The
+proposed lines are counted modulo 2^42, so a block within D lines of the top
+line is followed by lines from line 0 on. So a new run
 proposes up to four lines at once and catches up to L + D over the following
 cycles, a straight run at two blocks a cycle proposes two new lines a cycle,
 and a loop back into the run proposes nothing. Line arithmetic is modulo 2^42.
@@ -753,8 +755,10 @@ at RTL freeze.
 * Banks 0 and 1 are flush with the north edge, banks 2 and 3 with the south
   edge, so no short rows form beside them. The 30 x 30 um keep-out at the
   northeast corner holds the core's droop detector and process monitor. It is
-  a hard placement blockage with a routing blockage on M1 to M4 and no pins,
-  and it sets bank 1's east limit.
+  a hard placement blockage with routing obstructions on every layer from M1
+  to M7, out to the die corner, so it holds no cell, pin, rail, strap or
+  signal wire of the block. The hand-off LEF leaves it free on every layer for
+  the monitors and their wiring. It sets bank 1's east limit.
 * The central band, about 90 um tall, holds the logic in data-flow order from
   the west pins to the east pins. The filter and queue form one compact region
   near the east edge, so the L4 loop is short. The record cluster sits in the
@@ -768,13 +772,26 @@ at RTL freeze.
 Power and clock tree
 ====================
 
-The grid has M1 and M2 rails, M5 and M6 straps over the whole core, each
-macro's M4 supply pins joined by M5, and M7 straps that carry the block's
-supply pins. Static IR drop is limited to 2% per rail, 14 mV at 0.7 V at the
-typical corner. The load is 3 mW for each macro, 60 mW for all 20, plus the
-logic's power on the sustained workload. The grid is frozen for the 1.0 GHz
-revision, so it is sized for that revision's power and ECO margin, which means
-about 13.5 mV or less at 960 MHz. The block is one level, so it takes the
+The grid has M1 and M2 rails on every row and M5, M6 and M7 straps in VDD and
+VSS pairs every 5.4 um over the whole core, except the keep-out. The M7 straps
+are the block's supply pins. Each macro's M4 supply pins are joined by the M5
+straps. Over the four record macros, which draw the most current per area,
+extra M5 and M6 pairs run every 1.08 um. Static IR drop is limited to 2% per
+rail, 14 mV at 0.7 V at the typical corner. The load is each macro's Liberty
+power plus 3 mW, and the logic's power on the sustained workload. The grid is
+frozen for the 1.0 GHz revision, so it is sized for that revision's power and
+ECO margin, which means about 13.5 mV or less at 960 MHz.
+
+The core feeds the block through its own M8 straps, which cross the block and
+land on the M7 pins in a VDD and VSS pair every 21.6 um, VSS 2 um above VDD,
+starting 2.24 um above the die's south edge. Those landing points are the
+sources of the drop analysis (flow/pdn.tcl writes them for sign-off). For the
+netlist of run p5, placed on this grid without a clock tree, OpenROAD's
+analyze_power_grid estimated 8.9 mV on VDD and 9.9 mV on VSS at 1.0 GHz,
+worst at the record macros. With the pairs moved by
+a quarter or half pitch the drop reached 13.8 mV, and fed only at the block's
+edge it exceeded 100 mV, so the positions are part of the integration
+requirement. The block is one level, so it takes the
 whole 2%. In a hierarchy the drops of the levels add and the limit would be
 shared out between them.
 

@@ -107,7 +107,8 @@ check-floorplan: place
 	    > $(FLOW_BUILD)/logs/check_floorplan.log 2>&1; status=$$?; \
 	    grep "^check floorplan:\|^CHECK FLOORPLAN" $(FLOW_BUILD)/logs/check_floorplan.log; exit $$status
 
-# A table macro moved into the keep-out and a fetch pin moved to the east edge must fail the check.
+# A table macro moved into the keep-out and a fetch pin moved to the east edge must fail the check, and so
+# must a strap and a signal wire drawn into the keep-out.
 check-floorplan-fault: place
 	@mkdir -p $(FLOW_BUILD)/fault
 	@FAULT_DB=$(FLOW_BUILD)/fault/moved.odb $(OPENROAD) -no_init -no_splash -db $(FLOW_BUILD)/3_4_placed.odb \
@@ -118,8 +119,81 @@ check-floorplan-fault: place
 	@grep -q "^CHECK FLOORPLAN FAIL" $(FLOW_BUILD)/logs/fault_check.log || \
 	    { echo "check-floorplan-fault: the check stopped without its verdict"; tail $(FLOW_BUILD)/logs/fault_check.log; exit 1; }
 	@grep "^check floorplan: FAIL" $(FLOW_BUILD)/logs/fault_check.log
+	@FAULT_DB=$(FLOW_BUILD)/fault/keepout.odb $(OPENROAD) -no_init -no_splash -db $(FLOW_BUILD)/3_4_placed.odb \
+	    -exit tests/faults/keepout_wired.tcl > $(FLOW_BUILD)/logs/fault_keepout_build.log 2>&1
+	@if $(OPENROAD) -no_init -no_splash -db $(FLOW_BUILD)/fault/keepout.odb -exit scripts/check_floorplan.tcl \
+	    > $(FLOW_BUILD)/logs/fault_keepout_check.log 2>&1; then \
+	    echo "check-floorplan-fault: the check passed a wired keep-out"; exit 1; fi
+	@grep -q "^check floorplan: FAIL keepout.*wire of VDD inside" $(FLOW_BUILD)/logs/fault_keepout_check.log || \
+	    { echo "check-floorplan-fault: the keep-out fault was not found"; tail $(FLOW_BUILD)/logs/fault_keepout_check.log; exit 1; }
+	@grep "^check floorplan: FAIL" $(FLOW_BUILD)/logs/fault_keepout_check.log
 	@echo "check-floorplan-fault: the check failed as it should"
 
 # WHOLE FLOW
 .PHONY: flow
 flow: place place-report place-picture flow-check check-floorplan check-floorplan-fault
+
+# CLOCK TREE AND ROUTING STAGES
+.PHONY: cts route-global route-detail eco finish
+cts: place
+	@FLOW_BUILD=$(FLOW_BUILD) $(STAGE) cts $(FLOW_BUILD)/4_1_cts.odb \
+	    "$(FLOW_BUILD)/3_4_placed.odb flow/cts.tcl flow/clock_balance.tcl $(FLOW_COMMON)" "" $(RUN_OPENROAD) flow/cts.tcl
+	@grep "^cts:\|^clock balance:" $(FLOW_BUILD)/logs/cts.log | tail -n 4
+
+route-global: cts
+	@FLOW_BUILD=$(FLOW_BUILD) $(STAGE) global_route $(FLOW_BUILD)/5_1_global_route.odb \
+	    "$(FLOW_BUILD)/4_1_cts.odb flow/global_route.tcl flow/clock_balance.tcl $(FLOW_COMMON)" "" \
+	    $(RUN_OPENROAD) flow/global_route.tcl
+	@awk '/GRT-0096/ {table = ""; keep = 1} keep {table = table $$0 "\n"} keep && /^Total/ {keep = 0} \
+	    END {printf "global route, usage and overflow by layer, first pass (incremental passes report overflow only):\n%s", table}' \
+	    $(FLOW_BUILD)/logs/global_route.log > $(FLOW_BUILD)/reports/5_1_global_route_route.txt
+	@grep "^global route:" $(FLOW_BUILD)/logs/global_route.log
+	@cat $(FLOW_BUILD)/reports/5_1_global_route_route.txt
+
+route-detail: route-global
+	@FLOW_BUILD=$(FLOW_BUILD) $(STAGE) detail_route $(FLOW_BUILD)/5_2_detail_route.odb \
+	    "$(FLOW_BUILD)/5_1_global_route.odb flow/detail_route.tcl $(FLOW_COMMON)" "" $(RUN_OPENROAD) flow/detail_route.tcl
+	@cat $(FLOW_BUILD)/reports/5_2_detail_route_route.txt
+
+# The ECO round repairs what the extracted routed database still misses, and copies it when nothing does.
+eco: route-detail
+	@FLOW_BUILD=$(FLOW_BUILD) $(STAGE) eco $(FLOW_BUILD)/5_3_eco.odb \
+	    "$(FLOW_BUILD)/5_2_detail_route.odb $(FLOW_BUILD)/5_2_detail_route.spef flow/eco.tcl $(FLOW_COMMON)" "" \
+	    $(RUN_OPENROAD) flow/eco.tcl
+	@cat $(FLOW_BUILD)/reports/5_3_eco_route.txt
+
+finish: eco
+	@FLOW_BUILD=$(FLOW_BUILD) $(STAGE) finish $(FLOW_BUILD)/6_final.odb \
+	    "$(FLOW_BUILD)/5_3_eco.odb flow/finish.tcl $(FLOW_COMMON)" "" $(RUN_OPENROAD) flow/finish.tcl
+	@FLOW_BUILD=$(FLOW_BUILD) $(STAGE) gds $(FLOW_BUILD)/6_final.gds \
+	    "$(FLOW_BUILD)/6_final.def flow/gds.sh" "" env FLOW_BUILD=$(FLOW_BUILD) flow/gds.sh
+
+# STAGE REPORTS
+# Setup at SS, hold at FF and SS, cells, Vt shares and the routing figures, then the tree's skew and insertion.
+STAGE_REPORT = @FLOW_BUILD=$(FLOW_BUILD) $(STAGE) report_$(1) $(FLOW_BUILD)/reports/$(1).rpt \
+	    "$(FLOW_BUILD)/$(1).odb flow/report_stage.tcl $(FLOW_COMMON)" "" \
+	    env REPORT_STAGE=$(1) $(RUN_OPENROAD) flow/report_stage.tcl && \
+	    FLOW_BUILD=$(FLOW_BUILD) $(STAGE) clock_$(1) $(FLOW_BUILD)/reports/clock_$(1).rpt \
+	    "$(FLOW_BUILD)/$(1).odb scripts/clock_report.tcl $(FLOW_COMMON)" "" \
+	    env CLOCK_REPORT_STAGE=$(1) $(RUN_OPENROAD) scripts/clock_report.tcl && \
+	    tail -n 1 $(FLOW_BUILD)/logs/report_$(1).log $(FLOW_BUILD)/logs/clock_$(1).log
+
+.PHONY: cts-report route-global-report route-detail-report eco-report finish-report
+cts-report: cts
+	$(call STAGE_REPORT,4_1_cts)
+
+route-global-report: route-global
+	$(call STAGE_REPORT,5_1_global_route)
+
+route-detail-report: route-detail
+	$(call STAGE_REPORT,5_2_detail_route)
+
+eco-report: eco
+	$(call STAGE_REPORT,5_3_eco)
+
+finish-report: finish
+	$(call STAGE_REPORT,6_final)
+
+# WHOLE BACK END
+.PHONY: backend
+backend: cts-report route-global-report route-detail-report eco-report finish-report

@@ -80,11 +80,14 @@ if {$placed != 20} {
 set keepout_x0 [expr {$core_x1 - $keepout_size}]
 set keepout_y0 [expr {$core_y1 - $keepout_size}]
 create_blockage -region [list $keepout_x0 $keepout_y0 $core_x1 $core_y1]
+
+# The routing obstructions run on to the die corner, so the integrator reaches the monitors across the
+# margin. pdngen cuts its rails and straps at them too.
+set die [$block getDieArea]
 set tech [ord::get_db_tech]
 foreach layer $keepout_layers {
     odb::dbObstruction_create $block [$tech findLayer $layer] \
-        [expr {round($keepout_x0 * $dbu)}] [expr {round($keepout_y0 * $dbu)}] \
-        [expr {round($core_x1 * $dbu)}] [expr {round($core_y1 * $dbu)}]
+        [expr {round($keepout_x0 * $dbu)}] [expr {round($keepout_y0 * $dbu)}] [$die xMax] [$die yMax]
 }
 
 foreach inst [$block getInsts] {

@@ -10,7 +10,7 @@ set placed_growth_max 0.05
 set target_aspect 2.0
 set aspect_tolerance 0.1
 set keepout_size 30.0
-set keepout_layers {M1 M2 M3 M4}
+set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
 set bank_channel_min 14.0
 set chain_count 8
 set lowest_signal_layer M2
@@ -119,16 +119,41 @@ foreach inst [$block getInsts] {
         lappend intruders [$inst getName]
     }
 }
-# Supply pins are the M7 straps, which may pass over the keep-out.
+# The corner from the keep-out to the die edge stays free of pins, rails, straps, vias and routed wires.
+proc in_corner {box} {
+    global keepout_x0 keepout_y0
+    return [expr {[$box xMax] > $keepout_x0 && [$box yMax] > $keepout_y0}]
+}
 foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} {
-        continue
-    }
     foreach bpin [$bterm getBPins] {
-        set box [$bpin getBBox]
-        if {[$box xMax] > $keepout_x0 && [$box yMax] > $keepout_y0} {
-            lappend intruders [$bterm getName]
+        foreach box [$bpin getBoxes] {
+            if {[in_corner $box]} {
+                lappend intruders "pin [$bterm getName]"
+            }
         }
+    }
+}
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+    set wired 0
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            set wired [expr {$wired || [in_corner $sbox]}]
+        }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $shape]} {
+                set wired [expr {$wired || [in_corner [$shape cget -shape]]}]
+            }
+        }
+    }
+    if {$wired} {
+        lappend intruders "wire of [$net getName]"
     }
 }
 set keepout_faults {}
@@ -138,11 +163,11 @@ if {!$hard_blockage} {
 if {[llength $missing_layers]} {
     lappend keepout_faults "no routing blockage on $missing_layers"
 }
-foreach name $intruders {
+foreach name [lsort -unique $intruders] {
     lappend keepout_faults "$name inside"
 }
 verdict keepout [expr {![llength $keepout_faults]}] \
-    "[format %.0f $keepout_size] um square, placement and $keepout_layers blocked[listing $keepout_faults]"
+    "[format %.0f $keepout_size] um square, placement and $keepout_layers blocked, no pin or wire up to the die corner[listing $keepout_faults]"
 
 # MACROS
 # A west column is mirrored, so its pins face the channel; an east column is not.

@@ -1,10 +1,15 @@
-include = "signoff/bigfork_ipf.limits.toml"
+# The supply sources are where the core's M8 pairs land on the M7 pins; flow/pdn.tcl writes them.
+include = ["signoff/bigfork_ipf.limits.toml", "signoff/bigfork_ipf_sources.toml"]
 design = "design.json"
 
+# The flow's build folder; a trial run elsewhere is judged with -D flow=FOLDER.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/orfs/results/asap7/bigfork_ipf/base/1_2_yosys.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/orfs/results/asap7/bigfork_ipf/base/1_2_yosys.v"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
 
 # MODES
 [[mode]]
@@ -40,6 +45,11 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 # POWER
 [power]
 workload = "test=workload"
+
+# COMMITTED VIEWS
+[[rebuilt]]
+committed = "signoff/bigfork_ipf_sources.toml"
+built = "$flow/reports/power_sources.toml"
 
 # OWN CHECKS
 # A table macro moved into the keep-out and a fetch pin moved to the east edge.

@@ -1,0 +1,189 @@
+source flow/settings.tcl
+set flow_corners {slow SS fast FF}
+source flow/load.tcl
+set ::clock_tree_built 1
+set input_stage 5_2_detail_route
+if {[info exists ::env(ECO_INPUT)]} {
+    set input_stage $::env(ECO_INPUT)
+}
+open_stage $input_stage
+set block [ord::get_db_block]
+set report_dir $::env(FLOW_BUILD)/reports
+file mkdir $report_dir
+
+# TIMING ON THE ROUTED DATABASE
+proc eco_slack {} {
+    set_case_analysis 0 [get_ports scan_en]
+    set setup [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
+    set tns [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene slow] max] * 1e12}]
+    unset_case_analysis [get_ports scan_en]
+    set fast_hold [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e12}]
+    set slow_hold [expr {[sta::worst_slack_scene [sta::find_scene slow] min] * 1e12}]
+    return [list $setup $tns $fast_hold $slow_hold]
+}
+
+# The routed stage's own SPEF is read, since an extraction here would drop the router's patches from the
+# database that this stage writes.
+set input_spef $::env(FLOW_BUILD)/$input_stage.spef
+if {![file exists $input_spef] || [file mtime $input_spef] < [file mtime $::env(FLOW_BUILD)/$input_stage.odb]} {
+    error "$input_stage.spef is missing or older than $input_stage.odb"
+}
+stage_timing $input_stage
+lassign [eco_slack] setup tns fast_hold slow_hold
+set before [format "WNS %.1f ps, TNS %.1f ps at SS; WHS %.1f ps at FF, %.1f ps at SS" $setup $tns $fast_hold $slow_hold]
+puts "eco: before, $before"
+
+# PASS-THROUGH
+# A database that meets setup and hold is written back unchanged.
+if {$setup >= 0.0 && $fast_hold >= 0.0 && $slow_hold >= 0.0} {
+    set summary [open $report_dir/5_3_eco_route.txt w]
+    puts $summary "eco: nothing to repair ($before), database unchanged"
+    close $summary
+    write_db $::env(FLOW_BUILD)/5_3_eco.odb
+    file copy -force $input_spef $::env(FLOW_BUILD)/5_3_eco.spef
+    file mtime $::env(FLOW_BUILD)/5_3_eco.spef [clock seconds]
+    puts "eco: nothing to repair, 0 instances touched"
+    exit
+}
+
+# SNAPSHOT
+# Master, location and the net of each pin, to find what the repair touched.
+proc snapshot {block} {
+    set state {}
+    foreach inst [$block getInsts] {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+        }
+        dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+    }
+    return $state
+}
+
+# REPAIR
+# Setup is repaired with the scan enable held at 0 and hold with it free, as in the earlier stages.
+# The resizer estimates the nets that it changes from the global routes, and stops with RSZ-0074 unless
+# those estimates were made once before, so they are made and the SPEF is read over them again.
+remove_fillers
+set original [snapshot $block]
+global_route -start_incremental
+estimate_parasitics -global_routing
+annotate_parasitics
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $eco_setup_margin -verbose
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $eco_hold_margin -verbose
+
+# LEGALIZE
+# Only new and resized cells should move, so every other placed cell is locked for the legalizer. Where new
+# cells find no room between locked ones, the legalizer runs again with every cell free, and the count of
+# moved cells says what that cost.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $original $name]} {
+        continue
+    }
+    if {[lindex [dict get $original $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set legalized [expr {![catch {detailed_placement} message]}]
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+if {!$legalized} {
+    puts "eco: legalizing with unchanged cells locked failed ($message), so every cell is free"
+    detailed_placement
+}
+check_placement -verbose
+
+# TOUCHED NETS
+# A net is rerouted when one of its pins was added, removed, resized or moved. Its old wires are destroyed so
+# that the detailed router lays it again from the new guides.
+set touched_insts {}
+set touched_nets {}
+set repaired [snapshot $block]
+dict for {name state} $repaired {
+    if {[dict exists $original $name] && [dict get $original $name] eq $state} {
+        continue
+    }
+    lappend touched_insts $name
+    foreach net [lindex $state 2] {
+        dict set touched_nets $net 1
+    }
+    if {[dict exists $original $name]} {
+        foreach net [lindex [dict get $original $name] 2] {
+            dict set touched_nets $net 1
+        }
+    }
+}
+dict for {name state} $original {
+    if {![dict exists $repaired $name]} {
+        lappend touched_insts $name
+        foreach net [lindex $state 2] {
+            dict set touched_nets $net 1
+        }
+    }
+}
+
+# A repair that changed nothing, such as one whose only miss no sizing or buffer can reach, leaves the routes
+# as they are.
+if {![llength $touched_insts]} {
+    filler_placement $filler_cells
+    global_connect
+    set summary [open $report_dir/5_3_eco_route.txt w]
+    puts $summary "eco: before, $before"
+    puts $summary "eco: the repair changed no instance, routes unchanged"
+    close $summary
+    write_db $::env(FLOW_BUILD)/5_3_eco.odb
+    file copy -force $input_spef $::env(FLOW_BUILD)/5_3_eco.spef
+    file mtime $::env(FLOW_BUILD)/5_3_eco.spef [clock seconds]
+    puts "eco: the repair changed nothing, 0 instances touched"
+    exit
+}
+
+set destroyed 0
+foreach name [dict keys $touched_nets] {
+    set net [$block findNet $name]
+    if {$name eq "" || $net eq "NULL" || [$net isSpecial]} {
+        continue
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+}
+puts "eco: [llength $touched_insts] instances touched, wires of $destroyed nets destroyed"
+
+# ROUTE
+global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt
+detailed_route \
+    -output_drc $report_dir/5_3_eco_drc.rpt \
+    -verbose 1
+set violations [drt::detailed_route_num_drvs]
+if {![design_is_routed]} {
+    error "the ECO left unrouted nets"
+}
+
+# FILL
+filler_placement $filler_cells
+check_placement -verbose
+global_connect
+
+write_db $::env(FLOW_BUILD)/5_3_eco.odb
+
+# TIMING AFTER THE ROUND
+extract_spef $::env(FLOW_BUILD)/5_3_eco.spef
+stage_timing 5_3_eco
+lassign [eco_slack] setup tns fast_hold slow_hold
+set after [format "WNS %.1f ps, TNS %.1f ps at SS; WHS %.1f ps at FF, %.1f ps at SS" $setup $tns $fast_hold $slow_hold]
+set summary [open $report_dir/5_3_eco_route.txt w]
+puts $summary "eco: before, $before"
+puts $summary "eco: after, $after"
+puts $summary "eco: [llength $touched_insts] instances touched, $destroyed nets rerouted, $violations violations"
+close $summary
+puts "eco: after, $after; [llength $touched_insts] instances touched, $violations violations"
+report_design_area
