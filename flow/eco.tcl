@@ -11,6 +11,9 @@ set block [ord::get_db_block]
 set report_dir $::env(FLOW_BUILD)/reports
 file mkdir $report_dir
 
+# A gap takes the threshold flavour of its neighbours, so the fillers come in both flavours.
+set fillers [concat $filler_cells [string map {_75t_L _75t_R} $filler_cells]]
+
 # TIMING ON THE ROUTED DATABASE
 proc eco_slack {} {
     set_case_analysis 0 [get_ports scan_en]
@@ -132,7 +135,7 @@ dict for {name state} $original {
 # A repair that changed nothing, such as one whose only miss no sizing or buffer can reach, leaves the routes
 # as they are.
 if {![llength $touched_insts]} {
-    filler_placement $filler_cells
+    filler_placement $fillers
     global_connect
     set summary [open $report_dir/5_3_eco_route.txt w]
     puts $summary "eco: before, $before"
@@ -169,7 +172,7 @@ if {![design_is_routed]} {
 }
 
 # FILL
-filler_placement $filler_cells
+filler_placement $fillers
 check_placement -verbose
 global_connect
 

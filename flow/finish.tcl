@@ -6,8 +6,10 @@ open_stage 5_3_eco
 
 # FILL
 # Every empty site gets a filler, since the drawn rows must be continuous. Decap cells are left out because
-# they carry metal that can break spacing to the routed wires.
-filler_placement $filler_cells
+# they carry metal that can break spacing to the routed wires. A gap takes the threshold flavour of its
+# neighbours (DPL-0050 without it), so the RVT twins of the fillers are added.
+set fillers [concat $filler_cells [string map {_75t_L _75t_R} $filler_cells]]
+filler_placement $fillers
 check_placement -verbose
 global_connect
 

@@ -16,6 +16,8 @@ python3 "$FLOW_HOME/util/generate_klayout_tech.py" \
         "$platform/lef/fakeram_256x64.lef" \
         "$platform/lef/fakeregfile_128x64.lef" \
     --reference-dir "$build"
+# The keep-out's placement blockage would otherwise land on a layer number that KLayout picks itself.
+sed -i 's|<produce-placement-blockages>true<|<produce-placement-blockages>false<|' "$build/klayout.lyt"
 
 # STREAM
 # Standard cells come from the kit's GDS and stay instances. The SRAM macros have no layout in the kit and
