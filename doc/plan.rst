@@ -733,6 +733,27 @@ scan, 52% starting utilization gives a core of about 34,500 um2, or 131 um
 outline from the synthesized netlist, and the figure becomes the die area goal
 at RTL freeze.
 
+The RTL is frozen at commit 46b39fb. Its synthesized netlist (run p6) has
+7,953 um2 of standard cells and 9,137 flops, which with the scan allowance and
+the macros gives the frozen outline at 52.2% starting utilization:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - die width (east to west)
+     - 146.394 um
+   * - die height (north to south)
+     - 287.280 um
+   * - die area
+     - 42,056 um2
+   * - core
+     - 142.074 x 282.960 um, 40,201 um2
+
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test, stated in its commit.
+
 ::
 
    north +---------------------------------------+

@@ -5,9 +5,12 @@ Runs
 Each row is one run of the flow on the full-size design. Timing is setup at
 SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAM views and 30 ps of
 uncertainty, reported at the 960 MHz period (1041.7 ps) and at the 1.0 GHz
-revision's (1000 ps). Placed timing has ideal clocks and estimated wires.
-Cells are standard cells without the 20 macros. Area is the standard-cell
-area from synthesis.
+revision's (1000 ps). Placed timing has ideal clocks and estimated wires;
+from the clock tree on, timing uses the built tree, with wires estimated from
+the placement or the global routes until the design is extracted. Hold is the
+worst hold slack at FF. Cells are standard cells without the 20 macros. Area
+is the standard-cell area from synthesis, and from p5 on the area at the last
+stage reached.
 
 .. list-table::
    :header-rows: 1
@@ -73,6 +76,31 @@ area from synthesis.
      - not run
      - not run
      - ``p4_output_buffer.rst``
+   * - p5
+     - back half of commit 46b39fb (output slots, tag vectors), before the
+       second review's changes
+     - detailed route, stopped in its third iteration
+     - 60,733 / 71,171 after global route
+     - 9,696
+     - -3.9 after global route (-33.2 placed)
+     - -0.004 after global route
+     - -74.9 placed
+     - +8.3 ps after global route
+     - 0
+     - 3,932 markers when stopped
+     - ``p5_first_clock_tree.rst``
+   * - p6
+     - commit 46b39fb, frozen RTL; keep-out on M1 to M7, new grid
+     - detailed route, in progress at this commit
+     - 61,576 / 72,201 after global route
+     - 9,812
+     - +1.3 after global route (-18.1 placed)
+     - 0 after global route
+     - -59.8 placed
+     - -4.7 ps after global route
+     - 0
+     - about 3,100 markers in the fourth iteration
+     - ``p6_first_routed.rst``
 
 From p4 on, the placed report holds ``scan_en`` at 0, as the func mode of
 sign-off does. Earlier reports left it free, so p1 to p3 also contain

@@ -1,6 +1,8 @@
 # The supply sources are where the core's M8 pairs land on the M7 pins; flow/pdn.tcl writes them.
 include = ["signoff/bigfork_ipf.limits.toml", "signoff/bigfork_ipf_sources.toml"]
 design = "design.json"
+# 72,000 cells after the tree and repair: every tool gets three times its usual time.
+patience = 3
 
 # The flow's build folder; a trial run elsewhere is judged with -D flow=FOLDER.
 [vars]

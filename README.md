@@ -11,55 +11,77 @@ at 960 MHz, with a 1.0 GHz revision to follow by timing ECO.
 
 ![Placed layout](doc/images/placed.png)
 
-## Targets and results
+## Status
 
-Placed figures come from flow run p4 (`runs/p4_output_buffer.rst`) on commit
-3f9ecfa, whose RTL has not changed since. Bench figures and mutants come from
-`signoff` runs on the RTL of 3f9ecfa with the bench of this commit. Nothing is routed yet,
-so no figure below is a sign-off figure.
+The RTL is frozen at commit 46b39fb (the specification, section Floorplan,
+gives the frozen outline). The design is **not signed off**. The first
+full-size run to reach routing, p6, was in detailed routing at this commit, so
+no routed figure and no whole sign-off run exist yet. `signoff/pending` lists
+what is open.
+
+Layout figures come from flow run p6 (`runs/p6_first_routed.rst`) on the RTL
+of commit 46b39fb and the flow of commit 8b246d4, up to global routing. Bench,
+coverage and mutant figures come from `signoff` runs on commit 46b39fb.
+
+## Targets and results
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 960 MHz (1041.7 ps) | placed WNS -14.6 ps, TNS -0.40 ns (gate before routing: -52 ps) | run p4 |
-| 1.0 GHz revision | 1000 ps by ECO | placed WNS -56.3 ps; ECO not started | run p4 |
-| Hold at SS and FF | 8 ps uncertainty | not analysed (no clock tree yet) | |
-| Scan shift | 100 MHz, eight chains | eight chains of 1,120 to 1,121 flops stitched by location; shift not simulated | run p4 |
-| Port budgets | 40% west, 50% east | in the SDC; `signoff --early` passes sdc, constrained and exceptions | run p4 |
-| Outline | about 2:1, 52% starting utilization | core 141.21 x 282.96 um, 51.9% | run p4 |
-| Keep-out | 30 x 30 um at the northeast corner | placement blockage and M1 to M4 routing blockage, no cells or pins | run p4 |
-| Signal layers | M1 to M7 | M2 to M7 | run p4 |
-| Static IR drop | 2% per rail | not measured | |
-| SLVT share | at most 25% (the base keeps 10%) | 0% (LVT 27.0%, RVT 73.0%) | run p4 |
+| Core clock, setup at SS with 5% OCV | 960 MHz (1041.7 ps) | +1.3 ps after global route (placed -18.1 ps); routed figure pending | run p6 |
+| 1.0 GHz revision | 1000 ps by ECO | placed WNS -59.8 ps; ECO not started | run p6 |
+| Hold at SS and FF | 8 ps uncertainty | -4.7 ps at FF, +6.7 ps at SS after global route; routed figure pending | run p6 |
+| Clock skew at port registers | within 30 ps of the mean | -30.0 to +11.8 ps at SS, -21.5 to +8.7 ps at FF after global route (own clock report) | run p6 |
+| Scan shift | 100 MHz, eight chains | eight chains of 1,141 to 1,142 flops; shift simulation the shift simulation passes on the placed netlist of p6 (9,921 bits out, 9,135 flops checked); not yet run on the final netlist | `make scan-shift` |
+| Four-state reset | no control output unknown after reset | passes on the synthesized netlist of p6 (646 edges sampled) | `make four-state` |
+| Port budgets | 40% west, 50% east | in the SDC; `signoff --early` passes sdc, constrained and exceptions | run p6 |
+| Outline | about 2:1, 52% starting utilization | die 146.394 x 287.280 um (42,056 um2), core 142.074 x 282.960 um, 52.2% | run p6 |
+| Keep-out | 30 x 30 um at the northeast corner | placement blockage and obstructions on M1 to M7 to the die corner; no cell, pin, rail, strap or wire inside | run p6, floorplan check |
+| Signal layers | M1 to M7 | M2 to M7 | run p6 |
+| Static IR drop | 2% per rail (14 mV) | estimate on the p5 netlist with the new grid: 8.9 mV VDD, 9.9 mV VSS at 1.0 GHz; sign-off's figure pending | plan, Power and clock tree |
+| SLVT share | at most 25% (the base keeps 10%) | 0% (LVT 25.6%, RVT 74.4%) after global route | run p6 |
 | Table hit latency | at most 7 cycles | 6 | bench, `hit_latency` |
 | Lookups per cycle | at least 1.99 | 2.00 | bench, `workload` |
 | Prefetches per cycle | at least 0.99 | 1.00 | bench, `workload` |
-| Size | about 50,000 cells | 59,541 after synthesis, 60,220 placed, FILTER_ENTRIES 24 | run p4 |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `signoff --only mutants` |
+| Size | about 50,000 cells | 61,576 after synthesis, 63,005 placed, 72,201 after global route, FILTER_ENTRIES 24 | run p6 |
+| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | `make function` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `make function` |
 
 ## What is closed and what is open
 
-Closed: the specification and interface specification, the design review
-table, the full-size RTL and its self-checking testbench (twelve runs, all
-passing), the constraints of both modes, and the flow through a placed,
-scan-stitched database on the planned floorplan. Placed timing at 960 MHz is
-within 5% of the period.
+Closed: the specification, interface specification, integration notes and
+design review (both reviews); the full-size RTL, frozen; the self-checking
+testbench (fifteen runs, all passing), coverage and mutants, which run in CI;
+the constraints of both modes; the flow from synthesis through scan, clock
+tree and global routing, placed on the frozen outline with no overflow; the
+stages for detailed routing, an ECO round, fill, GDS (`make finish`) and the
+hand-off views (`make handoff`), which have run only on copies so far; and the
+project's own checks (`make own-checks`), each with a fault case.
 
 Open, and not signed off:
 
-- Clock tree, routing, GDS and the whole `signoff` run (`make signoff` does
-  not exist yet). Hold, IR drop, power, DRC and LVS are not measured.
-- Four mutants survive: the recent-lookup insert pointer and a constant bit
-  of the lookup queue's read (`ipf_lookup.sv`), the record write clock, and the
-  filter's wrap-lane select, which equals the normal select at 24 entries and
-  so changes nothing. The bar is met.
-- Coverage is not yet run in CI, and the RTL is not frozen.
-- The project's own scripts for the scan shift simulation, the four-state
-  reset simulation and the SLVT share of a routed layout are not written yet.
-  The placed report gives the Vt shares.
+- The routed database of p6 and the whole `signoff` run in both modes
+  (`make signoff`) have not been reached. Hold, IR drop, power, DRC and LVS
+  are not yet judged by sign-off.
+- Hold at FF was -4.7 ps after global routing of p6; the ECO stage repairs
+  what the routed and extracted database still misses.
+- The static drop figure is an estimate from OpenROAD's analyze_power_grid on
+  the p5 netlist placed with the new grid, without a clock tree. It holds only
+  if the core lands its M8 supply pairs where the integration notes say.
+- The hand-off views have not yet been written from a routed database. The
+  copied SDCs take their port budgets from the `signoff` installation's SDC
+  helper, which an integrator without it must replace.
+- The clock balance adds about 700 delay buffers, and the registers spread
+  over 119 ps at SS after global routing, while the port registers sit at the
+  30 ps limit.
+- Two mutants survive and no test can kill them. An inverted record write
+  clock only moves a write half a cycle earlier, which only a same-row read at
+  that edge could see, and that read finds nothing by rule. The filter's
+  wrap-lane select, stuck at 1, selects the same line at 24 entries. The bar
+  is met.
 - The 1.0 GHz revision and its ECO have not started.
-- Known weakness: lines within 16 of the top of the 42-bit line space, where
-  the sequential unit's unsigned compares stop a run, are not covered by a
-  test.
+- CI takes about 23 minutes with four threads beside other runs and about 35
+  on a clean machine, against the 20-minute aim. Global placement is most of
+  it.
 
 ## Layout of the repository
 
@@ -68,11 +90,11 @@ Open, and not signed off:
 | `rtl/` | SystemVerilog RTL, one module per file; macros, clock gates and the reset synchronizer behind wrappers |
 | `tb/` | self-checking top-level testbench, reference model, and our own simulation models of the two SRAM macros (`tb/models/`) |
 | `constraints/` | SDC for the functional (`func`, `core_clk`) and scan shift (`shift`, `scan_clk`) modes |
-| `flow/` | ORFS synthesis settings and the project's Tcl stages: floorplan, macros, pins, taps, power grid, scan swap, placement, scan stitch |
-| `scripts/` | the project's own checks that sign-off does not make |
-| `signoff/` | sign-off configuration, the specification's locked limits, and the pending list |
+| `flow/` | ORFS synthesis settings and the project's Tcl stages: floorplan, macros, pins, taps, power grid, scan swap, placement, scan stitch, clock tree, global and detailed route, ECO, finish, GDS and hand-off views |
+| `scripts/` | the project's own checks that sign-off does not make: floorplan targets, clock report, scan shift simulation, four-state reset simulation, Vt share, outline |
+| `signoff/` | sign-off configuration, the specification's locked limits, the supply sources written by the grid stage, and the pending list |
 | `doc/` | specification (`plan.rst`), interface specification, integration notes, design review |
-| `runs/` | table of flow runs and a record of each run that decided something |
+| `runs/` | table of flow runs, a record of each run that decided something, and the sign-off record (`signoff.csv`) |
 | `tests/` | fault cases that the project's own checks must catch |
 
 ## Tools
@@ -83,13 +105,20 @@ signed off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
 `read_slang`, Verilator, Icarus Verilog, KLayout with its Python module
 (`$PYTHON_EXE`) and the ASAP7 kit and platform (`$PDK_ROOT`, `$FLOW_HOME/platforms/asap7`).
 
-`build/` is a scratch folder and may be a link to a cache folder.
+`build/` is a scratch folder and may be a link to a cache folder. Every flow
+stage reruns when the content of its inputs changes.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants in `signoff`, the flow through placement with its checks, the floorplan target check and its fault case, and the early sign-off of the placed design |
+| `make ci` | the test command: lock, design, bench, coverage and mutants in `signoff`, the flow through placement with its checks, the floorplan target check and its fault cases, and the early sign-off of the placed design |
 | `make bench` | the testbench on the RTL through `signoff` |
+| `make function` | bench, coverage and mutants through `signoff` |
 | `make flow` | synthesis to a placed, scan-stitched database, with timing reports at 1041.7 and 1000 ps and the layout picture |
+| `make backend` | clock tree, global route, detailed route, ECO round and finish, each with its timing and clock report |
+| `make finish` | everything to `build/flow/6_final.odb` and `6_final.gds` |
+| `make handoff` | the hand-off views in `build/flow/handoff/`: LEF with the keep-out free, Liberty and SPEF per corner, netlist, SDC, GDS |
+| `make own-checks` | the project's own checks and their fault cases |
+| `make signoff` | rebuilds what changed up to GDS and the hand-off views, then runs `signoff run` in both modes at every corner and the project's own checks |
 | `make early` | `signoff run --early` on the placed database |
