@@ -162,7 +162,9 @@ foreach name [dict keys $touched_nets] {
 puts "eco: [llength $touched_insts] instances touched, wires of $destroyed nets destroyed"
 
 # ROUTE
-global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt
+# On the full design the incremental global route ended with congestion (GRT-0116) around the
+# repaired cells; the detailed router clears such spots, and its DRC count below is the judge.
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_3_eco_congestion.rpt
 detailed_route \
     -output_drc $report_dir/5_3_eco_drc.rpt \
     -verbose 1

@@ -197,3 +197,9 @@ finish-report: finish
 # WHOLE BACK END
 .PHONY: backend
 backend: cts-report route-global-report route-detail-report eco-report finish-report
+
+# ROUTED PICTURE
+# doc/images/routed.png is this picture of the final GDS.
+.PHONY: routed-picture
+routed-picture: finish
+	@FLOW_BUILD=$(FLOW_BUILD) $(PYTHON_EXE) flow/routed_picture.py $(FLOW_BUILD)/routed.png

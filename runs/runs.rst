@@ -91,15 +91,27 @@ stage reached.
      - ``p5_first_clock_tree.rst``
    * - p6
      - commit 46b39fb, frozen RTL; keep-out on M1 to M7, new grid
-     - detailed route, in progress at this commit
-     - 61,576 / 72,201 after global route
+     - detailed route (ECO round stopped twice)
+     - 61,576 / 72,201
      - 9,812
-     - +1.3 after global route (-18.1 placed)
-     - 0 after global route
+     - -42.0 routed (+1.3 global route, -18.1 placed)
+     - -0.87 routed
      - -59.8 placed
-     - -4.7 ps after global route
+     - -15.8 ps routed
      - 0
-     - about 3,100 markers in the fourth iteration
+     - 8
+     - ``p6_first_routed.rst``
+   * - p6r
+     - p6's routed database, finished without the ECO round
+     - GDS and a whole sign-off run (SIGNOFF FAIL)
+     - 61,576 / 72,201
+     - 9,812
+     - -42.0
+     - -0.87
+     - not timed
+     - -15.8 ps
+     - 0
+     - 8 (router), 0 (DRC deck)
      - ``p6_first_routed.rst``
 
 From p4 on, the placed report holds ``scan_en`` at 0, as the func mode of

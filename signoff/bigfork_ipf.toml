@@ -31,6 +31,27 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
+# UNREAD INPUTS
+# Bits [5:0] of a fetch address are the byte offset in a 64-byte block, and the packet formats of the
+# specification (section L2 responses) ignore l2_rsp_data[61:60] and [55:32] in every packet and [31:6] in
+# every packet but the configuration value, whose registers are at most 6 bits wide.
+[[allow]]
+what = "unread_input"
+names = [
+    "fb_addr_0[0]", "fb_addr_0[1]", "fb_addr_0[2]", "fb_addr_0[3]", "fb_addr_0[4]", "fb_addr_0[5]",
+    "fb_addr_1[0]", "fb_addr_1[1]", "fb_addr_1[2]", "fb_addr_1[3]", "fb_addr_1[4]", "fb_addr_1[5]",
+    "l2_rsp_data[6]", "l2_rsp_data[7]", "l2_rsp_data[8]", "l2_rsp_data[9]", "l2_rsp_data[10]", "l2_rsp_data[11]",
+    "l2_rsp_data[12]", "l2_rsp_data[13]", "l2_rsp_data[14]", "l2_rsp_data[15]", "l2_rsp_data[16]", "l2_rsp_data[17]",
+    "l2_rsp_data[18]", "l2_rsp_data[19]", "l2_rsp_data[20]", "l2_rsp_data[21]", "l2_rsp_data[22]", "l2_rsp_data[23]",
+    "l2_rsp_data[24]", "l2_rsp_data[25]", "l2_rsp_data[26]", "l2_rsp_data[27]", "l2_rsp_data[28]", "l2_rsp_data[29]",
+    "l2_rsp_data[30]", "l2_rsp_data[31]", "l2_rsp_data[32]", "l2_rsp_data[33]", "l2_rsp_data[34]", "l2_rsp_data[35]",
+    "l2_rsp_data[36]", "l2_rsp_data[37]", "l2_rsp_data[38]", "l2_rsp_data[39]", "l2_rsp_data[40]", "l2_rsp_data[41]",
+    "l2_rsp_data[42]", "l2_rsp_data[43]", "l2_rsp_data[44]", "l2_rsp_data[45]", "l2_rsp_data[46]", "l2_rsp_data[47]",
+    "l2_rsp_data[48]", "l2_rsp_data[49]", "l2_rsp_data[50]", "l2_rsp_data[51]", "l2_rsp_data[52]", "l2_rsp_data[53]",
+    "l2_rsp_data[54]", "l2_rsp_data[55]", "l2_rsp_data[60]", "l2_rsp_data[61]",
+]
+reason = "byte offsets of the fetch addresses, and packet bits that the specification ignores"
+
 # RESET AND SCAN
 [[crossing]]
 scheme = "reset"
@@ -57,7 +78,7 @@ built = "$flow/reports/power_sources.toml"
 # A table macro moved into the keep-out and a fetch pin moved to the east edge.
 [[fault]]
 name = "floorplan_moved"
-build = "FAULT_DB=build/flow/3_4_placed.odb openroad -no_init -no_splash -db build/flow/3_4_placed.odb -exit tests/faults/floorplan_moved.tcl"
-command = "openroad -no_init -no_splash -db build/flow/3_4_placed.odb -exit scripts/check_floorplan.tcl"
+build = "FAULT_DB=$flow/3_4_placed.odb openroad -no_init -no_splash -db $flow/3_4_placed.odb -exit tests/faults/floorplan_moved.tcl"
+command = "openroad -no_init -no_splash -db $flow/3_4_placed.odb -exit scripts/check_floorplan.tcl"
 says = "CHECK FLOORPLAN FAIL"
-needs = ["build/flow/3_4_placed.odb"]
+needs = ["$flow/3_4_placed.odb"]

@@ -116,6 +116,7 @@ class ipf_model;
 
   longint now;
   longint reset_a;
+  longint first_reset_a;                // nothing is judged before the first reset has acted
   longint reset_r;
   bit rst_prev;
   int release_delay;                    // 1 when the synchronizer releases one edge late
@@ -204,6 +205,7 @@ class ipf_model;
     trace = 0;
     now = 0;
     reset_a = -1;
+    first_reset_a = -1;
     reset_r = -1;
     rst_prev = 1;
     release_delay = 0;
@@ -1026,6 +1028,13 @@ class ipf_model;
     if (s.rst_n && !rst_prev && reset_a >= 0) reset_r = now;
     rst_prev = s.rst_n;
     if (reset_a < 0 && !s.rst_n) reset_a = now;
+    if (first_reset_a < 0 && reset_a >= 0) first_reset_a = reset_a;
+
+    // The registers hold whatever power-up gave them until the first reset reaches them.
+    if (first_reset_a < 0 || now < first_reset_a + 2) begin
+      pred_made = 0;
+      return;
+    end
 
     // exact comparison of the presented request
     if (exact && pred_made && !regs_in_reset(now)) begin

@@ -9,40 +9,51 @@ train the table, and a usefulness tracker with four record macros sets the
 sequential depth. The block is one flat level, `bigfork_ipf`, in ASAP7, closed
 at 960 MHz, with a 1.0 GHz revision to follow by timing ECO.
 
-![Placed layout](doc/images/placed.png)
+![Routed layout, M2 to M7, drawn by `make routed-picture`](doc/images/routed.png)
 
 ## Status
 
 The RTL is frozen at commit 46b39fb (the specification, section Floorplan,
-gives the frozen outline). The design is **not signed off**. The first
-full-size run to reach routing, p6, was in detailed routing at this commit, so
-no routed figure and no whole sign-off run exist yet. `signoff/pending` lists
-what is open.
+gives the frozen outline). The design is **not signed off**. The first whole
+`signoff` run on a routed database, p6r, gives SIGNOFF FAIL: setup misses by
+42 ps and hold by 16 ps, 66 pins exceed the slew limit, two clock pins exceed
+the clock slew limit and 8 M4 spacing faults remain at two table macros.
+DRC, LVS, IR drop, power, equivalence, crossings and the rest pass.
+`signoff/pending` lists every miss with its figure.
 
-Layout figures come from flow run p6 (`runs/p6_first_routed.rst`) on the RTL
-of commit 46b39fb and the flow of commit 8b246d4, up to global routing. Bench,
-coverage and mutant figures come from `signoff` runs on commit 46b39fb.
+Run p6r is the routed database of flow run p6 finished without its ECO round:
+the round stopped once on congestion in its incremental global route and once
+when memory ran out beside the sign-off run. Layout figures come from runs p6
+and p6r (`runs/p6_first_routed.rst`) on the RTL of commit 46b39fb and the flow
+of commit 8b246d4. Sign-off figures come from `signoff run` on p6r with the
+configuration of this commit. Three items were judged again after that run,
+on the same database, with `--only`: gate-level simulation (24 of 24 once the
+reference model waits for the first reset), structure (with the unread inputs
+listed) and faults. Bench, coverage and
+mutant figures come from commit 46b39fb.
 
 ## Targets and results
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 960 MHz (1041.7 ps) | +1.3 ps after global route (placed -18.1 ps); routed figure pending | run p6 |
+| Core clock, setup at SS with 5% OCV | 960 MHz (1041.7 ps) | WNS -42.0 ps, 93 endpoints, TNS -0.87 ns (placed -18.1, global route +1.3) | sign-off, run p6r |
 | 1.0 GHz revision | 1000 ps by ECO | placed WNS -59.8 ps; ECO not started | run p6 |
-| Hold at SS and FF | 8 ps uncertainty | -4.7 ps at FF, +6.7 ps at SS after global route; routed figure pending | run p6 |
-| Clock skew at port registers | within 30 ps of the mean | -30.0 to +11.8 ps at SS, -21.5 to +8.7 ps at FF after global route (own clock report) | run p6 |
-| Scan shift | 100 MHz, eight chains | eight chains of 1,141 to 1,142 flops; shift simulation the shift simulation passes on the placed netlist of p6 (9,921 bits out, 9,135 flops checked); not yet run on the final netlist | `make scan-shift` |
+| Hold at SS and FF | 8 ps uncertainty | -15.8 ps at FF (16 endpoints), -1.1 ps at TT, +6.0 ps at SS | sign-off, run p6r |
+| Clock skew at port registers | within 30 ps of the mean | 26.8 ps at SS, 21.5 ps at TT, 18.7 ps at FF; clock pin slew 62.5 ps on 2 pins (limit 60) | sign-off, run p6r |
+| Scan shift | 100 MHz, eight chains | eight chains of 1,141 to 1,142 flops; the shift simulation passes on the final netlist (9,921 bits out, 9,135 flops checked) | `make scan-shift`, run p6r |
 | Four-state reset | no control output unknown after reset | passes on the synthesized netlist of p6 (646 edges sampled) | `make four-state` |
 | Port budgets | 40% west, 50% east | in the SDC; `signoff --early` passes sdc, constrained and exceptions | run p6 |
 | Outline | about 2:1, 52% starting utilization | die 146.394 x 287.280 um (42,056 um2), core 142.074 x 282.960 um, 52.2% | run p6 |
 | Keep-out | 30 x 30 um at the northeast corner | placement blockage and obstructions on M1 to M7 to the die corner; no cell, pin, rail, strap or wire inside | run p6, floorplan check |
-| Signal layers | M1 to M7 | M2 to M7 | run p6 |
-| Static IR drop | 2% per rail (14 mV) | estimate on the p5 netlist with the new grid: 8.9 mV VDD, 9.9 mV VSS at 1.0 GHz; sign-off's figure pending | plan, Power and clock tree |
-| SLVT share | at most 25% (the base keeps 10%) | 0% (LVT 25.6%, RVT 74.4%) after global route | run p6 |
+| Signal layers | M1 to M7 | M2 to M7, 823 mm of wire | sign-off, run p6r |
+| Routing, DRC, LVS | clean | 8 M4 spacing faults at two table macros; DRC deck 0 (51,768 markers of stock classes not judged); LVS by tracing 0 opens or shorts | sign-off, run p6r |
+| Power | on the workload | 148.8 mW at TT, 124.8 mW of it in the macros | sign-off, run p6r |
+| Static IR drop | 2% per rail (14 mV) | 5.43 mV (0.78%) on VDD, 5.70 mV (0.81%) on VSS at 960 MHz, from the core's M8 landing points | sign-off, run p6r |
+| SLVT share | at most 25% (the base keeps 10%) | 0% (LVT 25.6%, RVT 74.4%) | `make vt-share`, run p6r |
 | Table hit latency | at most 7 cycles | 6 | bench, `hit_latency` |
 | Lookups per cycle | at least 1.99 | 2.00 | bench, `workload` |
 | Prefetches per cycle | at least 0.99 | 1.00 | bench, `workload` |
-| Size | about 50,000 cells | 61,576 after synthesis, 63,005 placed, 72,201 after global route, FILTER_ENTRIES 24 | run p6 |
+| Size | about 50,000 cells | 61,576 after synthesis (55,758 without buffers and ties), 72,201 routed, FILTER_ENTRIES 24 | run p6 |
 | Coverage | 90% of lines and branches | 100% of lines, 100% of branches | `make function` |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `make function` |
 
@@ -52,32 +63,35 @@ Closed: the specification, interface specification, integration notes and
 design review (both reviews); the full-size RTL, frozen; the self-checking
 testbench (fifteen runs, all passing), coverage and mutants, which run in CI;
 the constraints of both modes; the flow from synthesis through scan, clock
-tree and global routing, placed on the frozen outline with no overflow; the
-stages for detailed routing, an ECO round, fill, GDS (`make finish`) and the
-hand-off views (`make handoff`), which have run only on copies so far; and the
-project's own checks (`make own-checks`), each with a fault case.
+tree, global and detailed routing, fill and GDS on the frozen outline; DRC,
+LVS, IR drop and power in sign-off; and the project's own checks (`make
+own-checks`), each with a fault case, which pass on the routed design.
 
 Open, and not signed off:
 
-- The routed database of p6 and the whole `signoff` run in both modes
-  (`make signoff`) have not been reached. Hold, IR drop, power, DRC and LVS
-  are not yet judged by sign-off.
-- Hold at FF was -4.7 ps after global routing of p6; the ECO stage repairs
-  what the routed and extracted database still misses.
-- The static drop figure is an estimate from OpenROAD's analyze_power_grid on
-  the p5 netlist placed with the new grid, without a clock tree. It holds only
-  if the core lands its M8 supply pairs where the integration notes say.
-- The hand-off views have not yet been written from a routed database. The
-  copied SDCs take their port budgets from the `signoff` installation's SDC
-  helper, which an integrator without it must replace.
+- Setup -42.0 ps and hold -15.8 ps on the routed database without the ECO
+  round. The round repaired 344 instances on p6 but stopped before routing
+  them: its incremental global route ended with congestion (GRT-0116), and on
+  the second try the system ran out of memory while the sign-off run was
+  beside it. It now allows congestion for the detailed router to clear.
+- 66 pins over the 0.32 ns slew limit at SS, and 2 clock pins at 62.5 ps
+  against 60 ps at TT (a filter valid flop placed 110 um from its entry).
+- 8 M4 spacing faults where the read_data[0] wire of one table macro passes
+  the macro beside it.
+- `runs/signoff.csv` is not written yet, so the record check fails.
+- `make signoff` has not been run from a clean checkout. The p6r run was
+  started by hand on the p6 databases.
 - The clock balance adds about 700 delay buffers, and the registers spread
-  over 119 ps at SS after global routing, while the port registers sit at the
-  30 ps limit.
+  over 129 ps at SS.
 - Two mutants survive and no test can kill them. An inverted record write
   clock only moves a write half a cycle earlier, which only a same-row read at
   that edge could see, and that read finds nothing by rule. The filter's
   wrap-lane select, stuck at 1, selects the same line at 24 entries. The bar
   is met.
+- The hand-off views have not been written from a routed database. The
+  copied SDCs take their port budgets from the `signoff` installation's SDC
+  helper, which an integrator without it must replace.
+- The DRC deck ran on 87 of the die's 435 windows, as the command chooses.
 - The 1.0 GHz revision and its ECO have not started.
 - CI takes about 23 minutes with four threads beside other runs and about 35
   on a clean machine, against the 20-minute aim. Global placement is most of
