@@ -28,10 +28,13 @@ ci: function flow-check check-floorplan check-floorplan-fault early
 # SIGN-OFF
 # Every stage from synthesis to GDS reruns where its inputs changed, so from a clean checkout this rebuilds
 # everything. The command judges both modes at every corner; the project's own checks follow, and both run
-# to the end so that every miss is seen.
+# to the end so that every miss is seen. SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv.
+SIGNOFF_RECORD ?= 0
+SIGNOFF_FLAGS = $(if $(filter 1,$(SIGNOFF_RECORD)),--record)
+
 .PHONY: signoff
-signoff: finish handoff
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/bigfork_ipf; status=$$?; \
+signoff: backend handoff routed-picture
+	signoff run $(CONFIG) -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT)/bigfork_ipf $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) -k own-checks; own=$$?; \
 	echo "make signoff: signoff exit $$status, own checks exit $$own"; \
 	test $$status -eq 0 -a $$own -eq 0

@@ -50,7 +50,13 @@ if {$setup >= 0.0 && $fast_hold >= 0.0 && $slow_hold >= 0.0} {
 }
 
 # SNAPSHOT
-# Master, location and the net of each pin, to find what the repair touched.
+# Footprint, location and the net of each pin, to find what the repair touched. The threshold flavours of a
+# cell share one footprint and pin layout, so a Vt swap moves no wire and does not count as a touch.
+proc footprint {master} {
+    regsub {_75t_(SL|L|R)$} [$master getName] {_75t} name
+    return $name
+}
+
 proc snapshot {block} {
     set state {}
     foreach inst [$block getInsts] {
@@ -59,9 +65,20 @@ proc snapshot {block} {
             set net [$iterm getNet]
             lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
         }
-        dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+        dict set state [$inst getName] [list [footprint [$inst getMaster]] [$inst getLocation] $nets]
     }
     return $state
+}
+
+proc count_swaps {block masters} {
+    set swaps 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+            incr swaps
+        }
+    }
+    return $swaps
 }
 
 # REPAIR
@@ -70,9 +87,43 @@ proc snapshot {block} {
 # those estimates were made once before, so they are made and the SPEF is read over them again.
 remove_fillers
 set original [snapshot $block]
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 global_route -start_incremental
 estimate_parasitics -global_routing
 annotate_parasitics
+
+# THRESHOLD SWAPS
+# Setup is repaired first by Vt swaps alone, which change no wire. A round that they close keeps every
+# route and the input's extraction.
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
+unset_case_analysis [get_ports scan_en]
+set swaps [count_swaps $block $masters]
+lassign [eco_slack] setup tns fast_hold slow_hold
+set swapped [format "WNS %.1f ps, TNS %.1f ps at SS; WHS %.1f ps at FF, %.1f ps at SS" $setup $tns $fast_hold $slow_hold]
+puts "eco: after $swaps threshold swaps, $swapped"
+if {$setup >= 0.0 && $fast_hold >= 0.0 && $slow_hold >= 0.0} {
+    global_route -end_incremental
+    filler_placement $fillers
+    global_connect
+    set summary [open $report_dir/5_3_eco_route.txt w]
+    puts $summary "eco: before, $before"
+    puts $summary "eco: after, $swapped"
+    puts $summary "eco: $swaps threshold swaps, 0 instances touched, routes unchanged"
+    close $summary
+    write_db $::env(FLOW_BUILD)/5_3_eco.odb
+    file copy -force $input_spef $::env(FLOW_BUILD)/5_3_eco.spef
+    file mtime $::env(FLOW_BUILD)/5_3_eco.spef [clock seconds]
+    puts "eco: after, $swapped; $swaps threshold swaps, 0 instances touched"
+    report_design_area
+    exit
+}
+
+# SIZING, BUFFERS AND HOLD
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $eco_setup_margin -verbose
 unset_case_analysis [get_ports scan_en]
@@ -88,7 +139,7 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $original $name]} {
         continue
     }
-    if {[lindex [dict get $original $name] 0] eq [[$inst getMaster] getName]} {
+    if {[lindex [dict get $original $name] 0] eq [footprint [$inst getMaster]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }

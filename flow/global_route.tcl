@@ -50,15 +50,15 @@ unset_case_analysis [get_ports scan_en]
 set hold_slack [sta::worst_slack_scene [sta::find_scene fast] min]
 puts [format "global route: before repair, worst setup slack %.1f ps at SS, worst hold slack %.1f ps at FF" \
     [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}]]
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_global_route_congestion_design.rpt
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -verbose
+repair_timing -setup -setup_margin $route_setup_margin -verbose
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -hold -hold_margin $route_hold_margin -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_global_route_congestion_repaired.rpt

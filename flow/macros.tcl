@@ -26,11 +26,12 @@ if {$bank_channel < $bank_channel_min} {
     error "bank channel of $bank_channel um is under $bank_channel_min um"
 }
 puts [format "macros: bank cluster %.3f x %.1f um with a %.3f um channel, record cluster %.2f x %.1f um with a %.2f um channel" \
-    $bank_width [expr {2 * $table_height}] $bank_channel $keepout_size [expr {2 * $record_height}] $record_channel]
+    $bank_width $column_height $bank_channel $keepout_size [expr {2 * $record_height + $macro_stack_gap}] $record_channel]
 
 # Banks 0 and 1 sit on the north edge, 2 and 3 on the south edge, in two columns from the west edge.
-set bank_origin(0) [list $core_x0 [expr {$core_y1 - 2 * $table_height}]]
-set bank_origin(1) [list [expr {$core_x0 + $bank_width}] [expr {$core_y1 - 2 * $table_height}]]
+set column_height [expr {2 * $table_height + $macro_stack_gap}]
+set bank_origin(0) [list $core_x0 [expr {$core_y1 - $column_height}]]
+set bank_origin(1) [list [expr {$core_x0 + $bank_width}] [expr {$core_y1 - $column_height}]]
 set bank_origin(2) [list $core_x0 $core_y0]
 set bank_origin(3) [list [expr {$core_x0 + $bank_width}] $core_y0]
 
@@ -52,7 +53,7 @@ foreach inst [$block getInsts] {
         } else {
             set orientation MY
         }
-        set y [expr {$y + ($way % 2) * $table_height}]
+        set y [expr {$y + ($way % 2) * ($table_height + $macro_stack_gap)}]
     } elseif {$master eq $record_master} {
         if {![regexp {u_record_([0-3])\M} $name -> record]} {
             error "record macro $name names no record"
@@ -64,7 +65,7 @@ foreach inst [$block getInsts] {
         } else {
             set orientation MY
         }
-        set y [expr {$core_y0 + ($record % 2) * $record_height}]
+        set y [expr {$core_y0 + ($record % 2) * ($record_height + $macro_stack_gap)}]
     } else {
         continue
     }

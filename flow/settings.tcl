@@ -10,6 +10,9 @@ set table_master fakeram_256x64
 set record_master fakeregfile_128x64
 set bank_channel_min 14.0           ;# set-index drivers, way select and bank result register
 set macro_halo 1.08                 ;# rows stop this far from a macro edge
+# The bottom read pin of a table macro lies 0.048 um above its edge, which is within M4 spacing of the
+# obstruction of an abutting macro below it, so the two macros of a column stand two rows apart.
+set macro_stack_gap 0.54
 
 # PINS
 set side_layers {M4 M6}             ;# west and east edges
@@ -32,7 +35,7 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffer BUFx12f_ASAP7_75t_L
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set sram_buffer_delay 30.0          ;# ps at the slow corner, driving one 25 fF SRAM clock pin
-set clock_max_wire 60.0             ;# um of clock wire without a repeater
+set clock_max_wire 45.0             ;# um of clock wire without a repeater
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set clock_delay_step 20.0           ;# ps of one delay buffer at the slow corner
 set clock_balance_quantile 0.9      ;# share of the branches' means at or below the balance target
@@ -41,7 +44,7 @@ set clock_late_limit 15.0           ;# ps past the target, beyond which a branch
 set clock_balance_rounds 6
 set sram_clock_advance 30.0         ;# ps the SRAM clock pins lead the registers' target
 set port_skew_limit 30.0            ;# ps from the registers' mean, at the port registers
-set cts_setup_margin 30.0           ;# ps, ahead of the routed estimates
+set cts_setup_margin 50.0           ;# ps, ahead of the global-route estimates, where repair is slower
 set hold_margin 10.0                ;# ps, for routed parasitics and extraction
 
 # ROUTING
@@ -50,6 +53,13 @@ set max_routing_layer M7
 # More of M2 and M3 is held back for the detailed router's pin access, and less of M6 and M7, so that the
 # global router moves demand up to the less used layers.
 set route_layer_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.25 M6 0.15 M7 0.15}
+# Extracted slack came out 43 ps below the global-route estimate on the worst setup path (run p6), hold 11 ps
+# below at FF, and routed slews up to 50% over their estimates on long nets, so repair at global route
+# aims past zero by these margins.
+set route_setup_margin 45.0         ;# ps
+set route_hold_margin 20.0          ;# ps
+set route_slew_margin 30            ;# percent of the slew limit
+set route_cap_margin 20             ;# percent of the capacitance limit
 set antenna_ratio_margin 10         ;# percent below the rule's ratio
 
 # ECO
