@@ -22,6 +22,7 @@ set record_height [expr {double([[$db findMaster $record_master] getHeight]) / $
 set bank_width [expr {($core_width - $keepout_size) / 2}]
 set bank_channel [expr {$bank_width - 2 * $table_width}]
 set record_channel [expr {$keepout_size - 2 * $record_width}]
+set column_height [expr {2 * $table_height + $macro_stack_gap}]
 if {$bank_channel < $bank_channel_min} {
     error "bank channel of $bank_channel um is under $bank_channel_min um"
 }
@@ -29,7 +30,6 @@ puts [format "macros: bank cluster %.3f x %.1f um with a %.3f um channel, record
     $bank_width $column_height $bank_channel $keepout_size [expr {2 * $record_height + $macro_stack_gap}] $record_channel]
 
 # Banks 0 and 1 sit on the north edge, 2 and 3 on the south edge, in two columns from the west edge.
-set column_height [expr {2 * $table_height + $macro_stack_gap}]
 set bank_origin(0) [list $core_x0 [expr {$core_y1 - $column_height}]]
 set bank_origin(1) [list [expr {$core_x0 + $bank_width}] [expr {$core_y1 - $column_height}]]
 set bank_origin(2) [list $core_x0 $core_y0]
