@@ -769,10 +769,13 @@ failing test, stated in its commit.
    south +---------------------------------------+
                       scan_*
 
-* Each bank is a 2 x 2 cluster of about 47 x 84 um. The macro pins are on one
-  long edge, so the west column is mirrored (MY) and both columns face a 14 um
-  channel that holds the set-index drivers, the way select and the bank result
-  register. The farthest read pin is about 42 um from the select.
+* Each bank is a 2 x 2 cluster of 56.0 x 84.5 um. The macro pins are on one
+  long edge, so the west column is mirrored (MY) and both columns face a
+  22.6 um channel that holds the set-index drivers, the way select and the bank
+  result register. The farthest read pin is about 42 um from the select.
+* The two macros of a column stand two rows (0.54 um) apart. A table macro's
+  lowest read pin lies 0.048 um above its edge, and the obstruction of a macro
+  abutting it from below breaks M4 spacing there (eight faults in run p6).
 * Banks 0 and 1 are flush with the north edge, banks 2 and 3 with the south
   edge, so no short rows form beside them. The 30 x 30 um keep-out at the
   northeast corner holds the core's droop detector and process monitor. It is

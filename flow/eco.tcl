@@ -102,6 +102,57 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
     -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
 unset_case_analysis [get_ports scan_en]
+
+# A hold miss is mended the same way where it can be: LVT cells on its data path, the launching flop
+# included, go to their RVT twins when the worst setup path through them keeps this much slack. A path
+# lists its pins from the endpoint back through the launch clock, which must not be slowed, so the walk
+# stops at the first clock pin. Path objects do not survive a slack query, so the pins are collected as
+# names first.
+set hold_setup_room 40.0            ;# ps at SS
+for {set round 0} {$round < 4} {incr round} {
+    lassign [eco_slack] setup tns fast_hold slow_hold
+    if {$fast_hold >= 0.0 && $slow_hold >= 0.0} {
+        break
+    }
+    set outputs {}
+    foreach corner {fast slow} {
+        foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
+                              -endpoint_path_count 1 -slack_max 0.0] {
+            foreach pin [[$path_end path] pins] {
+                set name [get_full_name $pin]
+                if {[regexp {/(CLK|clk|rclk|wclk)$} $name]} {
+                    break
+                }
+                if {[get_property $pin direction] eq "output"} {
+                    lappend outputs $name
+                }
+            }
+        }
+    }
+    set_case_analysis 0 [get_ports scan_en]
+    set chosen {}
+    foreach name [lsort -unique $outputs] {
+        set pin [get_pins $name]
+        set cell [get_cells -of_objects $pin]
+        if {![regsub {_75t_L$} [get_property $cell ref_name] {_75t_R} twin]} {
+            continue
+        }
+        if {[get_property $pin slack_max] >= $hold_setup_room} {
+            dict set chosen [get_full_name $cell] $twin
+        }
+    }
+    unset_case_analysis [get_ports scan_en]
+    if {![dict size $chosen]} {
+        break
+    }
+    dict for {cell twin} $chosen {
+        replace_cell $cell $twin
+    }
+    lassign [eco_slack] setup tns fast_hold slow_hold
+    puts [format "eco: hold round %d, %d cells to RVT, WNS %.1f ps at SS; WHS %.1f ps at FF, %.1f ps at SS" \
+        $round [dict size $chosen] $setup $fast_hold $slow_hold]
+}
+
 set swaps [count_swaps $block $masters]
 lassign [eco_slack] setup tns fast_hold slow_hold
 set swapped [format "WNS %.1f ps, TNS %.1f ps at SS; WHS %.1f ps at FF, %.1f ps at SS" $setup $tns $fast_hold $slow_hold]
@@ -239,7 +290,7 @@ set after [format "WNS %.1f ps, TNS %.1f ps at SS; WHS %.1f ps at FF, %.1f ps at
 set summary [open $report_dir/5_3_eco_route.txt w]
 puts $summary "eco: before, $before"
 puts $summary "eco: after, $after"
-puts $summary "eco: [llength $touched_insts] instances touched, $destroyed nets rerouted, $violations violations"
+puts $summary "eco: $swaps threshold swaps, [llength $touched_insts] instances touched, $destroyed nets rerouted, $violations violations"
 close $summary
 puts "eco: after, $after; [llength $touched_insts] instances touched, $violations violations"
 report_design_area
