@@ -10,6 +10,8 @@ open_stage $input_stage
 set block [ord::get_db_block]
 set report_dir $::env(FLOW_BUILD)/reports
 file mkdir $report_dir
+set swap_list $::env(FLOW_BUILD)/5_3_eco_swaps.txt
+file delete $swap_list
 
 # A gap takes the threshold flavour of its neighbours, so the fillers come in both flavours.
 set fillers [concat $filler_cells [string map {_75t_L _75t_R} $filler_cells]]
@@ -70,6 +72,22 @@ proc snapshot {block} {
     return $state
 }
 
+proc write_swap_list {block masters swap_list} {
+    set channel [open $swap_list w]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+            puts $channel [list $name [[$inst getMaster] getName]]
+        }
+    }
+    close $channel
+}
+
+# The list is applied by a session of its own, which this one waits for.
+proc apply_swap_list {} {
+    exec openroad -no_init -no_splash -exit -threads [ord::thread_count] flow/eco_swaps.tcl >@ stdout 2>@ stderr
+}
+
 proc count_swaps {block masters} {
     set swaps 0
     foreach inst [$block getInsts] {
@@ -96,8 +114,10 @@ estimate_parasitics -global_routing
 annotate_parasitics
 
 # THRESHOLD SWAPS
-# Setup is repaired first by Vt swaps alone, which change no wire. A round that they close keeps every
-# route and the input's extraction.
+# Setup is repaired first by Vt swaps alone, which need no wire to change. A round that they close keeps
+# every route and the input's extraction. The resizer needs the incremental global route open, and with it
+# open a master swap drops the detailed wires of the cell's nets, so this session only decides the swaps:
+# flow/eco_swaps.tcl applies the list to a fresh copy of the input, with no timer or router loaded.
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
     -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
@@ -158,19 +178,14 @@ lassign [eco_slack] setup tns fast_hold slow_hold
 set swapped [format "WNS %.1f ps, TNS %.1f ps at SS; WHS %.1f ps at FF, %.1f ps at SS" $setup $tns $fast_hold $slow_hold]
 puts "eco: after $swaps threshold swaps, $swapped"
 if {$setup >= 0.0 && $fast_hold >= 0.0 && $slow_hold >= 0.0} {
-    global_route -end_incremental
-    filler_placement $fillers
-    global_connect
+    write_swap_list $block $masters $swap_list
     set summary [open $report_dir/5_3_eco_route.txt w]
     puts $summary "eco: before, $before"
     puts $summary "eco: after, $swapped"
     puts $summary "eco: $swaps threshold swaps, 0 instances touched, routes unchanged"
     close $summary
-    write_db $::env(FLOW_BUILD)/5_3_eco.odb
-    file copy -force $input_spef $::env(FLOW_BUILD)/5_3_eco.spef
-    file mtime $::env(FLOW_BUILD)/5_3_eco.spef [clock seconds]
-    puts "eco: after, $swapped; $swaps threshold swaps, 0 instances touched"
-    report_design_area
+    puts "eco: after, $swapped; $swaps threshold swaps listed in [file tail $swap_list], 0 instances touched"
+    apply_swap_list
     exit
 }
 
@@ -234,19 +249,17 @@ dict for {name state} $original {
     }
 }
 
-# A repair that changed nothing, such as one whose only miss no sizing or buffer can reach, leaves the routes
-# as they are.
+# A repair that changed no footprint, such as one whose only miss no sizing or buffer can reach, leaves the
+# routes as they are, and its swaps go to the list as above.
 if {![llength $touched_insts]} {
-    filler_placement $fillers
-    global_connect
+    write_swap_list $block $masters $swap_list
+    set swaps [count_swaps $block $masters]
     set summary [open $report_dir/5_3_eco_route.txt w]
     puts $summary "eco: before, $before"
-    puts $summary "eco: the repair changed no instance, routes unchanged"
+    puts $summary "eco: $swaps threshold swaps, the repair changed no footprint, routes unchanged"
     close $summary
-    write_db $::env(FLOW_BUILD)/5_3_eco.odb
-    file copy -force $input_spef $::env(FLOW_BUILD)/5_3_eco.spef
-    file mtime $::env(FLOW_BUILD)/5_3_eco.spef [clock seconds]
-    puts "eco: the repair changed nothing, 0 instances touched"
+    puts "eco: $swaps threshold swaps, 0 instances touched"
+    apply_swap_list
     exit
 }
 
