@@ -5,6 +5,7 @@ SIGNOFF_OUT := build/signoff
 include flow/flow.mk
 include flow/handoff.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 # FUNCTION
 # The bench, coverage and mutants need only the sources.

@@ -1,0 +1,38 @@
+# 1.0 GHZ REVISION
+# The rounds start from the base's final database and write the revision's own folder. A base in another
+# folder (ECO_BASE) is taken as it stands, and only the default one is rebuilt first.
+ECO_BASE ?= $(FLOW_BUILD)
+ECO_BUILD ?= $(FLOW_BUILD)_1g0
+ECO_PERIOD_PS := 1000
+CONFIG_1G0 := signoff/bigfork_ipf_1g0.toml
+RUN_ECO = env FLOW_BUILD=$(ECO_BUILD) ECO_BASE=$(ECO_BASE) CORE_PERIOD_PS=$(ECO_PERIOD_PS) FLOW_FREE_SCAN_EN=1 \
+	$(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES)
+
+# Round 1 swaps threshold flavours alone and keeps every wire. Round 2 sizes, buffers and reroutes what
+# round 1 left failing, and passes round 1's database through when nothing fails.
+.PHONY: eco-1g0 signoff-1g0
+eco-1g0: $(if $(filter $(FLOW_BUILD),$(ECO_BASE)),finish)
+	@FLOW_BUILD=$(ECO_BUILD) $(STAGE) eco_round_1 $(ECO_BUILD)/eco_1.odb \
+	    "$(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.spef eco/round_1.tcl eco/apply_swaps.tcl eco/common.tcl \
+	    $(FLOW_COMMON)" "$(ECO_PERIOD_PS)" sh -c '$(RUN_ECO) eco/round_1.tcl && $(RUN_ECO) eco/apply_swaps.tcl'
+	@cat $(ECO_BUILD)/reports/eco_round_1.txt
+	@FLOW_BUILD=$(ECO_BUILD) $(STAGE) eco_round_2 $(ECO_BUILD)/6_final.odb \
+	    "$(ECO_BUILD)/eco_1.odb $(ECO_BUILD)/eco_1.spef eco/round_2.tcl eco/common.tcl $(FLOW_COMMON)" \
+	    "$(ECO_PERIOD_PS)" $(RUN_ECO) eco/round_2.tcl
+	@cat $(ECO_BUILD)/reports/eco_round_2.txt
+	@FLOW_BUILD=$(ECO_BUILD) $(STAGE) eco_gds $(ECO_BUILD)/6_final.gds \
+	    "$(ECO_BUILD)/6_final.def flow/gds.sh" "" env FLOW_BUILD=$(ECO_BUILD) flow/gds.sh
+
+# SIGN-OFF OF THE REVISION
+# The command judges the revision's database against the base's synthesized netlist and start database.
+# Of the project's own checks, the Vt share (at the specification's 25%), the outline and the scan shift
+# through the revision's netlist apply to it. The four-state simulation reads the synthesized netlist, which
+# the rounds do not change.
+signoff-1g0: eco-1g0
+	signoff run $(CONFIG_1G0) -D flow=$(ECO_BUILD) -D base=$(ECO_BASE) --out $(SIGNOFF_OUT)/bigfork_ipf_1g0 \
+	    $(SIGNOFF_FLAGS); status=$$?; \
+	$(MAKE) -k vt-share vt-share-fault outline scan-shift SLVT_BUDGET_PCT=25 CHECKS_BUILD=$(ECO_BUILD)/checks \
+	    FINAL_DB=$(ECO_BUILD)/6_final.odb SCAN_NETLIST=$(ECO_BUILD)/6_final.v SCAN_CHAINS=$(ECO_BASE)/scan_chains.txt; \
+	own=$$?; \
+	echo "make signoff-1g0: signoff exit $$status, own checks exit $$own"; \
+	test $$status -eq 0 -a $$own -eq 0
