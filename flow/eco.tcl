@@ -118,9 +118,23 @@ annotate_parasitics
 # every route and the input's extraction. The resizer needs the incremental global route open, and with it
 # open a master swap drops the detailed wires of the cell's nets, so this session only decides the swaps:
 # flow/eco_swaps.tcl applies the list to a fresh copy of the input, with no timer or router loaded.
+# The resizer times the nets of the cells that it swaps on global-route estimates, which read faster than
+# their extraction (+5.2 ps against -20.4 ps in run p7), so the extraction is read again after each pass
+# and the passes go on while they gain.
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
-    -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
+set swap_slack -1e9
+for {set pass 0} {$pass < 8} {incr pass} {
+    repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+        -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
+    estimate_parasitics -global_routing
+    annotate_parasitics
+    set pass_slack [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
+    puts [format "eco: swap pass %d, [count_swaps $block $masters] swaps, extracted WNS %.1f ps at SS" $pass $pass_slack]
+    if {$pass_slack >= 0.0 || $pass_slack <= $swap_slack} {
+        break
+    }
+    set swap_slack $pass_slack
+}
 unset_case_analysis [get_ports scan_en]
 
 # A hold miss is mended the same way where it can be: LVT cells on its data path, the launching flop
@@ -168,12 +182,16 @@ for {set round 0} {$round < 4} {incr round} {
     dict for {cell twin} $chosen {
         replace_cell $cell $twin
     }
+    estimate_parasitics -global_routing
+    annotate_parasitics
     lassign [eco_slack] setup tns fast_hold slow_hold
     puts [format "eco: hold round %d, %d cells to RVT, WNS %.1f ps at SS; WHS %.1f ps at FF, %.1f ps at SS" \
         $round [dict size $chosen] $setup $fast_hold $slow_hold]
 }
 
 set swaps [count_swaps $block $masters]
+estimate_parasitics -global_routing
+annotate_parasitics
 lassign [eco_slack] setup tns fast_hold slow_hold
 set swapped [format "WNS %.1f ps, TNS %.1f ps at SS; WHS %.1f ps at FF, %.1f ps at SS" $setup $tns $fast_hold $slow_hold]
 puts "eco: after $swaps threshold swaps, $swapped"
