@@ -113,6 +113,33 @@ stage reached.
      - 0
      - 8 (router), 0 (DRC deck)
      - ``p6_first_routed.rst``
+   * - p7
+     - frozen RTL of commit 46b39fb; flow of commit 2232ab6: macro columns
+       apart, repair margins at global route, Vt-swap ECO round
+     - GDS and a whole sign-off run from a clean checkout (``make signoff``)
+     - 61,576 / 78,825
+     - 10,337
+     - -20.4 after the ECO round (-45.4 routed, +10.4 global route, -23.8
+       placed)
+     - -0.09 after the ECO round
+     - -65.5 placed
+     - +9.6 ps
+     - 0
+     - 0 (router)
+     - ``p7_clean_rebuild.rst``
+   * - p7e
+     - p7's routed database, ECO round of commit 11cc32e (swap passes
+       judged on the extraction)
+     - GDS and a whole sign-off run
+     - 61,576 / 78,825
+     - 10,337
+     - +5.2 after the ECO round
+     - 0.0
+     - not timed
+     - +9.6 ps
+     - 0
+     - 0 (router)
+     - ``p7_clean_rebuild.rst``
 
 From p4 on, the placed report holds ``scan_en`` at 0, as the func mode of
 sign-off does. Earlier reports left it free, so p1 to p3 also contain

@@ -14,48 +14,52 @@ at 960 MHz, with a 1.0 GHz revision to follow by timing ECO.
 ## Status
 
 The RTL is frozen at commit 46b39fb (the specification, section Floorplan,
-gives the frozen outline). The design is **not signed off**. The first whole
-`signoff` run on a routed database, p6r, gives SIGNOFF FAIL: setup misses by
-42 ps and hold by 16 ps, 66 pins exceed the slew limit, two clock pins exceed
-the clock slew limit and 8 M4 spacing faults remain at two table macros.
-DRC, LVS, IR drop, power, equivalence, crossings and the rest pass.
-`signoff/pending` lists every miss with its figure.
+gives the frozen outline). The design is **not signed off**: one port
+register misses the port skew limit by 10.7 ps, and the 1.0 GHz revision has
+not been judged.
 
-Run p6r is the routed database of flow run p6 finished without its ECO round:
-the round stopped once on congestion in its incremental global route and once
-when memory ran out beside the sign-off run. Layout figures come from runs p6
-and p6r (`runs/p6_first_routed.rst`) on the RTL of commit 46b39fb and the flow
-of commit 8b246d4. Sign-off figures come from `signoff run` on p6r with the
-configuration of this commit. Three items were judged again after that run,
-on the same database, with `--only`: gate-level simulation (24 of 24 once the
-reference model waits for the first reset), structure (with the unread inputs
-listed) and faults. Bench, coverage and
-mutant figures come from commit 46b39fb.
+`make signoff` ran from a clean checkout (run p7) and rebuilt every stage from
+synthesis to GDS and the hand-off views. Its `signoff` run in both modes at
+SS, TT and FF gives SIGNOFF OPEN with 28 checks passed and two open: setup
+at SS (-20.4 ps, 5 endpoints) and the port skew of one register (62.8 ps
+against 52.1 ps). The ECO round of p7 timed its own Vt swaps on estimated
+wires and stopped short. With the round of commit 11cc32e, which judges its
+swaps on the extraction, the same routed database (run p7e) meets setup
+(+5.2 ps at SS) and hold (+9.6 ps at FF) at every corner in both modes, and
+only the port skew stays open. `signoff/pending` lists it with its figure.
+
+p7 started at commit 1c7b498 and took commits 63c9412 and 2232ab6 before the
+stages that read them (`runs/p7_clean_rebuild.rst`). Layout and sign-off
+figures below come from p7, except setup, which comes from p7e. The own
+checks ran on p7's final netlist and database. Bench, coverage and mutant
+figures come from the same sign-off run, on the RTL of commit 46b39fb.
+`runs/signoff.csv` holds p7's figures, with p7e's slack.
 
 ## Targets and results
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 960 MHz (1041.7 ps) | WNS -42.0 ps, 93 endpoints, TNS -0.87 ns (placed -18.1, global route +1.3) | sign-off, run p6r |
-| 1.0 GHz revision | 1000 ps by ECO | placed WNS -59.8 ps; ECO not started | run p6 |
-| Hold at SS and FF | 8 ps uncertainty | -15.8 ps at FF (16 endpoints), -1.1 ps at TT, +6.0 ps at SS | sign-off, run p6r |
-| Clock skew at port registers | within 30 ps of the mean | 26.8 ps at SS, 21.5 ps at TT, 18.7 ps at FF; clock pin slew 62.5 ps on 2 pins (limit 60) | sign-off, run p6r |
-| Scan shift | 100 MHz, eight chains | eight chains of 1,141 to 1,142 flops; the shift simulation passes on the final netlist (9,921 bits out, 9,135 flops checked) | `make scan-shift`, run p6r |
-| Four-state reset | no control output unknown after reset | passes on the synthesized netlist of p6 (646 edges sampled) | `make four-state` |
-| Port budgets | 40% west, 50% east | in the SDC; `signoff --early` passes sdc, constrained and exceptions | run p6 |
-| Outline | about 2:1, 52% starting utilization | die 146.394 x 287.280 um (42,056 um2), core 142.074 x 282.960 um, 52.2% | run p6 |
-| Keep-out | 30 x 30 um at the northeast corner | placement blockage and obstructions on M1 to M7 to the die corner; no cell, pin, rail, strap or wire inside | run p6, floorplan check |
-| Signal layers | M1 to M7 | M2 to M7, 823 mm of wire | sign-off, run p6r |
-| Routing, DRC, LVS | clean | 8 M4 spacing faults at two table macros; DRC deck 0 (51,768 markers of stock classes not judged); LVS by tracing 0 opens or shorts | sign-off, run p6r |
-| Power | on the workload | 148.8 mW at TT, 124.8 mW of it in the macros | sign-off, run p6r |
-| Static IR drop | 2% per rail (14 mV) | 5.43 mV (0.78%) on VDD, 5.70 mV (0.81%) on VSS at 960 MHz, from the core's M8 landing points | sign-off, run p6r |
-| SLVT share | at most 25% (the base keeps 10%) | 0% (LVT 25.6%, RVT 74.4%) | `make vt-share`, run p6r |
+| Core clock, setup at SS with 5% OCV | 960 MHz (1041.7 ps) | WNS +5.2 ps after the ECO round's 9 Vt swaps (-45.4 ps routed, +10.4 ps at global route, -23.8 ps placed) | sign-off, run p7e |
+| 1.0 GHz revision | 1000 ps by ECO | placed WNS -65.5 ps (p7); round 1 (Vt swaps) on p6r: -83.7 to -22.5 ps; not signed off | run p7, `doc/eco.rst` |
+| Hold at SS, TT and FF | 8 ps uncertainty | +26.1 ps at SS, +15.7 ps at TT, +9.6 ps at FF | sign-off, run p7 |
+| Clock skew at port registers | within 30 ps of the mean (the command: 5% of the period) | 62.8 ps at SS on one register, all other port registers within 30 ps; 51.3 ps at TT, 44.3 ps at FF; clock pin slew 45.8 ps at TT (limit 60) | sign-off, run p7 |
+| Scan shift | 100 MHz, eight chains | eight chains of 1,141 to 1,142 flops; the shift simulation passes on the final netlist | `make scan-shift`, run p7 |
+| Four-state reset | no control output unknown after reset | passes on the synthesized netlist | `make four-state`, run p7 |
+| Port budgets | 40% west, 50% east | in the SDC; sdc, constrained and exceptions pass | sign-off, run p7 |
+| Outline | about 2:1, 52% starting utilization | die 146.394 x 287.280 um (42,056 um2), core 142.074 x 282.960 um, 52.2% | run p7 |
+| Keep-out | 30 x 30 um at the northeast corner | placement blockage and obstructions on M1 to M7 to the die corner; no cell, pin, rail, strap or wire inside | run p7, floorplan check |
+| Signal layers | M1 to M7 | M2 to M7, 851 mm of wire | sign-off, run p7 |
+| Routing, DRC, LVS | clean | router 0 violations, routing rules 0; DRC deck 0 (50,291 markers of stock classes not judged); LVS by tracing 0 opens or shorts | sign-off, run p7 |
+| Slew and capacitance | Liberty limits | 0 pins over; worst slew 0.315 ns at SS (limit 0.32) | sign-off, run p7 |
+| Power | on the workload | 149.4 mW at TT, 124.8 mW of it in the macros | sign-off, run p7 |
+| Static IR drop | 2% per rail (14 mV) | 5.49 mV (0.78%) on VDD, 5.38 mV (0.77%) on VSS at 960 MHz, from the core's M8 landing points | sign-off, run p7 |
+| SLVT share | at most 25% (the base keeps 10%) | 0% (LVT 25.0%, RVT 75.0%) | `make vt-share`, run p7 |
 | Table hit latency | at most 7 cycles | 6 | bench, `hit_latency` |
 | Lookups per cycle | at least 1.99 | 2.00 | bench, `workload` |
 | Prefetches per cycle | at least 0.99 | 1.00 | bench, `workload` |
-| Size | about 50,000 cells | 61,576 after synthesis (55,758 without buffers and ties), 72,201 routed, FILTER_ENTRIES 24 | run p6 |
-| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | `make function` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `make function` |
+| Size | about 50,000 cells | 61,576 after synthesis (55,758 without buffers and ties), 78,825 routed, FILTER_ENTRIES 24 | run p7 |
+| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | sign-off, run p7 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off, run p7 |
 
 ## What is closed and what is open
 
@@ -63,39 +67,39 @@ Closed: the specification, interface specification, integration notes and
 design review (both reviews); the full-size RTL, frozen; the self-checking
 testbench (fifteen runs, all passing), coverage and mutants, which run in CI;
 the constraints of both modes; the flow from synthesis through scan, clock
-tree, global and detailed routing, fill and GDS on the frozen outline; DRC,
-LVS, IR drop and power in sign-off; and the project's own checks (`make
-own-checks`), each with a fault case, which pass on the routed design.
+tree, global and detailed routing, the ECO round, fill, GDS and hand-off
+views on the frozen outline, rebuilt by `make signoff` from a clean checkout;
+setup and hold at every corner in both modes (p7e), slew and capacitance,
+routing, DRC, LVS, IR drop and power in sign-off; and the project's own checks
+(`make own-checks`), each with a fault case.
 
 Open, and not signed off:
 
-- Setup -42.0 ps and hold -15.8 ps on the routed database without the ECO
-  round. The round repaired 344 instances on p6 but stopped before routing
-  them: its incremental global route ended with congestion (GRT-0116), and on
-  the second try the system ran out of memory while the sign-off run was
-  beside it. It now allows congestion for the detailed router to clear.
-- 66 pins over the 0.32 ns slew limit at SS, and 2 clock pins at 62.5 ps
-  against 60 ps at TT (a filter valid flop placed 110 um from its entry).
-- 8 M4 spacing faults where the read_data[0] wire of one table macro passes
-  the macro beside it.
-- `runs/signoff.csv` is not written yet, so the record check fails.
-- `make signoff` has not been run from a clean checkout. The p6r run was
-  started by hand on the p6 databases.
-- The clock balance adds about 700 delay buffers, and the registers spread
-  over 129 ps at SS.
+- One port register, `u_usefulness.g_macro[2].lookup[20]`, is clocked
+  62.8 ps ahead of the port registers' mean at SS (limit 52.1 ps). It sits on
+  an early leaf of the gated event clock near the record macros, which the
+  branch balance did not delay. Every other port register lies within 30 ps.
+- The clean-checkout run p7 used the ECO round before commit 11cc32e and
+  ended with setup at -20.4 ps. The fixed round has run on p7's routed
+  database (p7e), not yet inside a whole `make signoff` from a clean checkout.
+- Global routing took 89 minutes in p7, because hold repair with a 20 ps
+  margin worked through 5,995 endpoints one at a time.
+- The 1.0 GHz revision: configuration, design file and rounds are in
+  `signoff/bigfork_ipf_1g0.toml` and `eco/`. Round 1 ran on p6r only, and
+  round 2 (sizing, buffers and reroute) has not run to its end. `make
+  signoff` does not run the revision yet.
+- The clock balance adds about 1,100 delay buffers, and the registers spread
+  over 144 ps at SS.
 - Two mutants survive and no test can kill them. An inverted record write
   clock only moves a write half a cycle earlier, which only a same-row read at
   that edge could see, and that read finds nothing by rule. The filter's
   wrap-lane select, stuck at 1, selects the same line at 24 entries. The bar
   is met.
-- The hand-off views have not been written from a routed database. The
-  copied SDCs take their port budgets from the `signoff` installation's SDC
-  helper, which an integrator without it must replace.
+- The copied SDCs take their port budgets from the `signoff` installation's
+  SDC helper, which an integrator without it must replace.
 - The DRC deck ran on 87 of the die's 435 windows, as the command chooses.
-- The 1.0 GHz revision and its ECO have not started.
-- CI takes about 23 minutes with four threads beside other runs and about 35
-  on a clean machine, against the 20-minute aim. Global placement is most of
-  it.
+- A whole `make signoff` takes about four and a half hours on eight threads,
+  two of them in detailed routing.
 
 ## Layout of the repository
 
@@ -134,5 +138,7 @@ stage reruns when the content of its inputs changes.
 | `make finish` | everything to `build/flow/6_final.odb` and `6_final.gds` |
 | `make handoff` | the hand-off views in `build/flow/handoff/`: LEF with the keep-out free, Liberty and SPEF per corner, netlist, SDC, GDS |
 | `make own-checks` | the project's own checks and their fault cases |
-| `make signoff` | rebuilds what changed up to GDS and the hand-off views, then runs `signoff run` in both modes at every corner and the project's own checks |
+| `make signoff` | rebuilds what changed up to GDS and the hand-off views, then runs `signoff run` in both modes at every corner and the project's own checks; `SIGNOFF_RECORD=1` writes the figures to `runs/signoff.csv` |
+| `make eco-1g0` | the 1.0 GHz revision's ECO rounds on the base's final database (`doc/eco.rst`) |
+| `make signoff-1g0` | `signoff` on the revision and the own checks that apply to it |
 | `make early` | `signoff run --early` on the placed database |
