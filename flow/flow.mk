@@ -203,3 +203,14 @@ backend: cts-report route-global-report route-detail-report eco-report finish-re
 .PHONY: routed-picture
 routed-picture: finish
 	@FLOW_BUILD=$(FLOW_BUILD) $(PYTHON_EXE) flow/routed_picture.py $(FLOW_BUILD)/routed.png
+
+# WIRE RC
+# flow/wire_rc.tcl holds per-layer wire RC fitted to a routed database and its extraction.
+FIT_DB ?= $(FLOW_BUILD)/5_2_detail_route.odb
+FIT_SPEF ?= $(FLOW_BUILD)/5_2_detail_route.spef
+.PHONY: wire-rc
+wire-rc:
+	@test -f $(FIT_DB) -a -f $(FIT_SPEF) || { echo "wire-rc: $(FIT_DB) or $(FIT_SPEF) is missing"; exit 1; }
+	@mkdir -p $(FLOW_BUILD)/reports
+	@env FIT_RUN=$(FIT_RUN) $(OPENROAD) -python -no_init -no_splash -exit -threads $(NUM_CORES) \
+		scripts/fit_wire_rc.py $(FIT_DB) $(FIT_SPEF) flow/wire_rc.tcl $(FLOW_BUILD)/reports/wire_rc_nets.csv
