@@ -92,7 +92,8 @@ place-report: place
 place-picture: place
 	@FLOW_BUILD=$(FLOW_BUILD) $(STAGE) picture $(FLOW_BUILD)/placed.png \
 	    "$(FLOW_BUILD)/3_4_placed.odb flow/picture.tcl flow/picture.py" "" \
-	    sh -c '$(RUN_OPENROAD) flow/picture.tcl && FLOW_BUILD=$(FLOW_BUILD) $(PYTHON_EXE) flow/picture.py'
+	    sh -c 'FLOW_PICTURE_STAGE=3_4_placed $(RUN_OPENROAD) flow/picture.tcl && \
+	    FLOW_BUILD=$(FLOW_BUILD) $(PYTHON_EXE) flow/picture.py 3_4_placed $(FLOW_BUILD)/placed.png'
 
 # CHECKS
 # The CI gate: constraints, macros, supplies and placement of the stitched, placed design.
@@ -199,7 +200,10 @@ finish-report: finish
 backend: cts-report route-global-report route-detail-report eco-report finish-report
 
 # ROUTED PICTURE
-# doc/images/routed.png is this picture of the final GDS.
+# doc/images/routed.png is this picture of the final database.
 .PHONY: routed-picture
 routed-picture: finish
-	@FLOW_BUILD=$(FLOW_BUILD) $(PYTHON_EXE) flow/routed_picture.py $(FLOW_BUILD)/routed.png
+	@FLOW_BUILD=$(FLOW_BUILD) $(STAGE) routed_picture $(FLOW_BUILD)/routed.png \
+	    "$(FLOW_BUILD)/6_final.odb flow/picture.tcl flow/picture.py" "" \
+	    sh -c 'FLOW_PICTURE_STAGE=6_final $(RUN_OPENROAD) flow/picture.tcl && \
+	    FLOW_BUILD=$(FLOW_BUILD) $(PYTHON_EXE) flow/picture.py 6_final $(FLOW_BUILD)/routed.png'

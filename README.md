@@ -9,7 +9,13 @@ train the table, and a usefulness tracker with four record macros sets the
 sequential depth. The block is one flat level, `bigfork_ipf`, in ASAP7, closed
 at 960 MHz, with a 1.0 GHz revision to follow by timing ECO.
 
-![Routed layout, M2 to M7, drawn by `make routed-picture`](doc/images/routed.png)
+![Routed layout of run p7e](doc/images/routed.png)
+
+Run p7e (p7's routes after the ECO round of commit 11cc32e), drawn by
+`make routed-picture` with `flow/picture.tcl` and `flow/picture.py`: table
+macros in blue by bank, record macros in purple, the keep-out hatched, cell
+density in green, the clock tree without its leaf nets in red, and the signal
+pins as ticks on the die edges.
 
 ## Status
 
