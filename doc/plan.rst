@@ -93,7 +93,8 @@ Units
 
 FILTER_ENTRIES is the sizing parameter of the block (24 to 40 accepted). It is
 set from the first synthesis to come nearest 50,000 cells. That synthesis gave
-74,670 cells at 32 entries, so FILTER_ENTRIES is 24. The rules below hold for
+74,670 cells at 32 entries, so FILTER_ENTRIES is 24, and the planned size
+becomes about 61,600 cells (see Size). The rules below hold for
 any value in the accepted range. With fewer than 32 entries the filter does not
 cover every line that waits in the queue, so a line that was allocated more
 than FILTER_ENTRIES allocations ago can be allocated again while its first
@@ -722,6 +723,135 @@ wire once the 5% derate is taken off. At 960 MHz the same sum gives about
   4% limit on added or moved instances. The base therefore uses RVT and LVT
   cells and at most 10% SLVT, which leaves 15 points of the 25% SLVT cap to the
   ECO.
+
+Size
+====
+
+The block was planned at about 50,000 cells, from a first estimate of about
+42,000 generic cells with an allowance for ASAP7 mapping and buffers. At
+FILTER_ENTRIES 24, the lowest accepted value, the frozen RTL synthesizes to
+61,576 cells in run p7, of which 20 are macros and 55,758 are neither buffers
+nor ties. The planned size is therefore about 61,600 cells after synthesis,
+with every unit at its full function. The filter cannot make up the difference,
+and no unit is cut to reach the old figure.
+
+The estimate missed in the front end. The filter and queue were expected to be
+about half of the block and are under a third. The cell counts below come from
+a synthesis of the frozen RTL with the unit boundaries kept
+(``SYNTH_HIERARCHICAL=1``, all other settings as in run p7). It gives 73,136
+standard cells instead of 61,556, because no logic is shared or simplified
+across units. The flops are those of run p7's netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Estimate
+     - Synthesized, units kept apart
+     - Flops (run p7)
+   * - Training
+     - 6,000
+     - 18,812
+     - 2,197
+   * - Filter
+     - 12,000 (32 entries)
+     - 15,437 (24 entries)
+     - 1,540
+   * - Fetch input
+     - 3,000
+     - 11,433
+     - 990
+   * - Usefulness tracker
+     - 5,000
+     - 7,404
+     - 1,233
+   * - Prefetch queue
+     - 8,500
+     - 6,954
+     - 2,011
+   * - Sequential unit
+     - 2,000
+     - 6,176
+     - 490
+   * - Table banks (4)
+     - 2,400
+     - 3,599
+     - 516
+   * - Candidate stage
+     - 1,500
+     - 2,732
+     - none (registered in the filter)
+   * - L2 interface
+     - 600
+     - 486
+     - 146
+   * - Configuration
+     - 500
+     - 91
+     - 12
+   * - Reset synchronizer and top level
+     -
+     - 12
+     - 2
+   * - Total
+     - 41,500
+     - 73,136
+     - 9,137
+
+The estimate priced each unit mainly by its storage, and three things were
+missed:
+
+* The compares and selects around the storage. Training matches two events a
+  cycle against the 42-bit targets of all 16 steps and takes the newest match,
+  the fetch input compares its queued lines with the recent-lookup buffer and
+  picks one of six lines for each bank, and the sequential unit does 42-bit run
+  compares and line sums for two lookups in series.
+* ASAP7 has no enable flop. In run p7, 2,371 flops hold their value through a
+  multiplexer, 2,142 of them in training and the fetch input, and 924 take
+  their synchronous reset through a gate. The filter and queue entries use
+  clock gates instead.
+* Synthesis maps for delay at 1.0 GHz with buffering and sizing. The netlist of
+  run p7 has 5,816 buffers.
+
+The flow then adds cells around the synthesized logic. Run p7 goes from 61,556
+standard cells after synthesis to 78,825 routed, and its cell area from
+7,953 um2 to 10,337 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step in run p7
+     - Cells
+   * - Synthesis (macros not counted)
+     - 61,556
+   * - Synthesis buffers and ties removed in global placement
+     - -5,809
+   * - Buffers of the repair in timing-driven global placement
+     - +6,927
+   * - Port buffers (189 input, 46 output) and scan-in buffers (8)
+     - +243
+   * - Tie cells
+     - +312
+   * - Clock tree: 1,052 buffers of the tree (24 at the macro clock pins), 1,104
+       delay buffers that balance its branches
+     - +2,156
+   * - Slew, capacitance and wire length repair at the clock tree and after
+       global routing
+     - +389
+   * - Setup repair (254 buffers, 2 clones)
+     - +256
+   * - Hold buffers (6,351 at the clock tree, 6,444 after global routing)
+     - +12,795
+   * - Routed
+     - 78,825
+
+Hold buffers are the largest addition. Of the 12,795, 11,598 sit on scan-in
+paths, where the output of one flop reaches the next flop of its chain with no
+logic between them. Scan insertion swaps 9,135 flops for scan flops and leaves
+the two flops of the reset synchronizer, so it changes the area and not the
+count. Resizing and threshold swaps change no count either (617 instances in
+global placement, 502 at the clock tree and 807 after global routing). The
+1,170 tap cells, 4,416 endcaps and the fillers are not counted above.
 
 Floorplan
 =========
