@@ -80,6 +80,11 @@ balance_clock_branches $clock_net {
     estimate_parasitics -placement
 }
 
+# SCAN ORDER
+source flow/scan_order.tcl
+reorder_scan_chains [mean_latency [lindex [clock_branches $clock_net] 1]] $::env(FLOW_BUILD)/scan_chains.txt
+estimate_parasitics -placement
+
 # PORT BUDGETS AFTER THE TREE
 # The SDC is read again with the tree in place, so the port delays count from the registers' mean arrival.
 set ::clock_tree_built 1

@@ -6,7 +6,7 @@ OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 
 STAGE := flow/stage.sh
-FLOW_COMMON := flow/settings.tcl flow/load.tcl constraints/bigfork_ipf_func.sdc
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/wire_rc.tcl constraints/bigfork_ipf_func.sdc
 RUN_OPENROAD = env FLOW_BUILD=$(FLOW_BUILD) FLOW_FREE_SCAN_EN=1 $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES)
 # Reports that judge functional timing hold scan_en at 0, as the func mode of sign-off does.
 RUN_OPENROAD_FUNC = env FLOW_BUILD=$(FLOW_BUILD) $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES)
@@ -138,8 +138,9 @@ flow: place place-report place-picture flow-check check-floorplan check-floorpla
 .PHONY: cts route-global route-detail eco finish
 cts: place
 	@FLOW_BUILD=$(FLOW_BUILD) $(STAGE) cts $(FLOW_BUILD)/4_1_cts.odb \
-	    "$(FLOW_BUILD)/3_4_placed.odb flow/cts.tcl flow/clock_balance.tcl $(FLOW_COMMON)" "" $(RUN_OPENROAD) flow/cts.tcl
-	@grep "^cts:\|^clock balance:" $(FLOW_BUILD)/logs/cts.log | tail -n 4
+	    "$(FLOW_BUILD)/3_4_placed.odb flow/cts.tcl flow/clock_balance.tcl flow/scan_order.tcl $(FLOW_COMMON)" "" \
+	    $(RUN_OPENROAD) flow/cts.tcl
+	@grep "^cts:\|^clock balance:\|^scan order:" $(FLOW_BUILD)/logs/cts.log | tail -n 12
 
 route-global: cts
 	@FLOW_BUILD=$(FLOW_BUILD) $(STAGE) global_route $(FLOW_BUILD)/5_1_global_route.odb \
@@ -179,12 +180,20 @@ STAGE_REPORT = @FLOW_BUILD=$(FLOW_BUILD) $(STAGE) report_$(1) $(FLOW_BUILD)/repo
 	    env CLOCK_REPORT_STAGE=$(1) $(RUN_OPENROAD) scripts/clock_report.tcl && \
 	    tail -n 1 $(FLOW_BUILD)/logs/report_$(1).log $(FLOW_BUILD)/logs/clock_$(1).log
 
+# The hold buffers by path class and by the clock gates of launch and capture, where the repair adds them.
+HOLD_REPORT = @FLOW_BUILD=$(FLOW_BUILD) $(STAGE) hold_$(1) $(FLOW_BUILD)/reports/hold_$(1).rpt \
+	    "$(FLOW_BUILD)/$(1).odb scripts/hold_report.tcl $(FLOW_COMMON)" "" \
+	    env HOLD_REPORT_STAGE=$(1) $(RUN_OPENROAD) scripts/hold_report.tcl && \
+	    tail -n 1 $(FLOW_BUILD)/logs/hold_$(1).log
+
 .PHONY: cts-report route-global-report route-detail-report eco-report finish-report
 cts-report: cts
 	$(call STAGE_REPORT,4_1_cts)
+	$(call HOLD_REPORT,4_1_cts)
 
 route-global-report: route-global
 	$(call STAGE_REPORT,5_1_global_route)
+	$(call HOLD_REPORT,5_1_global_route)
 
 route-detail-report: route-detail
 	$(call STAGE_REPORT,5_2_detail_route)

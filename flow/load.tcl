@@ -33,6 +33,9 @@ proc setup_design {} {
     # The platform bars the low-drive and scan cells, and DFFHQx4 has no scan twin.
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
     source $platform_dir/setRC.tcl
+    # Per-layer RC fitted to the extraction of a routed run, since the platform's values price the upper
+    # layers' coupling low and the estimates read better than the extracted timing.
+    source flow/wire_rc.tcl
     # The platform prices clock wires at 51 ohm/um, but the tree is routed on M4 and above, so M5 stands in.
     set_wire_rc -clock -layer M5
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer

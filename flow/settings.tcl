@@ -43,7 +43,7 @@ set clock_branch_tolerance 10.0     ;# ps a branch's mean may run ahead of that 
 set clock_late_limit 15.0           ;# ps past the target, beyond which a branch moves to an earlier tap
 set clock_balance_rounds 6
 set sram_clock_advance 30.0         ;# ps the SRAM clock pins lead the registers' target
-set port_skew_limit 30.0            ;# ps from the registers' mean, at the port registers
+set port_skew_share 0.05            ;# of the period, from the registers' mean, at the port registers
 set cts_setup_margin 50.0           ;# ps, ahead of the global-route estimates, where repair is slower
 set hold_margin 10.0                ;# ps, for routed parasitics and extraction
 
@@ -53,11 +53,13 @@ set max_routing_layer M7
 # More of M2 and M3 is held back for the detailed router's pin access, and less of M6 and M7, so that the
 # global router moves demand up to the less used layers.
 set route_layer_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.25 M6 0.15 M7 0.15}
-# Extracted slack came out 43 ps below the global-route estimate on the worst setup path (run p6), hold 11 ps
-# below at FF, and routed slews up to 50% over their estimates on long nets, so repair at global route
-# aims past zero by these margins.
+# With the fitted wire RC, the global-route estimate of run p7 still read the worst setup path 49 ps better
+# than its extraction, because the coupling of long M6 and M7 nets varies with their neighbours, which one
+# figure per layer cannot hold. Hold at FF lost 6 ps from the estimate to the extraction (run p7, +15.6 to
+# +9.6 ps). Routed slews came out up to 50% over their estimates on long nets (run p6). Repair at global
+# route aims past zero by these margins.
 set route_setup_margin 45.0         ;# ps
-set route_hold_margin 20.0          ;# ps
+set route_hold_margin 10.0          ;# ps
 set route_slew_margin 30            ;# percent of the slew limit
 set route_cap_margin 20             ;# percent of the capacitance limit
 set antenna_ratio_margin 10         ;# percent below the rule's ratio

@@ -111,6 +111,9 @@ proc summary {values} {
     return [list [lindex $sorted 0] $mean [lindex $sorted end]]
 }
 
+# The specification's limit, 5% of the period, in ps.
+set port_skew_limit [expr {$port_skew_share * [get_property [get_clocks core_clk] period]}]
+
 set report_file $::env(FLOW_BUILD)/reports/clock_$stage.rpt
 file mkdir [file dirname $report_file]
 set report [open $report_file w]
@@ -176,7 +179,7 @@ foreach corner [dict keys $flow_corners] {
 }
 puts $report ""
 puts $report "SRAM and port columns are offsets from the registers' mean latency. The port registers must lie"
-puts $report "within $port_skew_limit ps of that mean at every corner."
+puts $report "within [format %.1f $port_skew_limit] ps (5% of the period) of that mean at every corner."
 close $report
 
 foreach corner {slow fast} {
