@@ -557,9 +557,20 @@ Scan
 
 Scan has eight chains between ``scan_in[7:0]`` and ``scan_out[7:0]``, shifted
 with ``scan_en`` high. Flops are swapped to scan flops after the floorplan and
-the chains are stitched by location after global placement. The ASAP7 scan
-flop has only an inverted output, so a chain inverts at each stage. No chain
-ends on the first stage of the reset synchronizer.
+the chains are stitched by location after global placement, one strip of the
+core per chain, north through its west half and back south through its east
+half. The ASAP7 scan flop has only an inverted output, so a chain inverts at
+each stage. No chain ends on the first stage of the reset synchronizer.
+
+Once the clock tree is built, each chain keeps its flops and is stitched again
+leaf by leaf: the flops on one clock leaf follow each other, and the leaves
+follow the chain's first course. A shift path between two flops of one leaf
+sees almost no skew and needs no hold buffer. The first and last flop of a
+chain are port registers (through ``scan_in`` and ``scan_out``), so each chain
+starts and ends on the leaf nearest the registers' mean latency among the
+leaves of its first and last quarter. Stitched by location alone, the chains
+of run p7 changed leaf at nearly every link, and 11,598 of its 12,795 hold
+buffers sat on shift paths.
 
 Ports
 =====

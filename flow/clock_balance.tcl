@@ -55,10 +55,16 @@ proc location {iterm} {
 
 # TAPS
 # Every pin of the free tree is a point where a branch can be hung, at its own arrival plus the Elmore delay
-# of an M5 wire from there.
+# of an M5 wire from there. The nets of the SRAM buffers and of the delay buffers are left out: each such
+# buffer drives one branch and is sized for it, and a gate hung on an SRAM buffer in run p8 came out 131 ps
+# late.
 proc clock_taps {clock_net} {
     set taps {}
     foreach net [lindex [walk_tree $clock_net] 0] {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [regexp {^clock_(buffer|delay)_} [[$driver getInst] getName]]} {
+            continue
+        }
         foreach iterm [$net getITerms] {
             lappend taps [list {*}[location $iterm] [latency $iterm] $net]
         }
