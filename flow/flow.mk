@@ -112,7 +112,7 @@ check-floorplan: place
 check-floorplan-fault: place
 	@mkdir -p $(FLOW_BUILD)/fault
 	@FAULT_DB=$(FLOW_BUILD)/fault/moved.odb $(OPENROAD) -no_init -no_splash -db $(FLOW_BUILD)/3_4_placed.odb \
-	    -exit tests/faults/floorplan_moved.tcl > $(FLOW_BUILD)/logs/fault_build.log 2>&1
+	    -exit tests/cases/floorplan_moved.tcl > $(FLOW_BUILD)/logs/fault_build.log 2>&1
 	@if $(OPENROAD) -no_init -no_splash -db $(FLOW_BUILD)/fault/moved.odb -exit scripts/check_floorplan.tcl \
 	    > $(FLOW_BUILD)/logs/fault_check.log 2>&1; then \
 	    echo "check-floorplan-fault: the check passed a broken floorplan"; exit 1; fi
@@ -120,7 +120,7 @@ check-floorplan-fault: place
 	    { echo "check-floorplan-fault: the check stopped without its verdict"; tail $(FLOW_BUILD)/logs/fault_check.log; exit 1; }
 	@grep "^check floorplan: FAIL" $(FLOW_BUILD)/logs/fault_check.log
 	@FAULT_DB=$(FLOW_BUILD)/fault/keepout.odb $(OPENROAD) -no_init -no_splash -db $(FLOW_BUILD)/3_4_placed.odb \
-	    -exit tests/faults/keepout_wired.tcl > $(FLOW_BUILD)/logs/fault_keepout_build.log 2>&1
+	    -exit tests/cases/keepout_wired.tcl > $(FLOW_BUILD)/logs/fault_keepout_build.log 2>&1
 	@if $(OPENROAD) -no_init -no_splash -db $(FLOW_BUILD)/fault/keepout.odb -exit scripts/check_floorplan.tcl \
 	    > $(FLOW_BUILD)/logs/fault_keepout_check.log 2>&1; then \
 	    echo "check-floorplan-fault: the check passed a wired keep-out"; exit 1; fi

@@ -38,21 +38,21 @@ EXPECT_FAILURE = log=$(CHECKS_BUILD)/fault/$(1).log; \
 # A flop of chain 3 bypassed in the final netlist
 scan-shift-fault:
 	@mkdir -p $(CHECKS_BUILD)/fault
-	@tclsh tests/faults/scan_skipped.tcl $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECKS_BUILD)/fault/scan_skipped.v
+	@tclsh tests/cases/scan_skipped.tcl $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECKS_BUILD)/fault/scan_skipped.v
 	@$(call EXPECT_FAILURE,scan-shift,tclsh scripts/scan_shift.tcl $(CHECKS_BUILD)/fault/scan_skipped.v $(SCAN_CHAINS) \
 	    $(CHECKS_BUILD)/fault/scan_shift,bits wrong at scan_out)
 
 # l2_req_valid from a register that no reset reaches
 four-state-fault:
 	@mkdir -p $(CHECKS_BUILD)/fault
-	@tclsh tests/faults/four_state_unreset.tcl $(FOUR_STATE_NETLIST) $(CHECKS_BUILD)/fault/four_state_unreset.v
+	@tclsh tests/cases/four_state_unreset.tcl $(FOUR_STATE_NETLIST) $(CHECKS_BUILD)/fault/four_state_unreset.v
 	@$(call EXPECT_FAILURE,four-state,tclsh scripts/four_state.tcl $(CHECKS_BUILD)/fault/four_state_unreset.v \
 	    $(CHECKS_BUILD)/fault/four_state,with an unknown control output)
 
 # A third of the logic cells swapped to SLVT
 vt-share-fault:
 	@mkdir -p $(CHECKS_BUILD)/fault
-	@CHECK_DB=$(FINAL_DB) FAULT_DB=$(CHECKS_BUILD)/fault/vt_swapped.odb $(CHECK_OPENROAD) tests/faults/vt_share_swapped.tcl \
+	@CHECK_DB=$(FINAL_DB) FAULT_DB=$(CHECKS_BUILD)/fault/vt_swapped.odb $(CHECK_OPENROAD) tests/cases/vt_share_swapped.tcl \
 	    > $(CHECKS_BUILD)/fault/vt_swapped.log 2>&1 || { tail -n 5 $(CHECKS_BUILD)/fault/vt_swapped.log; exit 1; }
 	@$(call EXPECT_FAILURE,vt-share,env CHECK_DB=$(CHECKS_BUILD)/fault/vt_swapped.odb SLVT_BUDGET_PCT=$(SLVT_BUDGET_PCT) \
 	    $(CHECK_OPENROAD) scripts/vt_share.tcl,over the specification's limit)
@@ -60,6 +60,6 @@ vt-share-fault:
 # Die and core drawn square
 outline-fault:
 	@mkdir -p $(CHECKS_BUILD)/fault
-	@CHECK_DB=$(FINAL_DB) FAULT_DB=$(CHECKS_BUILD)/fault/outline_square.odb $(CHECK_OPENROAD) tests/faults/outline_square.tcl \
+	@CHECK_DB=$(FINAL_DB) FAULT_DB=$(CHECKS_BUILD)/fault/outline_square.odb $(CHECK_OPENROAD) tests/cases/outline_square.tcl \
 	    > $(CHECKS_BUILD)/fault/outline_square.log 2>&1 || { tail -n 5 $(CHECKS_BUILD)/fault/outline_square.log; exit 1; }
 	@$(call EXPECT_FAILURE,outline,env CHECK_DB=$(CHECKS_BUILD)/fault/outline_square.odb $(CHECK_OPENROAD) scripts/outline.tcl,aspect)

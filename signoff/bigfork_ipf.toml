@@ -78,7 +78,7 @@ built = "$flow/reports/power_sources.toml"
 # A table macro moved into the keep-out and a fetch pin moved to the east edge.
 [[fault]]
 name = "floorplan_moved"
-build = "FAULT_DB=$flow/3_4_placed.odb openroad -no_init -no_splash -db $flow/3_4_placed.odb -exit tests/faults/floorplan_moved.tcl"
+build = "FAULT_DB=$flow/3_4_placed.odb openroad -no_init -no_splash -db $flow/3_4_placed.odb -exit tests/cases/floorplan_moved.tcl"
 command = "openroad -no_init -no_splash -db $flow/3_4_placed.odb -exit scripts/check_floorplan.tcl"
 says = "CHECK FLOORPLAN FAIL"
 needs = ["$flow/3_4_placed.odb"]

@@ -1,5 +1,5 @@
 # Deliberate test fault: l2_req_valid comes from a register that no reset reaches.
-# Usage: tclsh tests/faults/four_state_unreset.tcl NETLIST FAULTY_NETLIST
+# Usage: tclsh tests/cases/four_state_unreset.tcl NETLIST FAULTY_NETLIST
 lassign $argv netlist faulty
 set channel [open $netlist]
 set text [read $channel]

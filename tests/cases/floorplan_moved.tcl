@@ -1,5 +1,5 @@
 # Deliberate test fault: a table macro is moved into the northeast keep-out and a fetch pin to the east edge.
-# Usage: FAULT_DB=OUT.odb openroad -db PLACED.odb -exit tests/faults/floorplan_moved.tcl
+# Usage: FAULT_DB=OUT.odb openroad -db PLACED.odb -exit tests/cases/floorplan_moved.tcl
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 

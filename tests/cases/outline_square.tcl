@@ -1,5 +1,5 @@
 # Deliberate test fault: the die and core are widened into squares of the same height.
-# Usage: CHECK_DB=IN.odb FAULT_DB=OUT.odb openroad -no_init -no_splash -exit tests/faults/outline_square.tcl
+# Usage: CHECK_DB=IN.odb FAULT_DB=OUT.odb openroad -no_init -no_splash -exit tests/cases/outline_square.tcl
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set die [$block getDieArea]

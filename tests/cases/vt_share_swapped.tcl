@@ -1,5 +1,5 @@
 # Deliberate test fault: every third logic cell is swapped to its SLVT twin, about 33% of cells.
-# Usage: CHECK_DB=IN.odb FAULT_DB=OUT.odb openroad -no_init -no_splash -exit tests/faults/vt_share_swapped.tcl
+# Usage: CHECK_DB=IN.odb FAULT_DB=OUT.odb openroad -no_init -no_splash -exit tests/cases/vt_share_swapped.tcl
 read_db $::env(CHECK_DB)
 read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 

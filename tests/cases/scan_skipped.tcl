@@ -1,6 +1,6 @@
 # Deliberate test fault: the flop at position 100 of chain 3 takes its scan input from the one before
 # its predecessor, so that predecessor drops out of the chain.
-# Usage: tclsh tests/faults/scan_skipped.tcl NETLIST SCAN_CHAINS FAULTY_NETLIST
+# Usage: tclsh tests/cases/scan_skipped.tcl NETLIST SCAN_CHAINS FAULTY_NETLIST
 lassign $argv netlist chain_file faulty
 
 set channel [open $chain_file]

@@ -1,6 +1,6 @@
 # Deliberate test fault: a VDD strap on M5 and a wire of the net of l2_req_valid on M6 are drawn into the
 # northeast keep-out.
-# Usage: FAULT_DB=OUT.odb openroad -db PLACED.odb -exit tests/faults/keepout_wired.tcl
+# Usage: FAULT_DB=OUT.odb openroad -db PLACED.odb -exit tests/cases/keepout_wired.tcl
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set core [$block getCoreArea]

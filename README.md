@@ -113,7 +113,7 @@ Open, and not signed off:
 | `signoff/` | sign-off configuration, the specification's locked limits, the supply sources written by the grid stage, and the pending list |
 | `doc/` | specification (`plan.rst`), interface specification, integration notes, design review |
 | `runs/` | table of flow runs, a record of each run that decided something, and the sign-off record (`signoff.csv`) |
-| `tests/` | fault cases that the project's own checks must catch |
+| `tests/cases/` | fault cases that the project's own checks must catch, each a script that breaks a built file |
 
 ## Tools
 
