@@ -9,22 +9,34 @@ include eco/eco.mk
 
 # FUNCTION
 # The bench, coverage and mutants need only the sources.
+FUNCTION_CORES ?= $(NUM_CORES)
+
 .PHONY: bench function
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES) --out $(SIGNOFF_OUT)/function
 
 # EARLY SIGN-OFF
 # Constraints and taps of the placed design in every mode and corner.
 .PHONY: early
 early: place
-	signoff run $(CONFIG) --early $(FLOW_BUILD)/3_4_placed.odb
+	signoff run $(CONFIG) --early $(FLOW_BUILD)/3_4_placed.odb -j $(NUM_CORES)
 
 # CONTINUOUS INTEGRATION
-.PHONY: ci
-ci: function flow-check check-floorplan check-floorplan-fault early
+# The function checks need only the sources, so they run beside the flow on CI_FUNCTION_CORES cores and the
+# flow takes the rest. Global placement, the longest step, keeps little more than one core busy. Each target's
+# output is printed whole when it ends, and make keeps going after a failure so that both parts report.
+CI_FUNCTION_CORES ?= 3
+CI_JOBS ?= 5
+
+.PHONY: ci ci-parts
+ci:
+	@$(MAKE) --no-print-directory --jobs=$(CI_JOBS) --output-sync=target --keep-going ci-parts \
+	    NUM_CORES=$$(( $(NUM_CORES) - $(CI_FUNCTION_CORES) )) FUNCTION_CORES=$(CI_FUNCTION_CORES)
+
+ci-parts: function flow-check check-floorplan check-floorplan-fault early
 
 # SIGN-OFF
 # Every stage from synthesis to GDS reruns where its inputs changed, so from a clean checkout this rebuilds
