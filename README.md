@@ -119,7 +119,7 @@ Open, and not signed off:
 | `signoff/` | sign-off configuration, the specification's locked limits, the supply sources written by the grid stage, and the pending list |
 | `doc/` | specification (`plan.rst`), interface specification, integration notes, design review |
 | `runs/` | table of flow runs, a record of each run that decided something, and the sign-off record (`signoff.csv`) |
-| `tests/` | fault cases that the project's own checks must catch |
+| `tests/cases/` | fault cases that the project's own checks must catch, each a script that breaks a built file |
 
 ## Tools
 
@@ -136,7 +136,7 @@ stage reruns when the content of its inputs changes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants in `signoff`, the flow through placement with its checks, the floorplan target check and its fault cases, and the early sign-off of the placed design |
+| `make ci` | the test command: lock, design, bench, coverage and mutants in `signoff`, run beside the flow through placement with its checks, the floorplan target check and its fault cases, and the early sign-off of the placed design |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make function` | bench, coverage and mutants through `signoff` |
 | `make flow` | synthesis to a placed, scan-stitched database, with timing reports at 1041.7 and 1000 ps and the layout picture |
