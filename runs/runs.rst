@@ -140,6 +140,32 @@ stage reached.
      - 0
      - 0 (router)
      - ``p7_clean_rebuild.rst``
+   * - p8t
+     - p7's placed database; tree stage with the scan order by leaf, global
+       route of commit 2ac8571 (fitted wire RC, 10 ps hold margin)
+     - global route
+     - 61,576 / 68,041
+     - 9,573
+     - +36.0 global route (+28.4 tree)
+     - 0.0
+     - not timed
+     - +10.0 ps
+     - not reported
+     - not run
+     - ``p8_scan_order.rst``
+   * - p8
+     - frozen RTL; flow of commit 2ac8571, from a clean checkout
+     - stopped in global route: a gate hung on an SRAM clock buffer, 131 ps
+       late
+     - 61,576 / not reached
+     - not reached
+     - not reached
+     - not reached
+     - not timed
+     - not reached
+     - not reached
+     - not run
+     - ``p8_scan_order.rst``
 
 From p4 on, the placed report holds ``scan_en`` at 0, as the func mode of
 sign-off does. Earlier reports left it free, so p1 to p3 also contain
