@@ -1,19 +1,39 @@
 # HAND-OFF VIEWS
-# The abstract and netlist come from one session, and each corner's SPEF and Liberty model from a session of
-# its own. The SDC of each mode and the GDS are copied as they are.
-HANDOFF := $(FLOW_BUILD)/handoff
+# The abstract and netlist come from one session, each corner's SPEF and Liberty model from a session of its
+# own, and each mode's constraints from a session with every corner loaded. With HANDOFF_AS_BUILT=1 the final
+# databases are taken as they stand and nothing before them is rebuilt.
+HANDOFF_AS_BUILT ?= 0
 HANDOFF_CORNERS := slow fast typical
-HANDOFF_INPUTS = $(FLOW_BUILD)/6_final.odb flow/handoff.tcl $(FLOW_COMMON)
+HANDOFF_MODES := func shift
+HANDOFF_INPUTS = flow/handoff.tcl $(FLOW_COMMON) constraints/bigfork_ipf_shift.sdc
 
-.PHONY: handoff
-handoff: finish
-	@FLOW_BUILD=$(FLOW_BUILD) $(STAGE) handoff_abstract $(HANDOFF)/bigfork_ipf.lef "$(HANDOFF_INPUTS)" "" \
-	    env HANDOFF_VIEW=abstract $(RUN_OPENROAD_FUNC) flow/handoff.tcl
-	@grep "^abstract:" $(FLOW_BUILD)/logs/handoff_abstract.log
+# $(1) build folder, $(2) name of the revision's views, $(3) core clock period in ps (empty for the SDC's own)
+HANDOFF_OPENROAD = env FLOW_BUILD=$(1) HANDOFF_NAME=$(2) $(if $(3),CORE_PERIOD_PS=$(3)) HANDOFF_VIEW=$(4) \
+	$(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) flow/handoff.tcl
+
+define HANDOFF_VIEWS
+	@FLOW_BUILD=$(1) $(STAGE) handoff_abstract $(1)/handoff/$(2).lef "$(1)/6_final.odb $(HANDOFF_INPUTS)" "$(2)" \
+	    $(call HANDOFF_OPENROAD,$(1),$(2),$(3),abstract)
+	@grep "^abstract:" $(1)/logs/handoff_abstract.log
 	@for corner in $(HANDOFF_CORNERS); do \
-	    FLOW_BUILD=$(FLOW_BUILD) $(STAGE) handoff_$$corner $(HANDOFF)/bigfork_ipf_$$corner.lib "$(HANDOFF_INPUTS)" "" \
-	        env HANDOFF_VIEW=$$corner $(RUN_OPENROAD_FUNC) flow/handoff.tcl || exit 1; \
+	    FLOW_BUILD=$(1) $(STAGE) handoff_$$corner $(1)/handoff/$(2)_$$corner.lib "$(1)/6_final.odb $(HANDOFF_INPUTS)" \
+	        "$(2) $(3)" $(call HANDOFF_OPENROAD,$(1),$(2),$(3),$$corner) || exit 1; \
+	    grep "^timing model:" $(1)/logs/handoff_$$corner.log; \
 	done
-	@cp constraints/bigfork_ipf_func.sdc constraints/bigfork_ipf_shift.sdc $(HANDOFF)/
-	@cp $(FLOW_BUILD)/6_final.gds $(HANDOFF)/bigfork_ipf.gds
-	@ls $(HANDOFF)
+	@for mode in $(HANDOFF_MODES); do \
+	    FLOW_BUILD=$(1) $(STAGE) handoff_$$mode $(1)/handoff/$(2)_$$mode.sdc \
+	        "$(1)/6_final.odb $(foreach corner,$(HANDOFF_CORNERS),$(1)/handoff/$(2)_$(corner).spef) $(HANDOFF_INPUTS)" \
+	        "$(2) $(3)" $(call HANDOFF_OPENROAD,$(1),$(2),$(3),$$mode) || exit 1; \
+	    grep "^constraints:" $(1)/logs/handoff_$$mode.log; \
+	done
+	@cp $(1)/6_final.gds $(1)/handoff/$(2).gds
+	@ls $(1)/handoff
+endef
+
+.PHONY: handoff handoff-1g0
+handoff: $(if $(filter 1,$(HANDOFF_AS_BUILT)),,finish)
+	$(call HANDOFF_VIEWS,$(FLOW_BUILD),bigfork_ipf,)
+
+# The revision's views come from its own final database and carry its 1.0 ns period.
+handoff-1g0: $(if $(filter 1,$(HANDOFF_AS_BUILT)),,eco-1g0)
+	$(call HANDOFF_VIEWS,$(ECO_BUILD),bigfork_ipf_1g0,$(ECO_PERIOD_PS))

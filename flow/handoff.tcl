@@ -1,20 +1,34 @@
 source flow/settings.tcl
 set view $::env(HANDOFF_VIEW)
+set name [expr {[info exists ::env(HANDOFF_NAME)] ? $::env(HANDOFF_NAME) : "bigfork_ipf"}]
 set corner_process {slow SS fast FF typical TT}
-if {$view ne "abstract" && ![dict exists $corner_process $view]} {
-    error "HANDOFF_VIEW is $view, not abstract or one of [dict keys $corner_process]"
+set mode_constraints {func constraints/bigfork_ipf_func.sdc shift constraints/bigfork_ipf_shift.sdc}
+if {$view ne "abstract" && ![dict exists $corner_process $view] && ![dict exists $mode_constraints $view]} {
+    error "HANDOFF_VIEW is $view, not abstract, a corner ([dict keys $corner_process]) or a mode ([dict keys $mode_constraints])"
 }
+
 # A timing view loads its own corner alone. With several corners loaded, the fast view took the slow
-# corner's clock-to-output.
-if {$view ne "abstract"} {
+# corner's clock-to-output. A mode's constraints are resolved with every corner loaded, so that the port
+# delays count from the register nearest the mean clock arrival at all of them.
+if {[dict exists $corner_process $view]} {
     set flow_corners [list $view [dict get $corner_process $view]]
+} elseif {$view ne "abstract"} {
+    set flow_corners $corner_process
 }
 source flow/load.tcl
 set ::clock_tree_built 1
-set stage [expr {[info exists ::env(HANDOFF_STAGE)] ? $::env(HANDOFF_STAGE) : "6_final"}]
-read_db $::env(FLOW_BUILD)/$stage.odb
+read_db $::env(FLOW_BUILD)/6_final.odb
 set handoff $::env(FLOW_BUILD)/handoff
 file mkdir $handoff
+
+# The 1.0 GHz revision may hold SLVT cells, whose views are read once their LEF is in the database.
+if {[[ord::get_db] findLib asap7sc7p5t_28_SL_1x_220121a] ne "NULL"} {
+    foreach {corner process} $flow_corners {
+        foreach group {AO INVBUF OA SEQ SIMPLE} {
+            read_liberty -corner $corner [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_SLVT_${process}_nldm_2*.lib*]] 0]
+        }
+    }
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -42,14 +56,14 @@ proc clip_rect {x0 y0 x1 y1} {
 }
 
 if {$view eq "abstract"} {
-    set bloated $handoff/bigfork_ipf_bloated.lef
+    set bloated $handoff/${name}_bloated.lef
     write_abstract_lef -bloat_occupied_layers $bloated
     set input [open $bloated]
     set lines [split [read $input] \n]
     close $input
     file delete $bloated
 
-    set written $handoff/bigfork_ipf_unchecked.lef
+    set written $handoff/${name}_unchecked.lef
     set output [open $written w]
     set in_obs 0
     foreach line $lines {
@@ -97,7 +111,7 @@ if {$view eq "abstract"} {
     if {[llength $inside] || [llength $uncovered]} {
         error "abstract: [llength $inside] shapes in the keep-out ([lrange $inside 0 4]), no obstruction on {$uncovered}"
     }
-    file rename -force $written $handoff/bigfork_ipf.lef
+    file rename -force $written $handoff/$name.lef
     puts [format "abstract: obstructions on %s, nothing northeast of (%.3f, %.3f)" \
         [lsort -unique $covered] $keepout_x0 $keepout_y0]
 
@@ -111,8 +125,8 @@ if {$view eq "abstract"} {
             }
         }
     }
-    write_verilog -remove_cells $physical_only $handoff/bigfork_ipf.v
-} else {
+    write_verilog -remove_cells $physical_only $handoff/$name.v
+} elseif {[dict exists $corner_process $view]} {
     # PARASITICS
     set routed 0
     foreach net [$block getNets] {
@@ -122,9 +136,9 @@ if {$view eq "abstract"} {
         }
     }
     if {!$routed} {
-        error "$stage.odb has no routed wires to extract"
+        error "6_final.odb has no routed wires to extract"
     }
-    set spef $handoff/bigfork_ipf_$view.spef
+    set spef $handoff/${name}_$view.spef
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $spef
@@ -134,7 +148,7 @@ if {$view eq "abstract"} {
     # write_timing_model adds a port's driving cell to every arc from that port, which makes hold at the top
     # look better than flat timing shows, so the functional SDC is read without set_driving_cell. The SPEF is
     # read again after it, since loads set after a SPEF are timed wrongly until it is reread.
-    set channel [open constraints/bigfork_ipf_func.sdc]
+    set channel [open [dict get $mode_constraints func]]
     set constraints {}
     foreach line [split [read $channel] \n] {
         if {![string match set_driving_cell* [string trimleft $line]]} {
@@ -150,6 +164,48 @@ if {$view eq "abstract"} {
     read_spef -corner $view $spef
 
     # TIMING MODEL
-    write_timing_model -library_name bigfork_ipf_$view -cell_name bigfork_ipf $handoff/bigfork_ipf_$view.lib
-    puts [format "timing model: bigfork_ipf_%s.lib, core_clk period %.1f ps" $view [get_property [get_clocks core_clk] period]]
+    write_timing_model -library_name ${name}_$view -cell_name bigfork_ipf $handoff/${name}_$view.lib
+    puts [format "timing model: %s_%s.lib, core_clk period %.1f ps, mean register clock arrival %.1f ps" $name $view \
+        [get_property [get_clocks core_clk] period] [mean_clock_arrival core_clk]]
+} else {
+    # MODE CONSTRAINTS
+    # The project's SDC takes its period from the environment and its port budgets from the sign-off
+    # installation's helper. write_sdc gives the same constraints as plain numbers and names, with the port
+    # delays counted from the register clock pin that the helper chose.
+    foreach corner [dict keys $flow_corners] {
+        read_spef -corner $corner $handoff/${name}_$corner.spef
+    }
+    read_sdc [dict get $mode_constraints $view]
+    set resolved $handoff/${name}_$view.sdc
+    set scratch [file tempfile scratch_name .sdc]
+    close $scratch
+    write_sdc -no_timestamp -digits 4 $scratch_name
+    set input [open $scratch_name]
+    set body [read $input]
+    close $input
+    file delete $scratch_name
+
+    set clock [get_name [get_clocks *]]
+    # A derate on a library cell comes once for each corner's copy of its library, and is kept once.
+    set output [open $resolved w]
+    puts $output "# $name, mode $view: written by write_sdc from the project's constraints on the final database."
+    puts $output "# Times in ps and capacitances in fF, as in the ASAP7 libraries."
+    set written {}
+    foreach line [split [string trimright $body \n] \n] {
+        if {[string match set_timing_derate* $line]} {
+            if {[dict exists $written $line]} {
+                continue
+            }
+            dict set written $line 1
+        }
+        puts $output $line
+    }
+    close $output
+    set means {}
+    foreach corner [dict keys $flow_corners] {
+        lappend means [format "%s %.1f ps" $corner [mean_clock_arrival $clock $corner]]
+    }
+    regexp -- {-reference_pin \[get_pins \{([^\}]+)\}\]} $body -> reference
+    puts [format "constraints: %s_%s.sdc, %s period %.1f ps, ports counted from %s; mean register clock arrival %s" \
+        $name $view $clock [get_property [get_clocks $clock] period] $reference [join $means {, }]]
 }
