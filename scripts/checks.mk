@@ -1,6 +1,7 @@
 # PROJECT'S OWN CHECKS
 # What signoff does not measure: the scan shift through every chain, the four-state reset simulation, the
-# Vt shares and the outline. Each reads files that the flow has built and fails when one is missing.
+# Vt shares, the outline and the read-back of the hand-off views. Each reads files that the flow has built
+# and fails when one is missing.
 FLOW_BUILD ?= build/flow
 CHECKS_BUILD ?= $(FLOW_BUILD)/checks
 FINAL_DB ?= $(FLOW_BUILD)/6_final.odb
@@ -11,7 +12,8 @@ SLVT_BUDGET_PCT ?= 10
 CHECK_OPENROAD = $(or $(OPENROAD),openroad) -no_init -no_splash -exit
 
 .PHONY: own-checks scan-shift four-state vt-share outline
-own-checks: scan-shift scan-shift-fault four-state four-state-fault vt-share vt-share-fault outline outline-fault
+own-checks: scan-shift scan-shift-fault four-state four-state-fault vt-share vt-share-fault outline outline-fault \
+    handoff-check handoff-check-fault
 
 scan-shift:
 	@tclsh scripts/scan_shift.tcl $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECKS_BUILD)/scan_shift
