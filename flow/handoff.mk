@@ -41,7 +41,7 @@ handoff-1g0: $(if $(filter 1,$(HANDOFF_AS_BUILT)),,eco-1g0)
 # READ-BACK
 # The views are read as an integrator would: LEF and Liberty in a top of kit cells, timed at SS, and each
 # mode's SDC on the netlist and SPEF alone.
-HANDOFF_CHECK = tclsh scripts/handoff_check.tcl
+HANDOFF_CHECK = env PYTHON_EXE=$(PYTHON_EXE) tclsh scripts/handoff_check.tcl
 
 .PHONY: handoff-check handoff-check-1g0 handoff-check-fault
 handoff-check: handoff
@@ -50,10 +50,11 @@ handoff-check: handoff
 handoff-check-1g0: handoff-1g0
 	@$(HANDOFF_CHECK) $(ECO_BUILD)/handoff bigfork_ipf_1g0 $(ECO_BUILD)/checks/handoff
 
-# A LEF without its east pins, a Liberty without the arcs of l2_req_ready, and a functional SDC that sources
-# a file must each fail the read-back.
+# A LEF without its east pins, a Liberty without the arcs of l2_req_ready, a functional SDC that sources a
+# file and a GDS with a wire in the keep-out must each fail the read-back.
 define HANDOFF_FAULT
-	@tclsh tests/cases/handoff_broken.tcl $(FLOW_BUILD)/handoff bigfork_ipf $(CHECKS_BUILD)/fault/handoff_$(1) $(1)
+	@env PYTHON_EXE=$(PYTHON_EXE) tclsh tests/cases/handoff_broken.tcl $(FLOW_BUILD)/handoff bigfork_ipf \
+	    $(CHECKS_BUILD)/fault/handoff_$(1) $(1)
 	@$(call EXPECT_FAILURE,handoff-check,$(HANDOFF_CHECK) $(CHECKS_BUILD)/fault/handoff_$(1) bigfork_ipf \
 	    $(CHECKS_BUILD)/fault/handoff_$(1)/work,$(2))
 endef
@@ -63,3 +64,4 @@ handoff-check-fault: handoff
 	$(call HANDOFF_FAULT,pins,no LEF pin)
 	$(call HANDOFF_FAULT,arcs,no setup arc)
 	$(call HANDOFF_FAULT,source,sources a file)
+	$(call HANDOFF_FAULT,gds,shapes in the keep-out)

@@ -11,6 +11,10 @@ lassign $argv folder name work
 if {![info exists ::env(FLOW_HOME)]} {
     verdict 0 "FLOW_HOME is not set, so the kit's views cannot be found"
 }
+if {![info exists ::env(PYTHON_EXE)]} {
+    verdict 0 "PYTHON_EXE is not set, so the GDS cannot be read"
+}
+set python $::env(PYTHON_EXE)
 file mkdir $work
 
 # VIEWS
@@ -68,17 +72,17 @@ set ::env(HANDOFF_NAME) $name
 set ::env(HANDOFF_WORK) $work
 set ::env(HANDOFF_PERIOD_PS) $period
 
-proc run_session {label script prefix} {
+proc run_session {label command prefix} {
     global work
     set log $work/$label.log
-    catch {exec openroad -no_init -no_splash -exit -threads 1 $script > $log 2>&1}
+    catch {exec {*}$command > $log 2>&1}
     set channel [open $log]
     set lines [split [read $channel] \n]
     close $channel
     set faults {}
     set done 0
     foreach line $lines {
-        if {[regexp {^(\[(ERROR|WARNING)|Error|Segmentation|terminate)} $line] || [string match "$prefix: FAIL*" $line]} {
+        if {[regexp {^(\[(ERROR|WARNING)|Error|Traceback|Segmentation|terminate)} $line] || [string match "$prefix: FAIL*" $line]} {
             lappend faults $line
         }
         if {[string match "$prefix: *" $line] && ![string match "$prefix: FAIL*" $line] && $line ne "$prefix: done"} {
@@ -96,9 +100,22 @@ proc run_session {label script prefix} {
     }
 }
 
-run_session top scripts/handoff_top.tcl readback
+# The keep-out's corner comes from the LEF's size and the floorplan's margin.
+source flow/settings.tcl
+set channel [open $folder/$name.lef]
+set text [read $channel]
+close $channel
+if {![regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $text -> width height]} {
+    verdict 0 "$name.lef gives no SIZE"
+}
+set keepout_x [format %.3f [expr {$width - $core_margin - $keepout_size}]]
+set keepout_y [format %.3f [expr {$height - $core_margin - $keepout_size}]]
+
+set openroad {openroad -no_init -no_splash -exit -threads 1}
+run_session top [list {*}$openroad scripts/handoff_top.tcl] readback
+run_session gds [list $python scripts/handoff_gds.py $folder/$name.gds $keepout_x $keepout_y] gds
 foreach mode {func shift} {
     set ::env(HANDOFF_MODE) $mode
-    run_session sdc_$mode scripts/handoff_sdc.tcl sdc
+    run_session sdc_$mode [list {*}$openroad scripts/handoff_sdc.tcl] sdc
 }
-verdict 1 "$name: views complete, SDCs stand alone, LEF and Liberty read back and timed in a top at SS ($clock [format %.1f $period] ps)"
+verdict 1 "$name: views complete, SDCs stand alone, LEF and Liberty read back and timed in a top at SS ($clock [format %.1f $period] ps), GDS keep-out free"

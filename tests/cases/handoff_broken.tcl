@@ -1,13 +1,17 @@
-# Usage: tclsh tests/cases/handoff_broken.tcl HANDOFF_FOLDER NAME OUT_FOLDER pins|arcs|source
+# Usage: tclsh tests/cases/handoff_broken.tcl HANDOFF_FOLDER NAME OUT_FOLDER pins|arcs|source|gds
 # Writes a copy of the hand-off views with one of them broken. The other views are linked, not copied.
 lassign $argv folder name out fault
-set broken [dict get [list pins $name.lef arcs ${name}_slow.lib source ${name}_func.sdc] $fault]
+set broken [dict get [list pins $name.lef arcs ${name}_slow.lib source ${name}_func.sdc gds $name.gds] $fault]
 file delete -force $out
 file mkdir $out
 foreach path [glob $folder/*] {
     if {[file tail $path] ne $broken} {
         file link -symbolic $out/[file tail $path] [file normalize $path]
     }
+}
+if {$fault eq "gds"} {
+    exec $::env(PYTHON_EXE) tests/cases/handoff_gds_wired.py $folder/$broken $out/$broken
+    exit 0
 }
 set channel [open $folder/$broken]
 set lines [split [read $channel] \n]
