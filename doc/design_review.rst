@@ -211,7 +211,8 @@ RTL or the floorplan.
      - Obstructions on M1 to M7 over the keep-out, no rails or straps in it,
        and the hand-off LEF leaves it free on every layer.
      - the floorplan check (keep-out on every layer, no supply or signal
-       shape inside) and its fault case
+       shape inside) and its fault case; the hand-off read-back (no pin or
+       obstruction of the LEF in the keep-out)
    * - S4
      - An event read A's record while the L2 accepted B at the same index.
        The event matched A's old data and cleared the valid bit that by then

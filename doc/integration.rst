@@ -5,8 +5,104 @@ Bigfork-IPF integration notes
 Bigfork-IPF is one flat hard block, ``bigfork_ipf``, placed beside a core's
 front end. The fetch stream and the I-cache events arrive on the west edge, the
 L2 request and response channels on the east edge, and the scan ports on the
-south edge. This note gives what the neighbouring blocks must do. The
-behaviour at the ports is in the Bigfork-IPF interface specification.
+south edge. The block's behaviour at the ports is in the Bigfork-IPF interface
+specification.
+
+Two revisions are delivered. They share the outline, the pins, the power grid,
+the keep-out, the macros and the clock tree, so one floorplan of the core
+serves both. They differ in the cells that the 1.0 GHz revision's ECO rounds
+swap, resize or add, and so in their netlist, GDS and timing views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``core_clk``
+     - Built from
+     - Views
+   * - base (volume bin)
+     - 960 MHz, 1041.7 ps
+     - ``build/flow/6_final.odb`` by ``make handoff``
+     - ``build/flow/handoff/bigfork_ipf*``
+   * - 1.0 GHz (top bin)
+     - 1.0 GHz, 1000 ps
+     - ``build/flow_1g0/6_final.odb`` by ``make handoff-1g0``
+     - ``build/flow_1g0/handoff/bigfork_ipf_1g0*``
+
+In both, the LEF macro, the GDS top cell, the Liberty cell and the netlist
+module are named ``bigfork_ipf``, so either revision drops into the same
+instance. The Liberty libraries are named after the revision and corner
+(``bigfork_ipf_slow``, ``bigfork_ipf_1g0_slow``).
+
+Outline and pins
+================
+
+The die is 146.394 um (east to west) by 287.280 um (north to south). Signal
+pins are 0.192 um deep at the die edge, on M4 and M6 on the west and east
+edges and on M5 and M7 on the south edge. The LEF gives each pin's exact
+place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Position (um from the die's south-west corner)
+   * - ``rst_n``
+     - west
+     - y = 89.05
+   * - ``ic_valid``, ``ic_kind``, ``ic_line_0``, ``ic_line_1``
+     - west
+     - y = 89.7 to 142.8
+   * - ``clk``
+     - west
+     - y = 143.63, on M4
+   * - ``fb_valid``, ``fb_addr_0``, ``fb_addr_1``, ``fb_ready``
+     - west
+     - y = 144.4 to 198.3
+   * - ``l2_rsp_data``, ``l2_rsp_valid``
+     - east
+     - y = 89.2 to 150.9
+   * - ``l2_req_line``, ``l2_req_tag``, ``l2_req_ready``, ``l2_req_valid``
+     - east
+     - y = 151.8 to 198.1
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - x = 15.7 to 130.6
+
+Keep-out
+========
+
+The northeast corner holds the core's droop detector and process monitor. The
+keep-out is the core's northeast 30 x 30 um and the 2.16 um margin beyond it to
+the die corner, so it runs from (114.234, 255.120) um to (146.394, 287.280) um
+in the block's coordinates. Inside the block it is a placement blockage with
+routing obstructions on M1 to M7, and it holds no cell, pin, rail, strap or
+wire of the block.
+
+The hand-off LEF covers every layer that the block uses (M1 to M7 and the
+threshold implant layers) with obstructions, and cuts the keep-out out of each
+of them, so the LEF draws nothing there on any layer. The GDS holds nothing
+there either, apart from the die area outline (DIEAREA, 235/0), which covers
+the whole die. The monitors and their wiring may use any layer in it. The five
+M7 strap pairs that run toward it stop at y = 255.048 um.
+
+Power
+=====
+
+* The block's supply pins are its M7 straps, 0.544 um wide, running north to
+  south over the whole core: one VDD and VSS pair every 5.4 um, VDD 0.672 um
+  east of VSS, the first VSS at x = 4.588 um.
+* The core must bring its M8 supply straps across the block and land them on
+  those pins: one VDD and VSS pair every 21.6 um, VSS 2 um north of VDD, the
+  first VDD 2.24 um above the die's south edge. The block's drop figures hold
+  for those landing points only. Fed at the block's edge alone, the M7 straps
+  drop more than 100 mV.
+* The static drop inside the block is held to 2% of the supply on each rail.
+  The block is the only level, so it uses the whole budget. A core grid that
+  adds its own drop must share the 2% out between the levels, since the drops
+  add. Sign-off of run p7 read 5.49 mV on VDD and 5.38 mV on VSS at 960 MHz
+  from these landing points (an estimate, see below).
 
 Clock
 =====
@@ -14,10 +110,44 @@ Clock
 * ``clk`` is the core clock, 3/10 of the 3.2 GHz channel clock (960 MHz, or
   1.0 GHz in the top bin). It is generated outside the block, and the block
   has no divider. In scan shift the same pin carries the 100 MHz scan clock.
-* The clock pin is at the west edge's mid-height. The block's tree starts
-  there and balances the port registers to within 30 ps of their mean
-  arrival. Port budgets count from that mean arrival.
-* The clock must run during reset (the reset is synchronized inside).
+* The clock must run during reset, since the reset is synchronized inside.
+* The block's tree starts at ``clk`` and reaches every register and the 24
+  macro clock pins. Port budgets count from the mean clock arrival at the
+  block's registers, so the core's tree must clock the neighbouring port
+  registers at that mean, which means it must reach ``clk`` earlier by the
+  block's insertion delay.
+
+The insertion delay, run p7e, from the views of commit b74de8e:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock tree path in the Liberty model (min to max)
+     - Mean register arrival, ideal edge at ``clk``
+     - Mean register arrival, with the SDC's ``BUFx4`` driver
+   * - SS
+     - 320.1 to 483.6 ps
+     - 392.4 ps
+     - 415.8 ps
+   * - TT
+     - 234.6 to 354.1 ps
+     - 292.6 ps
+     - 307.0 ps
+   * - FF
+     - 186.7 to 281.9 ps
+     - 236.2 ps
+     - 246.0 ps
+
+The tree balances the port registers to their mean. Sign-off of run p7 found
+every port register within 30 ps of the mean at every corner except one,
+``u_usefulness.g_macro[2].lookup[20]`` in the tracker's event queue, which
+is clocked 62.8 ps early at SS, 51.3 ps at TT and 44.3 ps at FF. That is the
+one open sign-off item of the block. The block's own setup and hold checks at
+the ports pass with it.
+
+The 1.0 GHz revision keeps the base's clock tree, since its ECO rounds touch no
+clock net, so these figures apply to it as well.
 
 Port budgets
 ============
@@ -31,16 +161,19 @@ Port budgets
      - Driver and load assumed
    * - ``fb_``, ``ic_``
      - west
-     - 40% of the period (417 ps at 960 MHz)
+     - 40% of the period (417 ps at 960 MHz, 400 ps at 1.0 GHz)
      - ``BUFx2_ASAP7_75t_R``, 5 fF
    * - ``l2_``
      - east
-     - 50% (521 ps)
+     - 50% (521 ps, 500 ps)
      - ``BUFx2_ASAP7_75t_R``, 10 fF
    * - ``scan_``
      - south
      - 50% of the scan period
      - ``BUFx2_ASAP7_75t_R``, 5 fF
+
+Every budget holds for setup. For hold, an input may change from the mean clock
+arrival on, and an output holds until then (``-min 0`` in the SDC).
 
 ``l2_req_ready`` pops the block's two-entry output buffer in the same cycle,
 so it must arrive within its 50% budget and must not be pipelined by the
@@ -116,21 +249,179 @@ Scan
 * Scan capture of the macros is not provided. The table and record macros are
   cleared by the block after each reset.
 
-Power and physical
-==================
+Hand-off views
+==============
 
-* The block's supply pins are on M7 straps. The static drop inside the block
-  is held to 2% of the supply on each rail. It is the only level, so it uses
-  the whole budget. A parent that adds its own grid drop must share the 2%
-  out between the levels, since the drops add.
-* The core must bring M8 supply straps across the block and land them on the
-  block's M7 supply pins, one VDD and VSS pair every 21.6 um, VSS 2 um above
-  VDD, the first VDD 2.24 um above the die's south edge. The block's drop
-  figures hold for those landing points only. Fed at the block's edge alone,
-  the drop exceeds 100 mV.
-* The northeast corner of the block has a 30 x 30 um keep-out for the core's
-  droop detector and process monitor. It runs out to the die corner and holds
-  no cell, pin, rail, strap or wire of the block on any layer from M1 to M7,
-  and the block's LEF leaves it free, so the monitors and their wiring may use
-  any layer there.
-* Signals use M2 to M7.
+``make handoff`` writes the base's views and ``make handoff-1g0`` the
+revision's, each from its own final routed database (``flow/handoff.tcl``).
+The abstract and the netlist come from one OpenROAD session, and every other
+view except the copied GDS from a session of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File (base; the revision adds ``_1g0`` to the name)
+     - Contents and how it is made
+   * - ``bigfork_ipf.gds``
+     - the final GDS, with the kit's cell layouts; the SRAM macros are empty
+       cells, since the kit has no layout for them
+   * - ``bigfork_ipf.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``, with the keep-out cut
+       out of every obstruction; the session refuses to write it if a pin or
+       obstruction lies in the keep-out
+   * - ``bigfork_ipf.v``
+     - the final netlist without taps and fillers, with the scan flops and
+       the clock tree
+   * - ``bigfork_ipf_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``write_timing_model`` at SS, TT and FF, one corner loaded per session
+   * - ``bigfork_ipf_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - OpenRCX extraction in the same session as each model
+   * - ``bigfork_ipf_func.sdc``, ``bigfork_ipf_shift.sdc``
+     - each mode's constraints, resolved by ``write_sdc``
+
+Points an integrator should know:
+
+* Each Liberty model is written in a session that loads its corner alone.
+  With several corners loaded, the fast model took the slow corner's
+  clock-to-output, which hides hold misses at the top.
+* The models are written from the functional SDC without its
+  ``set_driving_cell`` lines. ``write_timing_model`` otherwise adds the
+  clock port's driver (about 25 ps) to every arc, and hold at the top reads
+  better than flat timing. Their clock arcs therefore start at an ideal edge
+  on ``clk``, and the top's own clock driver comes on top.
+* A model has one delay per arc, the late one of its corner. The clock tree
+  path arcs give the range of the insertion delay, and the setup and hold
+  arcs of the inputs already contain it.
+* The models time the functional mode. Scan shift at the top is timed from
+  the shift SDC on the netlist and SPEF.
+* The kit has one set of extraction rules, so the three SPEF files hold the
+  same parasitics. Sign-off times SS, TT and FF with them as well.
+* The project's SDCs take their period from ``CORE_PERIOD_PS`` and their port
+  budgets from the sign-off installation's helper. The hand-off SDCs are
+  written from a session that read them with every corner loaded. They hold
+  plain numbers, name only ports, pins, cells and library cells, and count the
+  port delays from the clock pin of the register nearest the mean arrival at
+  every corner (``-reference_pin``). Times are in ps and capacitances in fF.
+
+Read-back
+=========
+
+``make handoff-check`` (``handoff-check-1g0`` for the revision) opens the views
+as an integrator would, with ``scripts/handoff_check.tcl``. Every session
+runs without the variables that the project's SDCs read, and any error or
+warning, a missing view, or a session that stops before its end fails the
+check.
+
+* The SDCs must hold no ``source``, no variable and no file path.
+* A fresh OpenROAD session reads the kit's technology LEF, its RVT cell LEF
+  and SS Liberty, and the block's LEF and SS Liberty. It checks that each
+  signal pin lies on its edge, that VDD and VSS are M7 pins, that the
+  obstructions cover each of M1 to M7 except the keep-out, and that nothing
+  lies in the keep-out. Every LEF pin must have a Liberty port of the same
+  direction and back, every output a clock-to-output arc, and every input
+  that has a load a setup and a hold arc (the reset only its setup bound, the
+  scan enable none in the functional mode).
+* It then links ``scripts/handoff_top.v``, a top with the block and a kit
+  flop and buffer on ``fb_valid[0]``, ``fb_ready``, ``l2_req_ready`` and
+  ``l2_req_valid``, places the block and the cells beside their pins, and
+  times the four paths at SS with wire estimates. The top's clock is
+  propagated and its flops are clocked at the midpoint of the model's
+  insertion delay. With an ideal clock, OpenSTA takes the insertion delay off
+  the block's arcs once more, and on these views setup then read 320 ps low
+  and hold 484 ps high.
+* KLayout reads the GDS. Its top cell must be ``bigfork_ipf``, and no shape
+  but the die area outline may lie in the keep-out.
+* Each mode's SDC is read alone on the netlist and that corner's SPEF, the
+  functional mode at SS and the shift mode at FF.
+
+``make handoff-check-fault`` shows it failing on a LEF without its east pins
+(``no LEF pin for Liberty port l2_req_ready``), a Liberty without the arcs of
+``l2_req_ready`` (``no setup arc``, and no path through the pin), a
+functional SDC that sources a file, and a GDS with an M5 wire across the
+keep-out (``shapes in the keep-out: 1 on 50/0``).
+
+Results on the base's views of run p7e, written at commit b74de8e and read by
+the check of commit 877a0a1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path in the top at SS, 1041.7 ps
+     - Setup slack
+     - Hold slack
+     - Arrival at the block's pin
+   * - flop to ``fb_valid[0]``
+     - 490.6 ps
+     - 229.3 ps
+     - 519.0 to 521.4 ps
+   * - flop to ``l2_req_ready``
+     - 621.2 ps
+     - 250.6 ps
+     - 528.2 to 530.6 ps
+   * - ``fb_ready`` to flop
+     - 552.6 ps
+     - 421.5 ps
+     - 796.2 to 808.0 ps
+   * - ``l2_req_valid`` to flop
+     - 644.1 ps
+     - 306.5 ps
+     - 692.9 to 704.2 ps
+
+* The LEF has 322 pins (320 signals, VDD and VSS), every one on its edge, and
+  the keep-out from (114.234, 255.120) um to the corner is free on every
+  layer. The Liberty has 450 arcs. The 64 inputs without load and arcs are the
+  ones that the block does not read: ``fb_addr_0[5:0]``, ``fb_addr_1[5:0]``
+  and 52 bits of ``l2_rsp_data``.
+* The functional SDC, read alone on the netlist and SS SPEF, gives setup
+  +5.2 ps and hold +26.1 ps at SS, which are sign-off's figures for p7e. The
+  shift SDC at FF gives hold +14.7 ps.
+* The flat read shows the functional outputs changing from 542.7 ps
+  (``l2_req_line[16]``) to 886.6 ps (``fb_ready``) after the edge at ``clk``.
+  The model's clock-to-output for ``l2_req_line[16]`` is 709 ps at its
+  smallest load, 166 ps later than the flat early arrival, because the model
+  carries only the late delay. Hold at the top on the block's outputs is
+  therefore read at least that much optimistic from the model. The core must
+  rely on the ``-min 0`` output budget, or time these paths flat on the
+  netlist and SPEF.
+* The slacks in the table are not sign-off figures. They show that the views
+  can be timed together, with a top whose own path takes about 120 ps of the
+  neighbour's budget.
+
+The revision's views were built and read back the same way on a stand-in,
+run p7e's database with the 1.0 ns period (``make handoff-1g0
+handoff-check-1g0 HANDOFF_AS_BUILT=1``, with ``build/flow_p7e_1g0`` holding
+p7e's final files), at the same commits. The check passed. The top's setup
+slacks came out 41.7 ps lower, as the shorter period gives, and the
+functional SDC read alone gave setup -36.5 ps at SS, which is what the ECO
+rounds have to recover on this database. These figures show that the targets
+and the 1.0 ns constraints work. They are not the revision's, whose database
+comes from the ECO rounds.
+
+Estimates
+=========
+
+The two SRAM macros have typical-only timing views, which every corner uses
+with a 10% derate on the macros' own delays. Figures that rest on them are
+estimates:
+
+* every timing figure of a path through a macro, at any corner, in sign-off
+  and in the hand-off models (the table read stage and the record reads);
+* the macros' power (124.8 mW of the block's 149.4 mW at TT in run p7), which
+  is their Liberty power plus the 3 mW per macro that the specification sets;
+* the static IR drop, which that power drives.
+
+The port arcs of the models start and end at registers, so they contain no
+macro delay.
+
+Not done
+========
+
+* The revision's own views have not been built, since its ECO rounds have not
+  produced a final database yet. ``make signoff-1g0`` does not build them.
+* The views above come from run p7e's database, which was not made by one
+  ``make signoff`` from a clean checkout.
+* The read-back does not route the top. The LEF's obstructions cover the pins'
+  layers up to the die edge, as OpenROAD's abstracts do, and pin access from
+  the core's router was not tried.
+* No top was timed with a clock tree of its own, and no check compared the
+  models with flat timing path by path.

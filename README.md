@@ -95,8 +95,6 @@ Open, and not signed off:
   that edge could see, and that read finds nothing by rule. The filter's
   wrap-lane select, stuck at 1, selects the same line at 24 entries. The bar
   is met.
-- The copied SDCs take their port budgets from the `signoff` installation's
-  SDC helper, which an integrator without it must replace.
 - The DRC deck ran on 87 of the die's 435 windows, as the command chooses.
 - A whole `make signoff` takes about four and a half hours on eight threads,
   two of them in detailed routing.
@@ -136,7 +134,9 @@ stage reruns when the content of its inputs changes.
 | `make flow` | synthesis to a placed, scan-stitched database, with timing reports at 1041.7 and 1000 ps and the layout picture |
 | `make backend` | clock tree, global route, detailed route, ECO round and finish, each with its timing and clock report |
 | `make finish` | everything to `build/flow/6_final.odb` and `6_final.gds` |
-| `make handoff` | the hand-off views in `build/flow/handoff/`: LEF with the keep-out free, Liberty and SPEF per corner, netlist, SDC, GDS |
+| `make handoff` | the hand-off views in `build/flow/handoff/`: LEF with the keep-out free, Liberty and SPEF per corner, netlist, a resolved SDC per mode, GDS |
+| `make handoff-1g0` | the same views of the 1.0 GHz revision in `build/flow_1g0/handoff/` |
+| `make handoff-check` | reads the views back as an integrator would (`doc/integration.rst`); `handoff-check-1g0` for the revision |
 | `make own-checks` | the project's own checks and their fault cases |
 | `make signoff` | rebuilds what changed up to GDS and the hand-off views, then runs `signoff run` in both modes at every corner and the project's own checks; `SIGNOFF_RECORD=1` writes the figures to `runs/signoff.csv` |
 | `make eco-1g0` | the 1.0 GHz revision's ECO rounds on the base's final database (`doc/eco.rst`) |
