@@ -4,7 +4,7 @@ set name [expr {[info exists ::env(HANDOFF_NAME)] ? $::env(HANDOFF_NAME) : "bigf
 set corner_process {slow SS fast FF typical TT}
 set mode_constraints {func constraints/bigfork_ipf_func.sdc shift constraints/bigfork_ipf_shift.sdc}
 if {$view ne "abstract" && ![dict exists $corner_process $view] && ![dict exists $mode_constraints $view]} {
-    error "HANDOFF_VIEW is $view, not abstract, a corner ([dict keys $corner_process]) or a mode ([dict keys $mode_constraints])"
+    error "HANDOFF_VIEW is $view, not abstract, a corner or a mode ([dict keys $corner_process] [dict keys $mode_constraints])"
 }
 
 # A timing view loads its own corner alone. With several corners loaded, the fast view took the slow
@@ -25,7 +25,8 @@ file mkdir $handoff
 if {[[ord::get_db] findLib asap7sc7p5t_28_SL_1x_220121a] ne "NULL"} {
     foreach {corner process} $flow_corners {
         foreach group {AO INVBUF OA SEQ SIMPLE} {
-            read_liberty -corner $corner [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_SLVT_${process}_nldm_2*.lib*]] 0]
+            set pattern $platform_dir/lib/NLDM/asap7sc7p5t_${group}_SLVT_${process}_nldm_2*.lib*
+            read_liberty -corner $corner [lindex [lsort [glob $pattern]] 0]
         }
     }
 }
@@ -185,7 +186,6 @@ if {$view eq "abstract"} {
     close $input
     file delete $scratch_name
 
-    set clock [get_name [get_clocks *]]
     # A derate on a library cell comes once for each corner's copy of its library, and is kept once.
     set output [open $resolved w]
     puts $output "# $name, mode $view: written by write_sdc from the project's constraints on the final database."
@@ -201,6 +201,8 @@ if {$view eq "abstract"} {
         puts $output $line
     }
     close $output
+
+    set clock [get_name [get_clocks *]]
     set means {}
     foreach corner [dict keys $flow_corners] {
         lappend means [format "%s %.1f ps" $corner [mean_clock_arrival $clock $corner]]

@@ -62,8 +62,8 @@ if {![regexp -line {^create_clock -name (\S+) -period ([0-9.]+) \[get_ports \{cl
 unset text
 
 # SESSIONS
-# Each session runs in a fresh OpenROAD, without the variables that the project's own SDCs read. A session
-# passes when it ends with its done line and prints no error and no warning.
+# Each session runs in a fresh OpenROAD, or KLayout's Python for the GDS, without the variables that the
+# project's own SDCs read. A session passes when it ends with its done line and prints no error and no warning.
 foreach variable {CORE_PERIOD_PS FLOW_FREE_SCAN_EN FLOW_BUILD} {
     unset -nocomplain ::env($variable)
 }
@@ -82,7 +82,8 @@ proc run_session {label command prefix} {
     set faults {}
     set done 0
     foreach line $lines {
-        if {[regexp {^(\[(ERROR|WARNING)|Error|Traceback|Segmentation|terminate)} $line] || [string match "$prefix: FAIL*" $line]} {
+        set trouble [regexp {^(\[(ERROR|WARNING)|Error|Traceback|Segmentation|terminate)} $line]
+        if {$trouble || [string match "$prefix: FAIL*" $line]} {
             lappend faults $line
         }
         if {[string match "$prefix: *" $line] && ![string match "$prefix: FAIL*" $line] && $line ne "$prefix: done"} {
@@ -118,4 +119,5 @@ foreach mode {func shift} {
     set ::env(HANDOFF_MODE) $mode
     run_session sdc_$mode [list {*}$openroad scripts/handoff_sdc.tcl] sdc
 }
-verdict 1 "$name: views complete, SDCs stand alone, LEF and Liberty read back and timed in a top at SS ($clock [format %.1f $period] ps), GDS keep-out free"
+verdict 1 [format "%s: views complete, LEF and Liberty timed in a top at SS (%s %.1f ps), GDS keep-out free, SDCs stand alone" \
+    $name $clock $period]

@@ -267,17 +267,24 @@ foreach {label from to} {
             fail "$label: $delay slack through $through is '$slack'"
             continue
         }
+        set arrival ""
         foreach point [get_property $path points] {
             if {[get_full_name [get_property $point pin]] eq $through} {
                 set arrival [get_property $point arrival]
             }
         }
+        if {$arrival eq ""} {
+            fail "$label: the $delay path does not pass $through"
+            continue
+        }
         lappend figures $slack $arrival
         report_checks -path_delay $delay -through [get_pins $through] -fields {capacitance slew} -digits 1 >> $report_file
     }
     if {[llength $figures] == 4} {
-        puts [format "readback: %s, %s to %s: setup slack %.1f ps, hold slack %.1f ps; at %s from %.1f (hold) to %.1f ps (setup)" \
-            $label $from $to [lindex $figures 0] [lindex $figures 2] $through [lindex $figures 3] [lindex $figures 1]]
+        lassign $figures setup_slack setup_arrival hold_slack hold_arrival
+        set slacks [format "setup slack %.1f ps, hold slack %.1f ps" $setup_slack $hold_slack]
+        set arrivals [format "from %.1f (hold) to %.1f ps (setup)" $hold_arrival $setup_arrival]
+        puts "readback: $label, $from to $to: $slacks; at $through $arrivals"
     }
 }
 
