@@ -117,7 +117,7 @@ Clock
   registers at that mean, which means it must reach ``clk`` earlier by the
   block's insertion delay.
 
-The insertion delay, run p7e, from the views of commit b74de8e:
+The insertion delay, from the views of run p7e written at commit 507d831:
 
 .. list-table::
    :header-rows: 1
@@ -340,8 +340,8 @@ check.
 functional SDC that sources a file, and a GDS with an M5 wire across the
 keep-out (``shapes in the keep-out: 1 on 50/0``).
 
-Results on the base's views of run p7e, written at commit b74de8e and read by
-the check of commit 877a0a1:
+Results on the base's views of run p7e, written and read back at commit
+507d831:
 
 .. list-table::
    :header-rows: 1
@@ -390,7 +390,7 @@ the check of commit 877a0a1:
 The revision's views were built and read back the same way on a stand-in,
 run p7e's database with the 1.0 ns period (``make handoff-1g0
 handoff-check-1g0 HANDOFF_AS_BUILT=1``, with ``build/flow_p7e_1g0`` holding
-p7e's final files), at the same commits. The check passed. The top's setup
+p7e's final files), at the same commit. The check passed. The top's setup
 slacks came out 41.7 ps lower, as the shorter period gives, and the
 functional SDC read alone gave setup -36.5 ps at SS, which is what the ECO
 rounds have to recover on this database. These figures show that the targets
