@@ -27,6 +27,23 @@ proc eco_slack {} {
     return [list $setup $tns $fast_hold $slow_hold]
 }
 
+# Pins over their slew limit, as the timer reports them.
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 1
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+            lappend pins $name
+        }
+    }
+    if {[llength $pins] != [sta::max_slew_violation_count]} {
+        error "eco: read [llength $pins] slew violators of [sta::max_slew_violation_count]"
+    }
+    return $pins
+}
+
 # The routed stage's own SPEF is read, since an extraction here would drop the router's patches from the
 # database that this stage writes.
 set input_spef $::env(FLOW_BUILD)/$input_stage.spef
@@ -36,11 +53,12 @@ if {![file exists $input_spef] || [file mtime $input_spef] < [file mtime $::env(
 stage_timing $input_stage
 lassign [eco_slack] setup tns fast_hold slow_hold
 set before [format "WNS %.1f ps, TNS %.1f ps at SS; WHS %.1f ps at FF, %.1f ps at SS" $setup $tns $fast_hold $slow_hold]
-puts "eco: before, $before"
+set slew_pins [llength [slew_violators]]
+puts "eco: before, $before; $slew_pins pins over the slew limit"
 
 # PASS-THROUGH
-# A database that meets setup and hold is written back unchanged.
-if {$setup >= 0.0 && $fast_hold >= 0.0 && $slow_hold >= 0.0} {
+# A database that meets setup, hold and the slew limits is written back unchanged.
+if {$setup >= 0.0 && $fast_hold >= 0.0 && $slow_hold >= 0.0 && !$slew_pins} {
     set summary [open $report_dir/5_3_eco_route.txt w]
     puts $summary "eco: nothing to repair ($before), database unchanged"
     close $summary
@@ -189,13 +207,99 @@ for {set round 0} {$round < 4} {incr round} {
         $round [dict size $chosen] $setup $fast_hold $slow_hold]
 }
 
+# SLEW
+# A pin over the slew limit gets its driver's LVT twin where the driver is RVT, which keeps the footprint and
+# every wire. Run p9 routed two pins of one net at 350 ps against the 320 ps limit at SS.
+for {set round 0} {$round < 3} {incr round} {
+    set chosen {}
+    foreach name [slew_violators] {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            set cell [get_cells -of_objects $driver]
+            if {[regsub {_75t_R$} [get_property $cell ref_name] {_75t_L} twin]} {
+                dict set chosen [get_full_name $cell] $twin
+            }
+        }
+    }
+    if {![dict size $chosen]} {
+        break
+    }
+    dict for {cell twin} $chosen {
+        replace_cell $cell $twin
+    }
+    estimate_parasitics -global_routing
+    annotate_parasitics
+    puts [format "eco: slew round %d, %d drivers to LVT, %d pins over the slew limit" $round [dict size $chosen] \
+        [sta::max_slew_violation_count]]
+}
+
+# A driver that is LVT already gets the next larger drive of its cell, one step a round. Its pins move, so
+# the round then takes the routed path below. The resizer's repair_design cannot run here, on extracted
+# parasitics (EST-0104).
+proc slew_drivers {} {
+    set drivers {}
+    foreach name [slew_violators] {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] $name
+        }
+    }
+    return $drivers
+}
+
+proc next_drive {master} {
+    if {![regexp {^(.+)x([0-9p]+)f?(_ASAP7_75t_[LR])$} $master -> base drive suffix]} {
+        return ""
+    }
+    set current [string map {p .} $drive]
+    set best ""
+    foreach lib_cell [get_lib_cells -quiet */${base}x*$suffix] {
+        set candidate [get_name $lib_cell]
+        if {![regexp "^${base}x(\[0-9\]+)f?$suffix\$" $candidate -> size]} {
+            continue
+        }
+        if {$size > $current && ($best eq "" || $size < $best_size)} {
+            set best $candidate
+            set best_size $size
+        }
+    }
+    return $best
+}
+
+set upsized 0
+for {set round 0} {$round < 3 && [sta::max_slew_violation_count]} {incr round} {
+    set changed 0
+    dict for {cell name} [slew_drivers] {
+        set master [get_property [get_cells $cell] ref_name]
+        set larger [next_drive $master]
+        if {$larger ne ""} {
+            replace_cell $cell $larger
+            incr changed
+            puts "eco: $cell from $master to $larger for the slew at $name"
+        }
+    }
+    if {!$changed} {
+        break
+    }
+    incr upsized $changed
+    estimate_parasitics -global_routing
+    annotate_parasitics
+}
+
 set swaps [count_swaps $block $masters]
 estimate_parasitics -global_routing
 annotate_parasitics
 lassign [eco_slack] setup tns fast_hold slow_hold
 set swapped [format "WNS %.1f ps, TNS %.1f ps at SS; WHS %.1f ps at FF, %.1f ps at SS" $setup $tns $fast_hold $slow_hold]
-puts "eco: after $swaps threshold swaps, $swapped"
-if {$setup >= 0.0 && $fast_hold >= 0.0 && $slow_hold >= 0.0} {
+set slew_pins [sta::max_slew_violation_count]
+puts "eco: after $swaps threshold swaps, $swapped; $slew_pins pins over the slew limit"
+if {$setup >= 0.0 && $fast_hold >= 0.0 && $slow_hold >= 0.0 && !$slew_pins && !$upsized} {
     write_swap_list $block $masters $swap_list
     set summary [open $report_dir/5_3_eco_route.txt w]
     puts $summary "eco: before, $before"
@@ -208,10 +312,16 @@ if {$setup >= 0.0 && $fast_hold >= 0.0 && $slow_hold >= 0.0} {
 }
 
 # SIZING, BUFFERS AND HOLD
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $eco_setup_margin -verbose
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $eco_hold_margin -verbose
+# A round that comes here for a slew miss alone has no timing to repair. The resizer wants the global-route
+# estimates made afresh over the extraction, or it stops with EST-0104.
+if {$setup < 0.0 || $fast_hold < 0.0 || $slow_hold < 0.0} {
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup -setup_margin $eco_setup_margin -verbose
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $eco_hold_margin -verbose
+}
 
 # LEGALIZE
 # Only new and resized cells should move, so every other placed cell is locked for the legalizer. Where new
