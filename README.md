@@ -20,26 +20,24 @@ pins as ticks on the die edges.
 ## Status
 
 The RTL is frozen at commit 46b39fb (the specification, section Floorplan,
-gives the frozen outline). The design is **not signed off**: one port
-register misses the port skew limit by 10.7 ps, and the 1.0 GHz revision has
-not been judged.
+gives the frozen outline). The design is **not signed off**.
 
-`make signoff` ran from a clean checkout (run p7) and rebuilt every stage from
-synthesis to GDS and the hand-off views. Its `signoff` run in both modes at
-SS, TT and FF gives SIGNOFF OPEN with 28 checks passed and two open: setup
-at SS (-20.4 ps, 5 endpoints) and the port skew of one register (62.8 ps
-against 52.1 ps). The ECO round of p7 timed its own Vt swaps on estimated
-wires and stopped short. With the round of commit 11cc32e, which judges its
-swaps on the extraction, the same routed database (run p7e) meets setup
-(+5.2 ps at SS) and hold (+9.6 ps at FF) at every corner in both modes, and
-only the port skew stays open. `signoff/pending` lists it with its figure.
+The last whole sign-off is run p7, a clean-checkout `make signoff`, with its
+routed database taken through the fixed ECO round of commit 11cc32e as run
+p7e. It gave SIGNOFF OPEN: setup and hold met at every corner in both modes
+(p7e), and one port register 62.8 ps off the registers' mean at SS against
+the limit of 52.1 ps.
 
-p7 started at commit 1c7b498 and took commits 63c9412 and 2232ab6 before the
-stages that read them (`runs/p7_clean_rebuild.rst`). Layout and sign-off
-figures below come from p7, except setup, which comes from p7e. The own
-checks ran on p7's final netlist and database. Bench, coverage and mutant
-figures come from the same sign-off run, on the RTL of commit 46b39fb.
-`runs/signoff.csv` holds p7's figures, with p7e's slack.
+Run p9 is a new clean-checkout `make signoff` (commits 92eba75 and 6e3aeff,
+`runs/p9_clean_rebuild.rst`). The tree stage stitches the scan chains again
+by clock leaf, which ends every chain on a leaf at the registers' mean and
+takes the hold buffers from 12,795 (p7) to 1,549; the estimator reads wire
+RC fitted to p7's extraction; and the ECO round mends slew misses. Routed,
+p9 meets setup at SS by +13.2 ps before its ECO round, and every port
+register lies within 12.7 ps of the mean at every corner by the project's
+clock report. Its ECO round, GDS and sign-off were still running at this
+commit, so the table below gives p7's and p7e's sign-off figures except
+where a row names p9.
 
 ## Targets and results
 
@@ -48,7 +46,7 @@ figures come from the same sign-off run, on the RTL of commit 46b39fb.
 | Core clock, setup at SS with 5% OCV | 960 MHz (1041.7 ps) | WNS +5.2 ps after the ECO round's 9 Vt swaps (-45.4 ps routed, +10.4 ps at global route, -23.8 ps placed) | sign-off, run p7e |
 | 1.0 GHz revision | 1000 ps by ECO | placed WNS -65.5 ps (p7); round 1 (Vt swaps) on p6r: -83.7 to -22.5 ps; not signed off | run p7, `doc/eco.rst` |
 | Hold at SS, TT and FF | 8 ps uncertainty | +26.1 ps at SS, +15.7 ps at TT, +9.6 ps at FF | sign-off, run p7 |
-| Clock skew at port registers | within 30 ps of the mean (the command: 5% of the period) | 62.8 ps at SS on one register, all other port registers within 30 ps; 51.3 ps at TT, 44.3 ps at FF; clock pin slew 45.8 ps at TT (limit 60) | sign-off, run p7 |
+| Clock skew at port registers | within 5% of the period (52.1 ps) of the registers' mean | p9 routed: -12.2 to +12.7 ps at SS, within 9 ps at TT and FF (clock report); p7 sign-off: 62.8 ps at SS on the last flop of scan chain 6; clock pin slew 58.8 ps at TT in p9 (limit 60) | `scripts/clock_report.tcl`, run p9; sign-off, run p7 |
 | Scan shift | 100 MHz, eight chains | eight chains of 1,141 to 1,142 flops; the shift simulation passes on the final netlist | `make scan-shift`, run p7 |
 | Four-state reset | no control output unknown after reset | passes on the synthesized netlist | `make four-state`, run p7 |
 | Port budgets | 40% west, 50% east | in the SDC; sdc, constrained and exceptions pass | sign-off, run p7 |
@@ -81,29 +79,25 @@ routing, DRC, LVS, IR drop and power in sign-off; and the project's own checks
 
 Open, and not signed off:
 
-- One port register, `u_usefulness.g_macro[2].lookup[20]`, is clocked
-  62.8 ps ahead of the port registers' mean at SS (limit 52.1 ps). It sits on
-  an early leaf of the gated event clock near the record macros, which the
-  branch balance did not delay. Every other port register lies within 30 ps.
-- The clean-checkout run p7 used the ECO round before commit 11cc32e and
-  ended with setup at -20.4 ps. The fixed round has run on p7's routed
-  database (p7e), not yet inside a whole `make signoff` from a clean checkout.
-- Global routing took 89 minutes in p7, because hold repair with a 20 ps
-  margin worked through 5,995 endpoints one at a time.
+- Run p9's sign-off, with its ECO round, has not finished at this commit.
+  The port skew that p7 missed (62.8 ps at SS on the last flop of scan chain
+  6, limit 52.1 ps) is met in p9's routed database by the project's clock
+  report, and not yet by `signoff`.
 - The 1.0 GHz revision: configuration, design file and rounds are in
   `signoff/bigfork_ipf_1g0.toml` and `eco/`. Round 1 ran on p6r only, and
   round 2 (sizing, buffers and reroute) has not run to its end. `make
   signoff` does not run the revision yet.
-- The clock balance adds about 1,100 delay buffers, and the registers spread
-  over 144 ps at SS.
+- The registers' clock arrivals spread over 153 ps at SS in p9 (145 ps in
+  p7). The balance works on branches and leaves the leaves inside a gate's
+  subtree as built. After the scan reorder the spread costs few hold buffers.
 - Two mutants survive and no test can kill them. An inverted record write
   clock only moves a write half a cycle earlier, which only a same-row read at
   that edge could see, and that read finds nothing by rule. The filter's
   wrap-lane select, stuck at 1, selects the same line at 24 entries. The bar
   is met.
 - The DRC deck ran on 87 of the die's 435 windows, as the command chooses.
-- A whole `make signoff` takes about four and a half hours on eight threads,
-  two of them in detailed routing.
+- A whole `make signoff` takes about four hours on eight threads, two of
+  them in detailed routing (global route 33 minutes in p9, 89 in p7).
 
 ## Layout of the repository
 
