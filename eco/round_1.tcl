@@ -10,14 +10,6 @@ open_incremental_route
 # The resizer swaps to the fastest flavour that helps. Each swapped cell then goes back one flavour at a time
 # (SLVT to LVT, LVT to RVT, never slower than in the base) while its setup slack stays above the margin, so
 # SLVT stays only where LVT is not enough.
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
-    -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
-unset_case_analysis [get_ports scan_en]
-annotate_parasitics
-set after_setup_swaps [round_slack]
-puts "eco 1g0: after setup swaps, [slack_text $after_setup_swaps], SLVT [format %.2f [slvt_share $block]]%"
-
 proc flavour {name} {
     regexp {_75t_(SL|L|R)$} $name -> flavour
     return [lsearch {R L SL} $flavour]
@@ -42,26 +34,69 @@ proc worst_output_slack {name side} {
     return $worst
 }
 
-set_case_analysis 0 [get_ports scan_en]
-set recovered 0
-dict for {name state} $original {
-    set master [[[$block findInst $name] getMaster] getName]
-    set slower [slower_master $master]
-    if {$master eq [lindex $state 0] || $slower eq "" || [flavour $slower] < [flavour [lindex $state 0]]} {
-        continue
+proc swap_back {block original margin} {
+    set recovered 0
+    dict for {name state} $original {
+        set master [[[$block findInst $name] getMaster] getName]
+        set slower [slower_master $master]
+        if {$master eq [lindex $state 0] || $slower eq "" || [flavour $slower] < [flavour [lindex $state 0]]} {
+            continue
+        }
+        replace_cell [sta::find_instance $name] $slower
+        if {[worst_output_slack $name max] < $margin} {
+            replace_cell [sta::find_instance $name] $master
+        } else {
+            incr recovered
+        }
     }
-    replace_cell [sta::find_instance $name] $slower
-    if {[worst_output_slack $name max] < $eco_setup_margin} {
-        replace_cell [sta::find_instance $name] $master
-    } else {
-        incr recovered
-    }
+    return $recovered
 }
+
+# The resizer times the nets of a swapped cell on global-route estimates, which read faster than their
+# extraction (+4.0 ps against -16.3 ps on run p7e at 1.0 ns), and a swap back judged on them undid real
+# slack (-25.0 ps after 388 swaps back). The passes therefore aim 25 ps past zero, read the extraction again
+# after each pass, and go on while the extracted slack gains.
+set swap_setup_margin 25.0          ;# ps, on the resizer's estimates
+set pass_slack -1e9
+for {set pass 1} {$pass <= 6} {incr pass} {
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup -setup_margin $swap_setup_margin -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+        -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
+    unset_case_analysis [get_ports scan_en]
+    annotate_parasitics
+    set after_setup_swaps [round_slack]
+    puts "eco 1g0: swap pass $pass, [slack_text $after_setup_swaps], SLVT [format %.2f [slvt_share $block]]%,\
+        [count_swaps $original $block] swaps"
+    set setup [lindex $after_setup_swaps 0]
+    if {$setup >= 0.0 || $setup <= $pass_slack} {
+        break
+    }
+    set pass_slack $setup
+}
+
+# The swaps back are undone where the extraction read after them shows a setup miss that was not there, or
+# a larger one.
+set masters {}
+dict for {name state} $original {
+    dict set masters $name [[[$block findInst $name] getMaster] getName]
+}
+set_case_analysis 0 [get_ports scan_en]
+set recovered [swap_back $block $original $swap_setup_margin]
 unset_case_analysis [get_ports scan_en]
 annotate_parasitics
 set after_recovery [round_slack]
+if {[lindex $after_recovery 0] < min(0.0, [lindex $after_setup_swaps 0])} {
+    dict for {name master} $masters {
+        if {[[[$block findInst $name] getMaster] getName] ne $master} {
+            replace_cell [sta::find_instance $name] $master
+        }
+    }
+    annotate_parasitics
+    puts "eco 1g0: $recovered swaps back undone, since they gave [slack_text $after_recovery]"
+} else {
+    puts "eco 1g0: after $recovered swaps back, [slack_text $after_recovery]"
+}
 set slvt [slvt_share $block]
-puts "eco 1g0: after $recovered swaps back, [slack_text $after_recovery], SLVT [format %.2f $slvt]%"
 if {$slvt > $slvt_ceiling_pct} {
     error "SLVT is [format %.2f $slvt]% of cells, over the round's ceiling of $slvt_ceiling_pct%"
 }
