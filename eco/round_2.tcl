@@ -22,14 +22,8 @@ if {[met $before]} {
 # lose their wires as well, and the detailed router lays them again from their new guides.
 remove_fillers
 open_incremental_route
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $eco_setup_margin
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $eco_hold_margin
 
-# LEGALIZE
-# Every cell whose footprint is unchanged is locked, so that only new and resized cells move. Registers and
-# the clock tree never move, so a legalization that needs them fails the round.
+# Registers, clock gates, macros and the clock tree keep their masters and places.
 proc is_frozen {inst} {
     if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} [[$inst getMaster] getName]]} {
         return 1
@@ -43,6 +37,23 @@ proc is_frozen {inst} {
     return 0
 }
 
+foreach inst [$block getInsts] {
+    if {[is_logic $inst] && ([[$inst getMaster] isBlock] || [is_frozen $inst])} {
+        set_dont_touch [sta::find_instance [$inst getName]]
+    }
+}
+
+# The resizer times the nets that it changes on global-route estimates, which read about 20 ps faster than
+# the extraction on the worst paths of run p7e, so it aims past zero by the same margin as round 1's swaps.
+set repair_setup_margin 25.0        ;# ps, on the resizer's estimates
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $repair_setup_margin
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# LEGALIZE
+# Every cell whose footprint is unchanged is locked, so that only new and resized cells move. Registers and
+# the clock tree never move, so a legalization that needs them fails the round.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
