@@ -16,9 +16,17 @@ Building it
 and writes the revision's ``6_final.odb``, ``.def``, ``.v``, ``.spef`` and
 ``.gds`` to ``$(FLOW_BUILD)_1g0``. ``make signoff-1g0`` then runs ``signoff``
 on ``signoff/bigfork_ipf_1g0.toml`` and the project's own checks that apply to
-the revision: the Vt share at the specification's 25%, the outline and the
-scan shift through the revision's netlist. The four-state simulation reads the
-synthesized netlist, which the rounds do not change.
+the revision: the Vt share at the specification's 25%, the outline, the scan
+shift through the revision's netlist and the frozen layout below, each with its
+fault case where it has one. The four-state simulation reads the synthesized
+netlist, which the rounds do not change.
+
+``make signoff`` makes the base's sign-off (``signoff-base``) and then
+``signoff-1g0`` in one make run with ``-k``. A miss in the base's sign-off
+therefore does not stop the revision, and a base that failed to build is not
+built again for it. Each level writes the exit codes of its ``signoff`` run and
+its own checks to ``build/signoff/LEVEL.exit``, ``make signoff`` prints both
+levels' lines at the end, and it fails if either level fails.
 
 .. list-table::
    :header-rows: 1
@@ -68,8 +76,27 @@ What a round may change
      - never changed or moved
      - the round stops
 
-Fill, decap and tap cells are not counted. The base has 72,221 logic cells
-and macros in run p6r, which allows 2,888 added or moved instances there.
+Fill, decap and tap cells are not counted. Base run p7e has 78,825 logic
+cells and 20 macros, which allows 3,153 added or moved instances.
+
+Frozen layout
+-------------
+
+The ``[frozen]`` table of the sign-off configuration keeps the clock tree, the
+logic and the pins, but it cannot keep the registers and the grid in place
+while a round may move other cells. ``scripts/frozen_layout.tcl``
+(``make frozen-layout``) reads the revision's and the base's databases side by
+side and compares:
+
+* every sequential instance (registers and clock gates), by footprint, place
+  and orientation, so that a Vt swap of a register is allowed;
+* every macro, by master, place and orientation;
+* every special shape of each supply net, wires and vias, by layer or via,
+  shape type and box.
+
+It prints one ``frozen-layout: FAIL`` line for each kind of difference, with
+examples. Its fault case (``tests/cases/frozen_moved.tcl``) moves one register
+by ten sites and cuts one VDD strap on M6 in two; the check must report both.
 
 Rounds
 ======
@@ -79,26 +106,35 @@ libraries added, and its SPEF for each corner. It reports WNS and TNS at SS
 and hold at FF and SS with the 1.0 ns clock, then changes only threshold
 flavours:
 
-#. Setup by Vt swaps to the fastest flavour that helps.
+#. Setup by Vt swaps to the fastest flavour that helps, aiming 25 ps past
+   zero, in passes. The SPEF is read again after each pass, and the passes go
+   on while the extracted WNS is negative and gains, six at most.
 #. Each swapped cell goes back one flavour at a time (SLVT to LVT, LVT to
    RVT, never slower than in the base) while its setup slack stays above the
-   5 ps margin, so SLVT stays only where LVT is not enough.
+   same 25 ps, so SLVT stays only where LVT is not enough. The SPEF is read
+   again, and the swaps back are undone if it shows a setup miss that was not
+   there before them, or a larger one.
 #. Hold by swaps one flavour slower on the cells of each failing hold path
    that keep at least 20 ps of setup slack.
 
-Swaps move no wire, so the base's SPEF is read again after each step. Round 1
-stops if SLVT exceeds 22% of cells. Otherwise it lists the swaps, and
-``eco/apply_swaps.tcl`` makes them on a fresh copy of the base's database, in
-a session with no timer or router. That copy keeps every wire and the fill,
-and passes the base's extraction on (``eco_1.odb`` and ``eco_1.spef``). It
-stops if any net that the base routed has lost its wire.
+The resizer times the nets of a cell that it swaps on global-route estimates,
+and on this design they read about 20 ps faster than the extraction on the
+worst paths. That is why the swaps aim past zero and are judged on the SPEF
+after each pass (runs e1 to e3 below). Round 1 stops if SLVT exceeds 22% of
+cells. Otherwise it lists the swaps, and ``eco/apply_swaps.tcl`` makes them on
+a fresh copy of the base's database, in a session with no timer or router.
+That copy keeps every wire and the fill, and passes the base's extraction on
+(``eco_1.odb`` and ``eco_1.spef``). It stops if any net that the base routed
+has lost its wire.
 
 Round 2 (``eco/round_2.tcl``) reads round 1's database. Where nothing fails,
-it writes that database as the revision unchanged. Otherwise it sizes cells
-and inserts buffers, locks every cell whose footprint is unchanged,
-legalizes, and counts the added and moved instances against the 4%. It then
-destroys the wires of every net with a changed pin, routes them
-incrementally, refills with fillers of all three flavours and extracts.
+it writes that database as the revision unchanged. Otherwise it marks
+registers, clock gates, macros and clock-tree cells dont-touch, sizes cells and
+inserts buffers with the same 25 ps setup margin as round 1, repairs hold,
+locks every cell whose footprint is unchanged, legalizes, and counts the added
+and moved instances against the 4%. It then destroys the wires of every net
+with a changed pin, routes them incrementally, refills with fillers of all
+three flavours and extracts.
 
 Four OpenROAD traps shape the scripts:
 
@@ -139,3 +175,106 @@ these points:
 * The goal ``eco_touched_pct`` bounds the instances added or moved to 4% of
   the base's cells.
 * Equivalence is proved against the base's synthesized netlist.
+
+Runs on base p7e
+================
+
+The rounds have run on a copy of the routed database of base run p7e
+(``ECO_BASE``), with ``NUM_CORES=4``. Each row is a round's line from
+``reports/eco_round_N.txt``, timed at 1.0 ns on the SPEF. Touched is the
+share of added and moved instances in the base's 78,825 logic cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, round
+     - WNS at SS
+     - TNS at SS
+     - WHS at FF
+     - Added, moved, resized
+     - Vt swaps
+     - SLVT
+     - Touched
+   * - p7e, before the rounds
+     - -36.5 ps
+     - -482.4 ps
+     - +9.6 ps
+     - 0, 0, 0
+     - 0
+     - 0%
+     - 0%
+   * - e1, round 1 (commit 02f055c)
+     - -16.1 ps
+     - -51.6 ps
+     - +9.6 ps
+     - 0, 0, 0
+     - 185
+     - 0.05%
+     - 0%
+   * - e1, round 2 (commit 7b339a7)
+     - not reached
+     - not reached
+     - not reached
+     - 42, 2, 5
+     - 251 by the resizer
+     - not reached
+     - 0.06%
+   * - e2, round 1, stopped
+     - -20.6 ps
+     - -112.0 ps
+     - +9.6 ps
+     - 0, 0, 0
+     - 161
+     - 0.01%
+     - 0%
+   * - e3, round 1 (commit 5bfa2de)
+     - +22.3 ps
+     - 0
+     - +9.6 ps
+     - 0, 0, 0
+     - 425
+     - 0.11%
+     - 0%
+   * - e3, round 2
+     - +22.3 ps
+     - 0
+     - +9.6 ps
+     - 0, 0, 0
+     - 0 more
+     - 0.11%
+     - 0%
+
+* e1 ran round 1 as it stood before these runs: one pass of swaps, which the
+  resizer ended at +4.0 ps on its estimates and the SPEF at -16.3 ps. Its
+  round 2 sized and buffered on that database (the resizer's estimate reached
+  +25.2 ps), legalized, and destroyed the wires of 159 nets. Its detailed
+  route was stopped from outside in the first iteration at 27 GB, so it wrote
+  no database, and its slack after rerouting is not known.
+* e2 swapped cells back after every pass, judged on the same estimates, and
+  lost slack (-25.0 ps, then -20.6 ps). It was stopped after two passes.
+* e3 is the revision. Round 1 needed two passes (-12.6 ps, then +22.2 ps),
+  kept 423 swaps back at +22.3 ps, and found no hold miss. Round 2 passed its
+  database through, so every wire and the extraction are the base's.
+
+``runs/e3_swap_passes.rst`` has the log lines and the sign-off of e3.
+
+What ran on e3, and what did not
+--------------------------------
+
+``signoff run signoff/bigfork_ipf_1g0.toml -D flow=... -D base=...`` ran whole
+on e3 and gave SIGNOFF FAIL with 28 checks passed. Equivalence with the base's
+synthesized netlist (9,137 registers, 1,784 macro inputs), ``[frozen]``, slack
+in both modes at SS, TT and FF, the bench and gate-level runs at 1.0 ns, DRC,
+LVS, IR drop (5.72 mV on VDD), power (153.1 mW at TT) and the goal
+``eco_touched_pct`` (0) passed. Two checks failed:
+
+* ``clocks``: the base's port register ``u_usefulness.g_macro[2].lookup[20]``
+  is 62.8 ps ahead of the port registers' mean at SS and 51.3 ps at TT,
+  against 5% of the period (50 ps). The revision keeps the base's clock tree,
+  so the fix comes with the base. ``signoff/pending`` lists it.
+* ``record``: ``runs/signoff.csv`` had no row for the revision.
+
+The own checks of ``make signoff-1g0`` passed on e3: Vt share (SLVT 0.11%,
+against 25%), outline, scan shift through the revision's netlist and frozen
+layout, with the fault cases of the Vt share and the frozen layout. A whole
+``make signoff`` with the revision included has not run.

@@ -2,7 +2,8 @@
 Runs
 ====
 
-Each row is one run of the flow on the full-size design. Timing is setup at
+Each row is one run of the flow on the full-size design. Runs e1 and later
+are the 1.0 GHz revision's ECO rounds on a base's routed database. Timing is setup at
 SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAM views and 30 ps of
 uncertainty, reported at the 960 MHz period (1041.7 ps) and at the 1.0 GHz
 revision's (1000 ps). Placed timing has ideal clocks and estimated wires;
@@ -140,6 +141,45 @@ stage reached.
      - 0
      - 0 (router)
      - ``p7_clean_rebuild.rst``
+   * - e1
+     - base p7e's routed database; round 1 of commit 02f055c (one pass of
+       Vt swaps)
+     - round 1; round 2 sized and buffered, its reroute stopped from outside
+       in the first iteration
+     - 61,576 / 78,825 (78,867 in round 2)
+     - 10,337
+     - not timed
+     - not timed
+     - -16.1 after round 1 (TNS -0.05 ns); -36.5 before
+     - +9.6 ps
+     - not run
+     - not run
+     - ``e3_swap_passes.rst``
+   * - e2
+     - as e1, round 1 swapping back after each pass
+     - round 1, stopped after its second pass
+     - 61,576 / 78,825
+     - 10,337
+     - not timed
+     - not timed
+     - -20.6 (TNS -0.11 ns)
+     - +9.6 ps
+     - not run
+     - not run
+     - ``e3_swap_passes.rst``
+   * - e3
+     - as e1, round 1 of commit 5bfa2de (passes judged on the extraction)
+     - both rounds (round 2 passed through), GDS and a whole sign-off run
+       (SIGNOFF FAIL: clocks, record)
+     - 61,576 / 78,825
+     - 10,337
+     - not timed
+     - not timed
+     - +22.3 (TNS 0)
+     - +9.6 ps
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - ``e3_swap_passes.rst``
 
 From p4 on, the placed report holds ``scan_en`` at 0, as the func mode of
 sign-off does. Earlier reports left it free, so p1 to p3 also contain

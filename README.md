@@ -15,8 +15,8 @@ at 960 MHz, with a 1.0 GHz revision to follow by timing ECO.
 
 The RTL is frozen at commit 46b39fb (the specification, section Floorplan,
 gives the frozen outline). The design is **not signed off**: one port
-register misses the port skew limit by 10.7 ps, and the 1.0 GHz revision has
-not been judged.
+register misses the port skew limit by 10.7 ps at 960 MHz, and by 12.8 ps in
+the 1.0 GHz revision, which keeps the base's clock tree.
 
 `make signoff` ran from a clean checkout (run p7) and rebuilt every stage from
 synthesis to GDS and the hand-off views. Its `signoff` run in both modes at
@@ -35,12 +35,21 @@ checks ran on p7's final netlist and database. Bench, coverage and mutant
 figures come from the same sign-off run, on the RTL of commit 46b39fb.
 `runs/signoff.csv` holds p7's figures, with p7e's slack.
 
+The 1.0 GHz revision was built by its ECO rounds from p7e's routed database
+(run e3, `runs/e3_swap_passes.rst`). Round 1 swapped 425 cells' threshold
+flavour (SLVT 0.11% of cells) and took setup at SS from -36.5 to +22.3 ps, and
+round 2 found nothing to repair, so every wire is the base's. Its whole
+`signoff` run gives SIGNOFF FAIL with 28 checks passed: the same port
+register fails the port skew (62.8 ps at SS and 51.3 ps at TT, against
+50 ps), and the run had no recorded figures to compare with. The revision's
+own checks pass. `make signoff` has not yet run with the revision included.
+
 ## Targets and results
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | Core clock, setup at SS with 5% OCV | 960 MHz (1041.7 ps) | WNS +5.2 ps after the ECO round's 9 Vt swaps (-45.4 ps routed, +10.4 ps at global route, -23.8 ps placed) | sign-off, run p7e |
-| 1.0 GHz revision | 1000 ps by ECO | placed WNS -65.5 ps (p7); round 1 (Vt swaps) on p6r: -83.7 to -22.5 ps; not signed off | run p7, `doc/eco.rst` |
+| 1.0 GHz revision | 1000 ps by ECO | setup +22.3 ps at SS, hold +9.6 ps at FF after 425 Vt swaps (-36.5 ps before the rounds); 0 instances added or moved; not signed off (port skew) | sign-off, run e3 on p7e, `doc/eco.rst` |
 | Hold at SS, TT and FF | 8 ps uncertainty | +26.1 ps at SS, +15.7 ps at TT, +9.6 ps at FF | sign-off, run p7 |
 | Clock skew at port registers | within 30 ps of the mean (the command: 5% of the period) | 62.8 ps at SS on one register, all other port registers within 30 ps; 51.3 ps at TT, 44.3 ps at FF; clock pin slew 45.8 ps at TT (limit 60) | sign-off, run p7 |
 | Scan shift | 100 MHz, eight chains | eight chains of 1,141 to 1,142 flops; the shift simulation passes on the final netlist | `make scan-shift`, run p7 |
@@ -84,10 +93,12 @@ Open, and not signed off:
   database (p7e), not yet inside a whole `make signoff` from a clean checkout.
 - Global routing took 89 minutes in p7, because hold repair with a 20 ps
   margin worked through 5,995 endpoints one at a time.
-- The 1.0 GHz revision: configuration, design file and rounds are in
-  `signoff/bigfork_ipf_1g0.toml` and `eco/`. Round 1 ran on p6r only, and
-  round 2 (sizing, buffers and reroute) has not run to its end. `make
-  signoff` does not run the revision yet.
+- The 1.0 GHz revision (run e3 on p7e) fails the port skew on the same
+  register, since it keeps the base's clock tree. Round 2's path that sizes,
+  buffers and reroutes has run to its reroute (run e1), whose detailed route
+  was stopped from outside in its first iteration, so that path has not
+  yet written a database. `make signoff` now builds and signs off the
+  revision after the base, but has not run whole with it.
 - The clock balance adds about 1,100 delay buffers, and the registers spread
   over 144 ps at SS.
 - Two mutants survive and no test can kill them. An inverted record write
@@ -109,7 +120,7 @@ Open, and not signed off:
 | `tb/` | self-checking top-level testbench, reference model, and our own simulation models of the two SRAM macros (`tb/models/`) |
 | `constraints/` | SDC for the functional (`func`, `core_clk`) and scan shift (`shift`, `scan_clk`) modes |
 | `flow/` | ORFS synthesis settings and the project's Tcl stages: floorplan, macros, pins, taps, power grid, scan swap, placement, scan stitch, clock tree, global and detailed route, ECO, finish, GDS and hand-off views |
-| `scripts/` | the project's own checks that sign-off does not make: floorplan targets, clock report, scan shift simulation, four-state reset simulation, Vt share, outline |
+| `scripts/` | the project's own checks that sign-off does not make: floorplan targets, clock report, scan shift simulation, four-state reset simulation, Vt share, outline, frozen layout of the 1.0 GHz revision |
 | `signoff/` | sign-off configuration, the specification's locked limits, the supply sources written by the grid stage, and the pending list |
 | `doc/` | specification (`plan.rst`), interface specification, integration notes, design review |
 | `runs/` | table of flow runs, a record of each run that decided something, and the sign-off record (`signoff.csv`) |
@@ -138,7 +149,8 @@ stage reruns when the content of its inputs changes.
 | `make finish` | everything to `build/flow/6_final.odb` and `6_final.gds` |
 | `make handoff` | the hand-off views in `build/flow/handoff/`: LEF with the keep-out free, Liberty and SPEF per corner, netlist, SDC, GDS |
 | `make own-checks` | the project's own checks and their fault cases |
-| `make signoff` | rebuilds what changed up to GDS and the hand-off views, then runs `signoff run` in both modes at every corner and the project's own checks; `SIGNOFF_RECORD=1` writes the figures to `runs/signoff.csv` |
+| `make signoff-base` | rebuilds what changed up to GDS and the hand-off views, then runs `signoff run` in both modes at every corner and the project's own checks |
+| `make signoff` | `signoff-base`, then `signoff-1g0`, each run to its end; prints both levels' exit codes and fails if either fails; `SIGNOFF_RECORD=1` writes the figures to `runs/signoff.csv` |
 | `make eco-1g0` | the 1.0 GHz revision's ECO rounds on the base's final database (`doc/eco.rst`) |
-| `make signoff-1g0` | `signoff` on the revision and the own checks that apply to it |
+| `make signoff-1g0` | `signoff` on the revision and the own checks that apply to it, the frozen layout against the base among them |
 | `make early` | `signoff run --early` on the placed database |
