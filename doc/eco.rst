@@ -257,24 +257,34 @@ share of added and moved instances in the base's 78,825 logic cells.
   database through, so every wire and the extraction are the base's.
 
 ``runs/e3_swap_passes.rst`` has the log lines and the sign-off of e3.
+``signoff run ... --only equiv`` proved round 1's database of e1 and of e3
+(``eco_1.odb``) equivalent to the base's synthesized netlist, each in its own
+out folder, and the whole run below proved e3's final database. ``make
+eco-1g0`` from p7e, run again into ``build/flow_1g0``, gave e3's 425 swaps and
+netlist exactly.
 
 What ran on e3, and what did not
 --------------------------------
 
 ``signoff run signoff/bigfork_ipf_1g0.toml -D flow=... -D base=...`` ran whole
-on e3 and gave SIGNOFF FAIL with 28 checks passed. Equivalence with the base's
-synthesized netlist (9,137 registers, 1,784 macro inputs), ``[frozen]``, slack
-in both modes at SS, TT and FF, the bench and gate-level runs at 1.0 ns, DRC,
-LVS, IR drop (5.72 mV on VDD), power (153.1 mW at TT) and the goal
-``eco_touched_pct`` (0) passed. Two checks failed:
+on e3 twice: first in e3's own folder, then with ``--record`` on the same
+revision rebuilt by ``make eco-1g0`` in ``build/flow_1g0``. The second run
+gives SIGNOFF OPEN with 28 checks passed and ``clocks`` open. Equivalence with
+the base's synthesized netlist (9,137 registers, 1,784 macro inputs),
+``[frozen]``, slack in both modes at SS, TT and FF, the bench and gate-level
+runs at 1.0 ns, mutants, DRC, LVS, IR drop (5.72 mV on VDD), power (153.1 mW
+at TT) and the goal ``eco_touched_pct`` (0) pass.
 
-* ``clocks``: the base's port register ``u_usefulness.g_macro[2].lookup[20]``
-  is 62.8 ps ahead of the port registers' mean at SS and 51.3 ps at TT,
-  against 5% of the period (50 ps). The revision keeps the base's clock tree,
-  so the fix comes with the base. ``signoff/pending`` lists it.
-* ``record``: ``runs/signoff.csv`` had no row for the revision.
+* ``clocks`` is open: the base's port register
+  ``u_usefulness.g_macro[2].lookup[20]`` is 62.8 ps ahead of the port
+  registers' mean at SS and 51.3 ps at TT, against 5% of the period (50 ps).
+  The revision keeps the base's clock tree, so the fix comes with the base.
+  ``signoff/pending`` lists it.
+* ``record`` failed in the first run, since ``runs/signoff.csv`` had no row
+  for the revision. The second run wrote its 17 figures there.
 
-The own checks of ``make signoff-1g0`` passed on e3: Vt share (SLVT 0.11%,
+The own checks of ``make signoff-1g0`` pass on e3: Vt share (SLVT 0.11%,
 against 25%), outline, scan shift through the revision's netlist and frozen
-layout, with the fault cases of the Vt share and the frozen layout. A whole
-``make signoff`` with the revision included has not run.
+layout, and the fault cases of the Vt share and the frozen layout fail as they
+should. A whole ``make signoff`` with the revision included has not run, and
+no round has yet run on a base other than p7e.

@@ -107,6 +107,12 @@ training target, no longer L4.
   tree, so the fix comes with the base.
 * ``record`` failed because ``runs/signoff.csv`` had no row for the revision.
 
+``make eco-1g0`` from p7e, run again into ``build/flow_1g0``, gave the same
+425 swaps and the same netlist. ``signoff run ... --record`` on it wrote the
+revision's 17 figures to ``runs/signoff.csv`` and gave::
+
+   SIGNOFF OPEN bigfork_ipf_1g0 (not signed off): 28 passed; open: clocks; not applicable: lock, antenna, levels, faults, record
+
 The project's own checks on e3 passed: Vt share (SLVT 0.11%), outline, scan
 shift through the revision's netlist, and the frozen layout (9,222 registers,
 20 macros and 93,015 supply shapes as in the base), with the fault cases of

@@ -169,8 +169,8 @@ stage reached.
      - ``e3_swap_passes.rst``
    * - e3
      - as e1, round 1 of commit 5bfa2de (passes judged on the extraction)
-     - both rounds (round 2 passed through), GDS and a whole sign-off run
-       (SIGNOFF FAIL: clocks, record)
+     - both rounds (round 2 passed through), GDS and whole sign-off runs
+       (SIGNOFF OPEN, clocks open, once recorded)
      - 61,576 / 78,825
      - 10,337
      - not timed

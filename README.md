@@ -39,10 +39,10 @@ The 1.0 GHz revision was built by its ECO rounds from p7e's routed database
 (run e3, `runs/e3_swap_passes.rst`). Round 1 swapped 425 cells' threshold
 flavour (SLVT 0.11% of cells) and took setup at SS from -36.5 to +22.3 ps, and
 round 2 found nothing to repair, so every wire is the base's. Its whole
-`signoff` run gives SIGNOFF FAIL with 28 checks passed: the same port
-register fails the port skew (62.8 ps at SS and 51.3 ps at TT, against
-50 ps), and the run had no recorded figures to compare with. The revision's
-own checks pass. `make signoff` has not yet run with the revision included.
+`signoff` run gives SIGNOFF OPEN with 28 checks passed and one open: the same
+port register misses the port skew (62.8 ps at SS and 51.3 ps at TT, against
+50 ps). `runs/signoff.csv` holds its figures, and its own checks pass. `make
+signoff` has not yet run with the revision included.
 
 ## Targets and results
 
