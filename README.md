@@ -39,12 +39,21 @@ clock report. Its ECO round, GDS and sign-off were still running at this
 commit, so the table below gives p7's and p7e's sign-off figures except
 where a row names p9.
 
+The 1.0 GHz revision was built by its ECO rounds from p7e's routed database
+(run e3, `runs/e3_swap_passes.rst`). Round 1 swapped 425 cells' threshold
+flavour (SLVT 0.11% of cells) and took setup at SS from -36.5 to +22.3 ps, and
+round 2 found nothing to repair, so every wire is the base's. Its whole
+`signoff` run gives SIGNOFF OPEN with 28 checks passed and one open: the same
+port register misses the port skew (62.8 ps at SS and 51.3 ps at TT, against
+50 ps). `runs/signoff.csv` holds its figures, and its own checks pass. `make
+signoff` has not yet run with the revision included.
+
 ## Targets and results
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | Core clock, setup at SS with 5% OCV | 960 MHz (1041.7 ps) | WNS +5.2 ps after the ECO round's 9 Vt swaps (-45.4 ps routed, +10.4 ps at global route, -23.8 ps placed) | sign-off, run p7e |
-| 1.0 GHz revision | 1000 ps by ECO | placed WNS -65.5 ps (p7); round 1 (Vt swaps) on p6r: -83.7 to -22.5 ps; not signed off | run p7, `doc/eco.rst` |
+| 1.0 GHz revision | 1000 ps by ECO | setup +22.3 ps at SS, hold +9.6 ps at FF after 425 Vt swaps (-36.5 ps before the rounds); 0 instances added or moved; not signed off (port skew) | sign-off, run e3 on p7e, `doc/eco.rst` |
 | Hold at SS, TT and FF | 8 ps uncertainty | +26.1 ps at SS, +15.7 ps at TT, +9.6 ps at FF | sign-off, run p7 |
 | Clock skew at port registers | within 5% of the period (52.1 ps) of the registers' mean | p9 routed: -12.2 to +12.7 ps at SS, within 9 ps at TT and FF (clock report); p7 sign-off: 62.8 ps at SS on the last flop of scan chain 6; clock pin slew 58.8 ps at TT in p9 (limit 60) | `scripts/clock_report.tcl`, run p9; sign-off, run p7 |
 | Scan shift | 100 MHz, eight chains | eight chains of 1,141 to 1,142 flops; the shift simulation passes on the final netlist | `make scan-shift`, run p7 |
@@ -83,10 +92,13 @@ Open, and not signed off:
   The port skew that p7 missed (62.8 ps at SS on the last flop of scan chain
   6, limit 52.1 ps) is met in p9's routed database by the project's clock
   report, and not yet by `signoff`.
-- The 1.0 GHz revision: configuration, design file and rounds are in
-  `signoff/bigfork_ipf_1g0.toml` and `eco/`. Round 1 ran on p6r only, and
-  round 2 (sizing, buffers and reroute) has not run to its end. `make
-  signoff` does not run the revision yet.
+- The 1.0 GHz revision has been judged only on p7e's base (run e3): its Vt
+  swaps take setup at SS from -36.5 to +22.3 ps with no instance added or
+  moved, and its sign-off fails the port skew on p7's register, since it
+  keeps the base's clock tree (`doc/eco.rst`). Round 2's path that sizes,
+  buffers and reroutes has not yet written a database. `make signoff` now
+  builds and signs off the revision after the base, but has not run whole
+  with it.
 - The registers' clock arrivals spread over 153 ps at SS in p9 (145 ps in
   p7). The balance works on branches and leaves the leaves inside a gate's
   subtree as built. After the scan reorder the spread costs few hold buffers.
@@ -107,7 +119,7 @@ Open, and not signed off:
 | `tb/` | self-checking top-level testbench, reference model, and our own simulation models of the two SRAM macros (`tb/models/`) |
 | `constraints/` | SDC for the functional (`func`, `core_clk`) and scan shift (`shift`, `scan_clk`) modes |
 | `flow/` | ORFS synthesis settings and the project's Tcl stages: floorplan, macros, pins, taps, power grid, scan swap, placement, scan stitch, clock tree, global and detailed route, ECO, finish, GDS and hand-off views |
-| `scripts/` | the project's own checks that sign-off does not make: floorplan targets, clock report, scan shift simulation, four-state reset simulation, Vt share, outline |
+| `scripts/` | the project's own checks that sign-off does not make: floorplan targets, clock report, scan shift simulation, four-state reset simulation, Vt share, outline, frozen layout of the 1.0 GHz revision |
 | `signoff/` | sign-off configuration, the specification's locked limits, the supply sources written by the grid stage, and the pending list |
 | `doc/` | specification (`plan.rst`), interface specification, integration notes, design review |
 | `runs/` | table of flow runs, a record of each run that decided something, and the sign-off record (`signoff.csv`) |
@@ -138,7 +150,8 @@ stage reruns when the content of its inputs changes.
 | `make handoff-1g0` | the same views of the 1.0 GHz revision in `build/flow_1g0/handoff/` |
 | `make handoff-check` | reads the views back as an integrator would (`doc/integration.rst`); `handoff-check-1g0` for the revision |
 | `make own-checks` | the project's own checks and their fault cases |
-| `make signoff` | rebuilds what changed up to GDS and the hand-off views, then runs `signoff run` in both modes at every corner and the project's own checks; `SIGNOFF_RECORD=1` writes the figures to `runs/signoff.csv` |
+| `make signoff-base` | rebuilds what changed up to GDS and the hand-off views, then runs `signoff run` in both modes at every corner and the project's own checks |
+| `make signoff` | `signoff-base`, then `signoff-1g0`, each run to its end; prints both levels' exit codes and fails if either fails; `SIGNOFF_RECORD=1` writes the figures to `runs/signoff.csv` |
 | `make eco-1g0` | the 1.0 GHz revision's ECO rounds on the base's final database (`doc/eco.rst`) |
-| `make signoff-1g0` | `signoff` on the revision and the own checks that apply to it |
+| `make signoff-1g0` | `signoff` on the revision and the own checks that apply to it, the frozen layout against the base among them |
 | `make early` | `signoff run --early` on the placed database |
