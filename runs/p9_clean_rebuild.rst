@@ -86,3 +86,32 @@ little more than p7's 145 ps, because the balance works on branches and the
 leaves inside a gate's subtree are left as built. The spread now costs few
 hold buffers. The worst clock pin slew is 58.8 ps at TT on the valid bit of
 filter entry 23, against the limit of 60 ps.
+
+ECO round
+---------
+
+The round of commit 6e3aeff read p9's routed database and extraction:
+
+::
+
+   eco: before, WNS 13.2 ps, TNS 0.0 ps at SS; WHS -3.7 ps at FF, 7.1 ps at SS; 2 pins over the slew limit
+   eco: hold round 0, 2 cells to RVT, WNS 13.2 ps at SS; WHS 0.3 ps at FF, 7.1 ps at SS
+   eco: slew round 0, 1 drivers to LVT, 2 pins over the slew limit
+   eco: place13747 from BUFx6f_ASAP7_75t_L to BUFx8_ASAP7_75t_L for the slew at place13746/A
+   eco: place13747 from BUFx8_ASAP7_75t_L to BUFx10_ASAP7_75t_L for the slew at place13746/A
+   eco: after 3 threshold swaps, WNS 13.2 ps, TNS 0.0 ps at SS; WHS 0.3 ps at FF, 7.1 ps at SS; 0 pins over the slew limit
+   eco: 1 instances touched, wires of 2 nets destroyed
+
+The slew figure after the swaps is an estimate for the resized buffer's nets.
+The detailed router then went over the whole die again for the two nets and
+the nets of the swapped cells, and reported 401 violations after its first
+pass. It was in its second pass (387 violations) when the session that ran it
+ended, so p9 has no ECO database, GDS, sign-off run or own-check result. Its
+build folder keeps the routed database for the next attempt.
+
+What was not run
+----------------
+
+The placed timing reports (``make place-report``) are not part of
+``make signoff`` and were not run for p9. The figures above are the stage
+reports and clock and hold reports that ``make signoff`` makes.

@@ -167,6 +167,19 @@ stage reached.
      - not reached
      - not run
      - ``p8_scan_order.rst``
+   * - p9
+     - frozen RTL; flow of commit 92eba75 from a clean checkout, ECO round
+       of commit 6e3aeff
+     - ECO round, rerouting one resized buffer's nets (not finished)
+     - 61,576 / 67,841
+     - 9,603
+     - +13.2 routed before the ECO round (-2.2 global route, +31.5 tree)
+     - 0.0 routed
+     - not timed
+     - -3.7 ps routed, +0.3 ps after the ECO swaps (estimate)
+     - 0
+     - 0 (router, before the ECO round)
+     - ``p9_clean_rebuild.rst``
    * - e1
      - base p7e's routed database; round 1 of commit 02f055c (one pass of
        Vt swaps)
