@@ -35,9 +35,14 @@ takes the hold buffers from 12,795 (p7) to 1,549; the estimator reads wire
 RC fitted to p7's extraction; and the ECO round mends slew misses. Routed,
 p9 meets setup at SS by +13.2 ps before its ECO round, and every port
 register lies within 12.7 ps of the mean at every corner by the project's
-clock report. Its ECO round, GDS and sign-off were still running at this
-commit, so the table below gives p7's and p7e's sign-off figures except
-where a row names p9.
+clock report. Its ECO round was rerouting one resized buffer's nets when
+the session that ran it ended, so p9 has no GDS or sign-off result yet, and
+the table below gives p7's and p7e's sign-off figures except where a row
+names p9.
+
+Figures come from runs p7 and p7e (commit 81bc808), p9 (commits 92eba75 and
+6e3aeff) and e3 (commit 013c933), as recorded in `runs/runs.rst` at this
+README's commit.
 
 The 1.0 GHz revision was built by its ECO rounds from p7e's routed database
 (run e3, `runs/e3_swap_passes.rst`). Round 1 swapped 425 cells' threshold
@@ -88,7 +93,7 @@ routing, DRC, LVS, IR drop and power in sign-off; and the project's own checks
 
 Open, and not signed off:
 
-- Run p9's sign-off, with its ECO round, has not finished at this commit.
+- Run p9's ECO round, GDS and sign-off have not finished.
   The port skew that p7 missed (62.8 ps at SS on the last flop of scan chain
   6, limit 52.1 ps) is met in p9's routed database by the project's clock
   report, and not yet by `signoff`.
