@@ -44,21 +44,25 @@ ci-parts: function flow-check check-floorplan check-floorplan-fault early
 # project's own checks follow, and both run to the end so that every miss is seen. SIGNOFF_RECORD=1 writes
 # the run's figures to runs/signoff.csv.
 SIGNOFF_RECORD ?= 0
+# Once the base is finished, its sign-off runs beside the revision's rounds, so the command takes few jobs.
+SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS = $(if $(filter 1,$(SIGNOFF_RECORD)),--record)
 
 .PHONY: signoff signoff-base
 signoff-base: backend handoff routed-picture
-	signoff run $(CONFIG) -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT)/bigfork_ipf $(SIGNOFF_FLAGS); status=$$?; \
+	signoff run $(CONFIG) -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT)/bigfork_ipf -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
+	status=$$?; \
 	$(MAKE) -k own-checks; own=$$?; \
 	mkdir -p $(SIGNOFF_OUT); echo "signoff exit $$status, own checks exit $$own" | tee $(SIGNOFF_OUT)/bigfork_ipf.exit; \
 	test $$status -eq 0 -a $$own -eq 0
 
 # Both levels are made in one make run with -k, so that a miss in the base's sign-off does not stop the
-# revision, while a base that could not be built is not built again for it. A level without an exit file
-# did not reach its sign-off, and -k still makes the whole run fail.
+# revision, while a base that could not be built is not built again for it. Two jobs let the base's
+# sign-off and hand-off run beside the revision's rounds once the base's final database exists. A level
+# without an exit file did not reach its sign-off, and -k still makes the whole run fail.
 signoff:
 	@rm -f $(SIGNOFF_OUT)/bigfork_ipf.exit $(SIGNOFF_OUT)/bigfork_ipf_1g0.exit
-	@$(MAKE) -k signoff-base signoff-1g0; status=$$?; \
+	@$(MAKE) -k -j2 signoff-base signoff-1g0; status=$$?; \
 	for level in bigfork_ipf bigfork_ipf_1g0; do \
 	    echo "make signoff: $$level, $$(cat $(SIGNOFF_OUT)/$$level.exit 2>/dev/null || echo 'no sign-off, not built')"; \
 	done; \

@@ -17,11 +17,21 @@ eco-1g0: $(if $(filter $(FLOW_BUILD),$(ECO_BASE)),finish)
 	    $(FLOW_COMMON)" "$(ECO_PERIOD_PS)" sh -c '$(RUN_ECO) eco/round_1.tcl && $(RUN_ECO) eco/apply_swaps.tcl'
 	@cat $(ECO_BUILD)/reports/eco_round_1.txt
 	@FLOW_BUILD=$(ECO_BUILD) $(STAGE) eco_round_2 $(ECO_BUILD)/6_final.odb \
-	    "$(ECO_BUILD)/eco_1.odb $(ECO_BUILD)/eco_1.spef eco/round_2.tcl eco/common.tcl $(FLOW_COMMON)" \
+	    "$(ECO_BUILD)/eco_1.odb $(ECO_BUILD)/eco_1.spef eco/round_2.tcl eco/common.tcl flow/eco_route.tcl $(FLOW_COMMON)" \
 	    "$(ECO_PERIOD_PS)" $(RUN_ECO) eco/round_2.tcl
 	@cat $(ECO_BUILD)/reports/eco_round_2.txt
 	@FLOW_BUILD=$(ECO_BUILD) $(STAGE) eco_gds $(ECO_BUILD)/6_final.gds \
 	    "$(ECO_BUILD)/6_final.def flow/gds.sh" "" env FLOW_BUILD=$(ECO_BUILD) flow/gds.sh
+
+# EQUIVALENCE OF EACH ROUND
+# Round 1's database is proved equivalent to the base's synthesized netlist on its own, in a folder where it
+# stands as the final database; the last round's is proved by the whole sign-off below.
+.PHONY: equiv-1g0-round-1
+equiv-1g0-round-1: eco-1g0
+	@mkdir -p $(ECO_BUILD)/round_1_equiv
+	@ln -sfn ../eco_1.odb $(ECO_BUILD)/round_1_equiv/6_final.odb
+	signoff run $(CONFIG_1G0) -D flow=$(ECO_BUILD)/round_1_equiv -D base=$(ECO_BASE) --only equiv \
+	    --out $(SIGNOFF_OUT)/bigfork_ipf_1g0_round_1 -j $(SIGNOFF_JOBS)
 
 # SIGN-OFF OF THE REVISION
 # The command judges the revision's database against the base's synthesized netlist and start database.
@@ -30,8 +40,8 @@ eco-1g0: $(if $(filter $(FLOW_BUILD),$(ECO_BASE)),finish)
 # to it. The four-state simulation reads the synthesized netlist, which the rounds do not change.
 signoff-1g0: eco-1g0
 	signoff run $(CONFIG_1G0) -D flow=$(ECO_BUILD) -D base=$(ECO_BASE) --out $(SIGNOFF_OUT)/bigfork_ipf_1g0 \
-	    $(SIGNOFF_FLAGS); status=$$?; \
-	$(MAKE) -k vt-share vt-share-fault outline scan-shift frozen-layout frozen-layout-fault SLVT_BUDGET_PCT=25 \
+	    -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
+	$(MAKE) -k equiv-1g0-round-1 vt-share vt-share-fault outline scan-shift frozen-layout frozen-layout-fault SLVT_BUDGET_PCT=25 \
 	    CHECKS_BUILD=$(ECO_BUILD)/checks FINAL_DB=$(ECO_BUILD)/6_final.odb FROZEN_BASE_DB=$(ECO_BASE)/6_final.odb \
 	    SCAN_NETLIST=$(ECO_BUILD)/6_final.v SCAN_CHAINS=$(ECO_BASE)/scan_chains.txt; \
 	own=$$?; \

@@ -1,4 +1,5 @@
 source eco/common.tcl
+source flow/eco_route.tcl
 open_round $build/eco_1.odb $build/eco_1.spef
 set block [ord::get_db_block]
 set before [round_slack]
@@ -77,6 +78,7 @@ set added 0
 set moved 0
 set resized 0
 set touched_nets {}
+set touched_insts {}
 dict for {name state} $repaired {
     if {[dict exists $original $name]} {
         lassign [dict get $original $name] master location nets
@@ -97,6 +99,7 @@ dict for {name state} $repaired {
     } else {
         incr added
     }
+    lappend touched_insts $name
     foreach net [lindex $state 2] {
         dict set touched_nets $net 1
     }
@@ -125,6 +128,8 @@ foreach name [dict keys $touched_nets] {
 }
 puts "eco 1g0: $added instances added, $moved moved, $resized resized, wires of $rerouted nets destroyed"
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_round_2_congestion.rpt
+# Only the nets near the touched instances are laid again; every other net keeps its wires.
+hold_distant_routes $block $touched_insts 5.0 $touched_nets
 detailed_route -output_drc $report_dir/eco_round_2_drc.rpt -verbose 1
 if {![design_is_routed]} {
     error "the round left unrouted nets"

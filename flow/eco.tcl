@@ -1,6 +1,7 @@
 source flow/settings.tcl
 set flow_corners {slow SS fast FF}
 source flow/load.tcl
+source flow/eco_route.tcl
 set ::clock_tree_built 1
 set input_stage 5_2_detail_route
 if {[info exists ::env(ECO_INPUT)]} {
@@ -406,8 +407,11 @@ puts "eco: [llength $touched_insts] instances touched, wires of $destroyed nets 
 
 # ROUTE
 # On the full design the incremental global route ended with congestion (GRT-0116) around the
-# repaired cells; the detailed router clears such spots, and its DRC count below is the judge.
+# repaired cells; the detailed router clears such spots, and its DRC count below is the judge. Only the nets
+# near the touched instances are laid again; every other net keeps its wires (flow/eco_route.tcl).
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_3_eco_congestion.rpt
+set eco_route_margin 5.0            ;# um around each touched instance (flow/eco_route.tcl)
+hold_distant_routes $block $touched_insts $eco_route_margin $touched_nets
 detailed_route \
     -output_drc $report_dir/5_3_eco_drc.rpt \
     -verbose 1
