@@ -36,12 +36,14 @@ equiv-1g0-round-1: eco-1g0
 # SIGN-OFF OF THE REVISION
 # The command judges the revision's database against the base's synthesized netlist and start database.
 # Of the project's own checks, the Vt share (at the specification's 25%), the outline, the scan shift
-# through the revision's netlist and the frozen layout (registers, macros and grid against the base's) apply
-# to it. The four-state simulation reads the synthesized netlist, which the rounds do not change.
+# through the revision's netlist, the frozen layout (registers, macros and grid against the base's) and the
+# read-back of its hand-off views apply to it. The four-state simulation reads the synthesized netlist,
+# which the rounds do not change.
 signoff-1g0: eco-1g0
 	signoff run $(CONFIG_1G0) -D flow=$(ECO_BUILD) -D base=$(ECO_BASE) --out $(SIGNOFF_OUT)/bigfork_ipf_1g0 \
 	    -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
-	$(MAKE) -k equiv-1g0-round-1 vt-share vt-share-fault outline scan-shift frozen-layout frozen-layout-fault SLVT_BUDGET_PCT=25 \
+	$(MAKE) -k equiv-1g0-round-1 vt-share vt-share-fault outline scan-shift frozen-layout frozen-layout-fault \
+	    handoff-check-1g0 SLVT_BUDGET_PCT=25 \
 	    CHECKS_BUILD=$(ECO_BUILD)/checks FINAL_DB=$(ECO_BUILD)/6_final.odb FROZEN_BASE_DB=$(ECO_BASE)/6_final.odb \
 	    SCAN_NETLIST=$(ECO_BUILD)/6_final.v SCAN_CHAINS=$(ECO_BASE)/scan_chains.txt; \
 	own=$$?; \
