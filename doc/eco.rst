@@ -16,15 +16,20 @@ Building it
 and writes the revision's ``6_final.odb``, ``.def``, ``.v``, ``.spef`` and
 ``.gds`` to ``$(FLOW_BUILD)_1g0``. ``make signoff-1g0`` then runs ``signoff``
 on ``signoff/bigfork_ipf_1g0.toml`` and the project's own checks that apply to
-the revision: the Vt share at the specification's 25%, the outline, the scan
-shift through the revision's netlist and the frozen layout below, each with its
-fault case where it has one. The four-state simulation reads the synthesized
-netlist, which the rounds do not change.
+the revision: round 1's database proved equivalent to the base's synthesized
+netlist (``make equiv-1g0-round-1``, ``signoff run ... --only equiv`` with its
+own out folder), the Vt share at the specification's 25%, the outline, the
+scan shift through the revision's netlist, the frozen layout below and the
+read-back of the revision's hand-off views, each with its fault case where it
+has one. The four-state simulation reads the synthesized netlist, which the
+rounds do not change.
 
-``make signoff`` makes the base's sign-off (``signoff-base``) and then
-``signoff-1g0`` in one make run with ``-k``. A miss in the base's sign-off
-therefore does not stop the revision, and a base that failed to build is not
-built again for it. Each level writes the exit codes of its ``signoff`` run and
+``make signoff`` makes the base's sign-off (``signoff-base``) and
+``signoff-1g0`` in one make run with ``-k`` and two jobs, so that once the
+base's final database exists its hand-off and sign-off run beside the
+revision's rounds (each ``signoff run`` with ``SIGNOFF_JOBS``, default 4). A
+miss in the base's sign-off therefore does not stop the revision, and a base
+that failed to build is not built again for it. Each level writes the exit codes of its ``signoff`` run and
 its own checks to ``build/signoff/LEVEL.exit``, ``make signoff`` prints both
 levels' lines at the end, and it fails if either level fails.
 
@@ -135,6 +140,17 @@ locks every cell whose footprint is unchanged, legalizes, and counts the added
 and moved instances against the 4%. It then destroys the wires of every net
 with a changed pin, routes them incrementally, refills with fillers of all
 three flavours and extracts.
+
+The detailed router lays again every net that has a global-route guide, over
+the whole die, even on a routed database. In run p9 the base's own ECO round
+upsized one buffer, and the router's first pass over the whole die ended with
+401 violations, at about 20 minutes a pass. Both that round and round 2 now
+keep guides only on the nets whose wires were destroyed and on the nets whose
+guides come within 5 um of an added, resized or moved instance
+(``flow/eco_route.tcl``). Every other net keeps its wires, which the router
+treats as fixed shapes. On the kit's small example design, one buffer upsized
+so was routed with 0 violations, with 282 of 431 nets left routable; the
+window's cost on this design is recorded with the run that first used it.
 
 Four OpenROAD traps shape the scripts:
 

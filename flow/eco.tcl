@@ -161,16 +161,20 @@ unset_case_analysis [get_ports scan_en]
 # lists its pins from the endpoint back through the launch clock, which must not be slowed, so the walk
 # stops at the first clock pin. Path objects do not survive a slack query, so the pins are collected as
 # names first.
+# A round that repairs hold aims this far past zero, so that the reroute of the nets of resized cells
+# nearby does not take the margin back: run p9's routed database missed by 3.7 ps at FF, and its two swaps
+# left +0.3 ps.
 set hold_setup_room 40.0            ;# ps at SS
+set hold_floor 2.0                  ;# ps
 for {set round 0} {$round < 4} {incr round} {
     lassign [eco_slack] setup tns fast_hold slow_hold
-    if {$fast_hold >= 0.0 && $slow_hold >= 0.0} {
+    if {$fast_hold >= $hold_floor && $slow_hold >= $hold_floor} {
         break
     }
     set outputs {}
     foreach corner {fast slow} {
         foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
-                              -endpoint_path_count 1 -slack_max 0.0] {
+                              -endpoint_path_count 1 -slack_max $hold_floor] {
             foreach pin [[$path_end path] pins] {
                 set name [get_full_name $pin]
                 if {[regexp {/(CLK|clk|rclk|wclk)$} $name]} {
