@@ -180,6 +180,19 @@ stage reached.
      - 0
      - 0 (router, before the ECO round)
      - ``p9_clean_rebuild.rst``
+   * - p10
+     - frozen RTL; flow of commit fbf7007 from a clean checkout, ECO round
+       of commit f687b5b (routing window, hold 2 ps past zero)
+     - detailed route (running when this table was written)
+     - 61,576 / 67,841
+     - 9,603
+     - -2.2 global route, +31.5 tree (as p9)
+     - 0.0 tree
+     - not timed
+     - +5.6 ps global route
+     - 0
+     - not reached
+     - ``p10_clean_rebuild.rst``
    * - e1
      - base p7e's routed database; round 1 of commit 02f055c (one pass of
        Vt swaps)

@@ -40,6 +40,14 @@ the session that ran it ended, so p9 has no GDS or sign-off result yet, and
 the table below gives p7's and p7e's sign-off figures except where a row
 names p9.
 
+Run p10 is the next clean-checkout `make signoff`, of both levels in one make
+run (commit fbf7007, with the ECO script of f687b5b,
+`runs/p10_clean_rebuild.rst`). Its ECO round reroutes only the nets near the
+instances that it touches, which p9's round could not finish over the whole
+die. Through global route it gives p9's figures exactly. At this README's
+commit its detailed routing was still running, so none of its figures after
+global route are here.
+
 Figures come from runs p7 and p7e (commit 81bc808), p9 (commits 92eba75 and
 6e3aeff) and e3 (commit 013c933), as recorded in `runs/runs.rst` at this
 README's commit.
@@ -93,7 +101,9 @@ routing, DRC, LVS, IR drop and power in sign-off; and the project's own checks
 
 Open, and not signed off:
 
-- Run p9's ECO round, GDS and sign-off have not finished.
+- Run p9's ECO round, GDS and sign-off have not finished, and run p10,
+  which repeats p9 with an ECO reroute kept to a window, had not passed
+  detailed routing at this README's commit.
   The port skew that p7 missed (62.8 ps at SS on the last flop of scan chain
   6, limit 52.1 ps) is met in p9's routed database by the project's clock
   report, and not yet by `signoff`.
