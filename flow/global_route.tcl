@@ -62,6 +62,18 @@ repair_timing -hold -hold_margin $route_hold_margin -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_global_route_congestion_repaired.rpt
+
+# DESIGN RULES AGAIN
+# Timing repair resizes and buffers after the first design-rule repair, which it does not keep within the
+# margins. In runs p9 and p10 one net left it at 265 ps of estimated slew, inside the limit of 320 ps but
+# beyond the 30% margin, and extracted at 347 ps after detailed routing, where only a resized cell and a
+# whole-die reroute could mend it. So the rules are repaired again, on the estimates of the repaired
+# routes, with the same margins.
+estimate_parasitics -global_routing
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_global_route_congestion_rules.rpt
 check_placement -verbose
 
 # ANTENNAS
