@@ -149,8 +149,13 @@ keep guides only on the nets whose wires were destroyed and on the nets whose
 guides come within 5 um of an added, resized or moved instance
 (``flow/eco_route.tcl``). Every other net keeps its wires, which the router
 treats as fixed shapes. On the kit's small example design, one buffer upsized
-so was routed with 0 violations, with 282 of 431 nets left routable; the
-window's cost on this design is recorded with the run that first used it.
+so was routed with 0 violations, with 282 of 431 nets left routable. On this
+design it did not make the reroute cheap (run p10, ``runs/p10_clean_rebuild.rst``):
+1,306 nets kept their guides, pin access still ran over the whole die, and
+the first pass still visited every worker, with 236 violations at 70% after
+28 minutes. A footprint change after routing therefore costs at least one
+whole pass of the router here, and the flow mends design rules before
+routing instead.
 
 Four OpenROAD traps shape the scripts:
 

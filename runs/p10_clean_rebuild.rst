@@ -60,3 +60,88 @@ Stages
 The tree stage and global route took 1,083 s and 3,194 s against p9's 616 s
 and 1,994 s. For about half an hour of them a CI trial ran beside the run on
 the same machine.
+   detail_route: done in 11605 s
+   [INFO DRT-0199]   Number of violations = 26706. / 5141. / 4281. / 163. / 1. / 0.
+   5_2_detail_route: WNS 13.2 ps, TNS 0.0 ps at SS; WHS -3.7 ps, THS -4.3 ps at FF; WHS 7.1 ps at SS; cells 67841
+
+The tree stage, global route and detailed route took 1,083 s, 3,194 s and
+11,605 s, against p9's 616 s, 1,994 s and 7,127 s at 8 threads on another
+machine. For about half an hour of the first two a CI trial ran beside the
+run on the same machine; detailed routing ran alone.
+
+The clock report on the routed database equals p9's: port registers -12.2 to
++12.7 ps at SS, -8.4 to +9.0 at TT and -7.7 to +7.1 at FF from the
+registers' mean (limit 52.1 ps), registers spread over 152.8 ps at SS, and
+the worst clock pin slew 58.8 ps at TT (limit 60).
+
+ECO round
+---------
+
+The round of commit f687b5b read the routed database and its extraction:
+
+::
+
+   eco: before, WNS 13.2 ps, TNS 0.0 ps at SS; WHS -3.7 ps at FF, 7.1 ps at SS; 2 pins over the slew limit
+   eco: swap pass 0, 0 swaps, extracted WNS 13.2 ps at SS
+   eco: hold round 0, 5 cells to RVT, WNS 13.2 ps at SS; WHS 3.0 ps at FF, 7.1 ps at SS
+   eco: slew round 0, 1 drivers to LVT, 2 pins over the slew limit
+   eco: place13747 from BUFx6f_ASAP7_75t_L to BUFx8_ASAP7_75t_L for the slew at place13746/A
+   eco: place13747 from BUFx8_ASAP7_75t_L to BUFx10_ASAP7_75t_L for the slew at place13746/A
+   eco: after 6 threshold swaps, WNS 13.2 ps, TNS 0.0 ps at SS; WHS 3.0 ps at FF, 7.1 ps at SS; 0 pins over the slew limit
+   eco: 1 instances touched, wires of 2 nets destroyed
+   eco route: 1306 nets within 5.0 um of 1 touched instances keep their guides, 67940 nets keep their wires as fixed shapes
+
+With the hold floor, five RVT swaps took hold at FF from -3.7 to +3.0 ps.
+
+The routing window did not make the reroute cheap. Pin access still ran over
+the whole die (6 min 20 s), and the first pass still visited every worker:
+it had reached 70% after 28 minutes, at 34 GB, with 236 violations. The 1,306
+nets whose guides touch the window include long nets that cross the whole
+die, and laying them again among 67,940 fixed nets made new violations far
+from the buffer. The run was stopped there, since the pass and the passes
+that its violations would need could not end, with the final stages and both
+sign-off runs after them, within the session.
+
+What the window teaches: the router's cost per pass on this design does not
+fall with the number of nets that it may lay, and a window chosen by guides
+takes in long nets. A footprint change after routing costs at least one
+whole pass (about 30 to 40 minutes here) and its clean-up passes.
+
+The slew miss at its cause
+--------------------------
+
+The two pins over the limit are loads of net ``net13746``, which the
+placement stage's repair buffer ``place13747`` (BUFx6f, RVT in the routed
+database) drives at (83, 109) um. Eight of its ten loads lie within 36 um of
+it; the other two, ``_087128_/A`` (XOR2x2) at (82, 223) and
+``place13746/A`` (BUFx2) at (87, 206), lie about 100 um north. Read in a
+session of its own on the routed database:
+
+::
+
+   Wire capacitance: 41.77 fF, pin capacitance 5.10-6.94 fF
+   _087128_/A    320.00  349.74  -29.74 (VIOLATED)
+   place13746/A  320.00  346.56  -26.56 (VIOLATED)
+   placement-estimate slew place13746/A: 141.4 ps; _087128_/A: 143.5 ps
+
+The placement estimate reads these slews at 41% of their extraction. On the
+global-route database, read in another session, the estimate is 265.2 ps at
+``place13746/A`` and 267.7 ps at ``_087128_/A``: inside the limit, but beyond
+the 30% margin (224 ps) that the global-route stage's ``repair_design``
+keeps. That repair runs before the stage's timing repair, which resized and
+buffered after it. The net's guides hold 75.8 um of M3 and 58.1 um of M5,
+its vertical layers, for the run north to the two far loads.
+
+Commit 2d2ca9d makes the global-route stage repair the design rules
+again after timing repair, with the same margins, so that such a net is
+mended before routing and no footprint changes after it.
+
+Trial p10s: the round without the upsizing
+-------------------------------------------
+
+To judge the rest of p10 within the session, its routed database was taken
+through the same round with the upsizing loop turned off (a copy of
+``flow/eco.tcl`` in a scratch folder, not committed), then through
+``flow/finish.tcl``, ``flow/gds.sh`` and ``signoff run`` in a folder of its
+own. It keeps the two slew misses by design, so it cannot pass; it shows what
+else p10 would meet.

@@ -183,14 +183,28 @@ stage reached.
    * - p10
      - frozen RTL; flow of commit fbf7007 from a clean checkout, ECO round
        of commit f687b5b (routing window, hold 2 ps past zero)
-     - detailed route (running when this table was written)
+     - ECO round, its reroute stopped in the first pass (236 violations at
+       70%); trial p10s: the round without the upsizing, finish and sign-off
      - 61,576 / 67,841
      - 9,603
-     - -2.2 global route, +31.5 tree (as p9)
-     - 0.0 tree
+     - +13.2 routed (-2.2 global route, +31.5 tree), as p9
+     - 0.0 routed
      - not timed
-     - +5.6 ps global route
+     - -3.7 ps routed, +3.0 ps after five RVT swaps
      - 0
+     - 0 (router, before the ECO round)
+     - ``p10_clean_rebuild.rst``
+   * - p11
+     - frozen RTL; flow of commit 2d2ca9d (design rules repaired again after
+       timing repair at global route) from a clean checkout
+     - started; running when the session ended
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not timed
+     - not reached
+     - not reached
      - not reached
      - ``p10_clean_rebuild.rst``
    * - e1

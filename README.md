@@ -42,11 +42,16 @@ names p9.
 
 Run p10 is the next clean-checkout `make signoff`, of both levels in one make
 run (commit fbf7007, with the ECO script of f687b5b,
-`runs/p10_clean_rebuild.rst`). Its ECO round reroutes only the nets near the
-instances that it touches, which p9's round could not finish over the whole
-die. Through global route it gives p9's figures exactly. At this README's
-commit its detailed routing was still running, so none of its figures after
-global route are here.
+`runs/p10_clean_rebuild.rst`). Through detailed routing it gives p9's
+figures exactly: setup +13.2 ps at SS, hold -3.7 ps at FF, 0 router
+violations, and the same two pins of one net over the slew limit. Its ECO
+round mended hold with five RVT swaps (+3.0 ps at FF) and upsized the slew
+net's buffer, but the reroute, though kept to the nets near that buffer,
+still walked the whole die at about 40 minutes a pass with 236 violations at
+70% of its first pass, and was stopped. p10 therefore has no GDS or sign-off
+either. The slew net carries two loads 100 um from its other eight, and the
+estimates read its slew at 41% of the extraction; the next rebuild mends it
+before routing, so that no footprint changes after it.
 
 Figures come from runs p7 and p7e (commit 81bc808), p9 (commits 92eba75 and
 6e3aeff) and e3 (commit 013c933), as recorded in `runs/runs.rst` at this
@@ -101,9 +106,11 @@ routing, DRC, LVS, IR drop and power in sign-off; and the project's own checks
 
 Open, and not signed off:
 
-- Run p9's ECO round, GDS and sign-off have not finished, and run p10,
-  which repeats p9 with an ECO reroute kept to a window, had not passed
-  detailed routing at this README's commit.
+- Runs p9 and p10 reach a routed database that meets setup (+13.2 ps at
+  SS) with two pins of one net over the slew limit (350 ps against 320), and
+  no ECO round that changes a footprint after routing has finished on this
+  design within a session: the detailed router walks the whole die on every
+  pass, even with a routing window. The fix belongs before routing.
   The port skew that p7 missed (62.8 ps at SS on the last flop of scan chain
   6, limit 52.1 ps) is met in p9's routed database by the project's clock
   report, and not yet by `signoff`.
