@@ -53,9 +53,14 @@ either. The slew net carries two loads 100 um from its other eight, and the
 estimates read its slew at 41% of the extraction; the next rebuild mends it
 before routing, so that no footprint changes after it.
 
+Run p11, a clean-checkout `make signoff` of commit 2d2ca9d, whose
+global-route stage repairs the design rules again after its timing repair,
+was started at the end of the session that wrote this and has no figures
+here.
+
 Figures come from runs p7 and p7e (commit 81bc808), p9 (commits 92eba75 and
-6e3aeff) and e3 (commit 013c933), as recorded in `runs/runs.rst` at this
-README's commit.
+6e3aeff), p10 (commits fbf7007 and f687b5b) and e3 (commit 013c933), as
+recorded in `runs/runs.rst` at this README's commit.
 
 The 1.0 GHz revision was built by its ECO rounds from p7e's routed database
 (run e3, `runs/e3_swap_passes.rst`). Round 1 swapped 425 cells' threshold
