@@ -145,3 +145,45 @@ through the same round with the upsizing loop turned off (a copy of
 ``flow/finish.tcl``, ``flow/gds.sh`` and ``signoff run`` in a folder of its
 own. It keeps the two slew misses by design, so it cannot pass; it shows what
 else p10 would meet.
+
+Its round made the six threshold swaps of p10's round (five RVT swaps for
+hold, the slew net's driver to LVT) and changed no footprint:
+
+::
+
+   eco: after 6 threshold swaps, WNS 13.2 ps, TNS 0.0 ps at SS; WHS 3.0 ps at FF, 7.1 ps at SS; 2 pins over the slew limit
+   eco swaps: 6 applied, 0 connected nets without a wire, as in 5_2_detail_route
+
+``signoff run signoff/bigfork_ipf.toml -D flow=... -j 6`` on that database,
+as far as it had run when the session's records were written (2,305 s):
+
+::
+
+   PASS  lock, rebuilt, size, design, structure, crossings, equiv, coverage, placement, grid, bench,
+         lvs, rtl, parasitics, corners, slack (36 of 36), power, macros, gatesim (24 of 24), ir,
+         exceptions, constrained, sdc
+   N/A   frozen, antenna
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/SS: 2 pins over; worst _087128_/A 0.3333 ns (at most 0.32), place13746/A 0.3301 ns (at most 0.32)
+         fail slew/shift/SS: the same two pins
+   FAIL  clocks       10 of 11 items passed
+         fail pending/*: nothing fails under the pending row bigfork_ipf:clocks: remove the row
+
+Routing, DRC, mutants, levels, goals, faults and record had not reported, so
+p10s has no verdict here.
+
+What it shows:
+
+* Setup and hold pass in both modes at SS, TT and FF with the swaps of the
+  round, which took hold at FF 2 ps past zero.
+* ``clocks`` passes every item: the port skew that p7 missed is met by
+  sign-off on p9's and p10's tree. The only miss in that check is the stale
+  pending row, which this commit removes from ``signoff/pending``.
+* The slew miss is the only miss seen, and it is the one that commit 2d2ca9d
+  mends before routing.
+
+The project's own checks on p10s (``make -k scan-shift four-state vt-share
+outline FLOW_BUILD=...``) pass: scan shift through the final netlist (8
+chains, 9,135 flops, 341 s), four-state reset (40 s), Vt share (SLVT 0%, LVT
+29.56%, RVT 70.44% of 67,841 cells) and outline (die 146.394 x 287.280 um,
+42,056.1 um2). The hand-off views were not written for p10s.

@@ -49,7 +49,12 @@ round mended hold with five RVT swaps (+3.0 ps at FF) and upsized the slew
 net's buffer, but the reroute, though kept to the nets near that buffer,
 still walked the whole die at about 40 minutes a pass with 236 violations at
 70% of its first pass, and was stopped. p10 therefore has no GDS or sign-off
-either. The slew net carries two loads 100 um from its other eight, and the
+of its own. Trial p10s took p10's routed database through the same round
+without the upsizing, to GDS and `signoff run`: setup and hold pass in both
+modes at every corner, `clocks` passes the port skew on this tree (its pending
+row is removed), and electrical fails on the two slew pins (333 and 330 ps);
+routing, DRC, mutants and the remaining checks had not reported when this was
+written. The slew net carries two loads 100 um from its other eight, and the
 estimates read its slew at 41% of the extraction; the next rebuild mends it
 before routing, so that no footprint changes after it.
 
@@ -78,7 +83,7 @@ signoff` has not yet run with the revision included.
 | Core clock, setup at SS with 5% OCV | 960 MHz (1041.7 ps) | WNS +5.2 ps after the ECO round's 9 Vt swaps (-45.4 ps routed, +10.4 ps at global route, -23.8 ps placed) | sign-off, run p7e |
 | 1.0 GHz revision | 1000 ps by ECO | setup +22.3 ps at SS, hold +9.6 ps at FF after 425 Vt swaps (-36.5 ps before the rounds); 0 instances added or moved; not signed off (port skew) | sign-off, run e3 on p7e, `doc/eco.rst` |
 | Hold at SS, TT and FF | 8 ps uncertainty | +26.1 ps at SS, +15.7 ps at TT, +9.6 ps at FF | sign-off, run p7 |
-| Clock skew at port registers | within 5% of the period (52.1 ps) of the registers' mean | p9 routed: -12.2 to +12.7 ps at SS, within 9 ps at TT and FF (clock report); p7 sign-off: 62.8 ps at SS on the last flop of scan chain 6; clock pin slew 58.8 ps at TT in p9 (limit 60) | `scripts/clock_report.tcl`, run p9; sign-off, run p7 |
+| Clock skew at port registers | within 5% of the period (52.1 ps) of the registers' mean | sign-off `clocks` passes on p10s (p9's tree); p9 routed: -12.2 to +12.7 ps at SS, within 9 ps at TT and FF (clock report); p7 sign-off: 62.8 ps at SS on the last flop of scan chain 6; clock pin slew 58.8 ps at TT in p9 (limit 60) | `scripts/clock_report.tcl`, run p9; sign-off, run p7 |
 | Scan shift | 100 MHz, eight chains | eight chains of 1,141 to 1,142 flops; the shift simulation passes on the final netlist | `make scan-shift`, run p7 |
 | Four-state reset | no control output unknown after reset | passes on the synthesized netlist | `make four-state`, run p7 |
 | Port budgets | 40% west, 50% east | in the SDC; sdc, constrained and exceptions pass | sign-off, run p7 |
@@ -117,8 +122,8 @@ Open, and not signed off:
   design within a session: the detailed router walks the whole die on every
   pass, even with a routing window. The fix belongs before routing.
   The port skew that p7 missed (62.8 ps at SS on the last flop of scan chain
-  6, limit 52.1 ps) is met in p9's routed database by the project's clock
-  report, and not yet by `signoff`.
+  6, limit 52.1 ps) is met on p9's tree by the project's clock report and by
+  sign-off's `clocks` check (trial p10s).
 - The 1.0 GHz revision has been judged only on p7e's base (run e3): its Vt
   swaps take setup at SS from -36.5 to +22.3 ps with no instance added or
   moved, and its sign-off fails the port skew on p7's register, since it
