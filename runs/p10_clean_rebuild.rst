@@ -155,13 +155,13 @@ hold, the slew net's driver to LVT) and changed no footprint:
    eco swaps: 6 applied, 0 connected nets without a wire, as in 5_2_detail_route
 
 ``signoff run signoff/bigfork_ipf.toml -D flow=... -j 6`` on that database,
-as far as it had run when the session's records were written (2,305 s):
+as far as it had run when the session's records were written (3,117 s):
 
 ::
 
    PASS  lock, rebuilt, size, design, structure, crossings, equiv, coverage, placement, grid, bench,
          lvs, rtl, parasitics, corners, slack (36 of 36), power, macros, gatesim (24 of 24), ir,
-         exceptions, constrained, sdc
+         exceptions, constrained, sdc, routing (5 of 5), drc (3 of 3)
    N/A   frozen, antenna
    FAIL  electrical   11 of 13 items passed
          fail slew/func/SS: 2 pins over; worst _087128_/A 0.3333 ns (at most 0.32), place13746/A 0.3301 ns (at most 0.32)
@@ -169,8 +169,8 @@ as far as it had run when the session's records were written (2,305 s):
    FAIL  clocks       10 of 11 items passed
          fail pending/*: nothing fails under the pending row bigfork_ipf:clocks: remove the row
 
-Routing, DRC, mutants, levels, goals, faults and record had not reported, so
-p10s has no verdict here.
+Mutants, levels, goals, faults and record had not reported, so p10s has no
+verdict here.
 
 What it shows:
 

@@ -52,9 +52,9 @@ still walked the whole die at about 40 minutes a pass with 236 violations at
 of its own. Trial p10s took p10's routed database through the same round
 without the upsizing, to GDS and `signoff run`: setup and hold pass in both
 modes at every corner, `clocks` passes the port skew on this tree (its pending
-row is removed), and electrical fails on the two slew pins (333 and 330 ps);
-routing, DRC, mutants and the remaining checks had not reported when this was
-written. The slew net carries two loads 100 um from its other eight, and the
+row is removed), routing and DRC pass, and electrical fails on the two slew
+pins (333 and 330 ps); mutants, levels, goals, faults and record had not
+reported when this was written. The slew net carries two loads 100 um from its other eight, and the
 estimates read its slew at 41% of the extraction; the next rebuild mends it
 before routing, so that no footprint changes after it.
 
