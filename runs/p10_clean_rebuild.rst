@@ -169,8 +169,23 @@ as far as it had run when the session's records were written (3,117 s):
    FAIL  clocks       10 of 11 items passed
          fail pending/*: nothing fails under the pending row bigfork_ipf:clocks: remove the row
 
-Mutants, levels, goals, faults and record had not reported, so p10s has no
-verdict here.
+The run ended after 3,157 s with these last lines:
+
+::
+
+   PASS  mutants      2 of 2 items passed, 3157 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   ERROR faults       0 of 1 items passed, 5 s
+         error floorplan_moved: the command fails without the fault: [ERROR ORD-0007] .../p10s/flow/3_4_placed.odb does not exist.
+   FAIL  record       17 of 18 items passed, 0 s
+         fail cell_area_um2: 9603.2, recorded as 10337 (within 207)
+   SIGNOFF FAIL bigfork_ipf (not signed off): 27 passed; failed: clocks, electrical, faults, record; not applicable: frozen, antenna, levels
+
+``faults`` needs the placed database, which the trial's folder does not hold,
+and ``record`` compares with p7's recorded cell area, which the smaller tree
+of p9 and p10 no longer has. A run with ``--record`` writes the new figure.
+Neither is a miss of the design.
 
 What it shows:
 

@@ -246,6 +246,20 @@ stage reached.
      - 0
      - 0 (router), 0 (DRC deck)
      - ``e3_swap_passes.rst``
+   * - e4
+     - frozen RTL; base trial p10s, rounds of commit 1dde25b (round 1 as in e3)
+     - both rounds (round 2 passed through), GDS, hand-off views read back;
+       sign-off stopped after 19 checks (electrical fails on the base's slew
+       pins)
+     - 61,576 / 67,841
+     - 9,603
+     - not timed
+     - not timed
+     - +3.9 (TNS 0), -28.5 before the rounds
+     - +3.0 ps
+     - 0
+     - 0 (router, as p10)
+     - ``e4_rounds_on_p10s.rst``
 
 From p4 on, the placed report holds ``scan_en`` at 0, as the func mode of
 sign-off does. Earlier reports left it free, so p1 to p3 also contain
