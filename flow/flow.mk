@@ -19,12 +19,15 @@ SYNTH_NETLIST := $(ORFS_WORK)/results/asap7/bigfork_ipf/base/1_2_yosys.v
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 RTL_FILES = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
 
+# ORFS names 1_2_yosys.v and 1_2_yosys.sdc as two targets of one rule, so under a parallel parent make
+# both ran synthesis at once in the same folder, and one failed on the other's half-written mem.json.
+# The ORFS make is therefore run with one job.
 .PHONY: synth
 synth:
 	@test -f $(DESIGN_JSON) || { echo "synth: $(DESIGN_JSON) is missing"; exit 1; }
 	@FLOW_BUILD=$(FLOW_BUILD) $(STAGE) synth $(SYNTH_NETLIST) \
 	    "$(DESIGN_JSON) $(RTL_FILES) flow/config.mk" "$(SYNTH_DONT_USE)" \
-	    sh -c 'rm -rf $(ORFS_WORK) && $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
+	    sh -c 'rm -rf $(ORFS_WORK) && $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
 	        DESIGN_JSON=$(abspath $(DESIGN_JSON)) WORK_HOME=$(abspath $(ORFS_WORK)) NUM_CORES=$(NUM_CORES) \
 	        "DONT_USE_CELLS=$(SYNTH_DONT_USE)" synth'
 	@awk '$$3 == "cells" {total = $$1} $$3 ~ /^(BUF|TIE)/ {spare += $$1} \
