@@ -307,5 +307,60 @@ at TT) and the goal ``eco_touched_pct`` (0) pass.
 The own checks of ``make signoff-1g0`` pass on e3: Vt share (SLVT 0.11%,
 against 25%), outline, scan shift through the revision's netlist and frozen
 layout, and the fault cases of the Vt share and the frozen layout fail as they
-should. A whole ``make signoff`` with the revision included has not run, and
-no round has yet run on a base other than p7e.
+should.
+
+Runs on base p10s
+=================
+
+Run e4 (``runs/e4_rounds_on_p10s.rst``) took the same rounds to trial p10s,
+the first base with the clock tree of run p9 (scan chains stitched by clock
+leaf, 67,841 logic cells, which allows 2,714 added or moved instances). It ran
+``make signoff-1g0`` with ``ECO_BASE`` and ``ECO_BUILD`` set to the trial's
+folders and ``NUM_CORES=4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, round
+     - WNS at SS
+     - TNS at SS
+     - WHS at FF
+     - Added, moved, resized
+     - Vt swaps
+     - SLVT
+     - Touched
+   * - p10s, before the rounds
+     - -28.5 ps
+     - -319.7 ps
+     - +3.0 ps
+     - 0, 0, 0
+     - 0
+     - 0%
+     - 0%
+   * - e4, round 1 (four passes)
+     - +3.9 ps
+     - 0
+     - +3.0 ps
+     - 0, 0, 0
+     - 286
+     - 0.12%
+     - 0%
+   * - e4, round 2
+     - +3.9 ps
+     - 0
+     - +3.0 ps
+     - 0, 0, 0
+     - 0 more
+     - 0.12%
+     - 0%
+
+The passes took -28.5 ps to -3.7, -1.3, -0.4 and +3.9 ps, and stop once the
+extracted WNS is positive, so the margin is smaller than e3's. Round 1's
+database was proved equivalent on its own (``make equiv-1g0-round-1``). The
+revision's sign-off passed slack in both modes at SS, TT and FF at 1.0 ns,
+equivalence and ``[frozen]`` among 19 checks, and failed ``electrical`` on
+the base's two slew pins. It was stopped from outside to keep memory for
+another run's router, so e4 has no verdict. Its own checks passed, and its
+hand-off views were built and read back (``doc/integration.rst``).
+
+A whole ``make signoff`` with the revision included has not run to its end.
