@@ -117,34 +117,33 @@ Clock
   registers at that mean, which means it must reach ``clk`` earlier by the
   block's insertion delay.
 
-The insertion delay, from the views of run p7e written at commit 507d831:
+The insertion delay, from the base's views of run p11 (commit 2d2ca9d):
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Clock tree path in the Liberty model (min to max)
+     - Clock tree path in the Liberty model (min to max, rise)
      - Mean register arrival, ideal edge at ``clk``
      - Mean register arrival, with the SDC's ``BUFx4`` driver
    * - SS
-     - 320.1 to 483.6 ps
-     - 392.4 ps
-     - 415.8 ps
+     - 327.3 to 503.0 ps
+     - 380.0 ps
+     - 403.5 ps
    * - TT
-     - 234.6 to 354.1 ps
-     - 292.6 ps
-     - 307.0 ps
+     - 245.0 to 373.9 ps
+     - 284.3 ps
+     - 298.7 ps
    * - FF
-     - 186.7 to 281.9 ps
-     - 236.2 ps
-     - 246.0 ps
+     - 198.3 to 301.6 ps
+     - 230.4 ps
+     - 240.2 ps
 
-The tree balances the port registers to their mean. Sign-off of run p7 found
-every port register within 30 ps of the mean at every corner except one,
-``u_usefulness.g_macro[2].lookup[20]`` in the tracker's event queue, which
-is clocked 62.8 ps early at SS, 51.3 ps at TT and 44.3 ps at FF. That is the
-one open sign-off item of the block. The block's own setup and hold checks at
-the ports pass with it.
+The tree balances the port registers to their mean. The project's clock
+report on p11's final database puts every port register within 14 ps of the
+registers' mean at SS (-12 to +14 ps), within 10 ps at TT and within 8 ps at
+FF, against the limit of 5% of the period (52.1 ps at 960 MHz, 50.0 ps at
+1.0 GHz). The registers' arrivals spread over 155 ps at SS.
 
 The 1.0 GHz revision keeps the base's clock tree, since its ECO rounds touch no
 clock net, so these figures apply to it as well.

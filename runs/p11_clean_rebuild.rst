@@ -1,0 +1,112 @@
+====================================================
+p11: clean rebuild with the design rules mended late
+====================================================
+
+Run p11 is ``make signoff NUM_CORES=8 SIGNOFF_RECORD=1`` in a fresh clone of
+commit 2d2ca9d with an empty build folder. It builds the base, its ECO round,
+fill, GDS, hand-off views and sign-off, and the 1.0 GHz revision's rounds and
+sign-off, in one make run. The RTL is the frozen RTL of commit 46b39fb.
+
+The run was started at the end of one session and stopped with it during
+global route. It was started again in the same clone with the same command;
+every stage before global route had its stamp and was not run again, and
+global route ran from its start. During detailed routing, commit 9ed43c6 was
+pulled into the clone. Between the two commits only ``signoff/pending``, the
+README, ``doc/eco.rst`` and records in ``runs/`` differ, so no stage's inputs
+changed. ``signoff/pending`` lost both port-skew rows: the base's row had no
+miss under it in trial p10s, and the revision's row named p7's register,
+which p9's tree moved within 12.7 ps of the mean.
+
+Change from p10
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - p10 figure
+     - Change for p11
+   * - two pins of ``net13746`` over the slew limit after routing (349.7
+       and 346.6 ps, limit 320); global-route estimate 265.2 and 267.7 ps,
+       beyond the 224 ps that ``repair_design`` keeps, because timing
+       repair resized and buffered after it
+     - the global-route stage runs ``repair_design`` again after timing
+       repair, with the same slew and capacitance margins, and then
+       updates the global route and legalizes (commit 2d2ca9d)
+
+Stages
+------
+
+::
+
+   synth: 61576 cells, 55758 without buffers and ties
+   global_place: done in 1139 s
+   cts: done in 1231 s
+   4_1_cts: WNS 31.5 ps, TNS 0.0 ps at SS; WHS 9.0 ps, THS 0.0 ps at FF; WHS 18.5 ps at SS; cells 66265
+   hold report: 1268 hold buffers, shift 848, functional 368, sram 52
+   global_route: done in 3540 s
+   global route: after repair, worst setup slack -2.2 ps at SS, worst hold slack 5.6 ps at FF
+   5_1_global_route: WNS -2.2 ps, TNS -2.2 ps at SS; WHS 5.6 ps, THS 0.0 ps at FF; WHS 13.6 ps at SS; cells 67860
+   hold report: 1549 hold buffers, shift 1055, functional 385, sram 109
+   clock report: slow insertion 430 ps, skew 135 ps, port registers -10 to +12 ps (met); typical insertion 317 ps,
+                 skew 102 ps, port registers -8 to +9 ps (met); fast insertion 254 ps, skew 85 ps, port registers -7 to +8 ps (met)
+
+Through the tree stage p11 repeats p10 exactly. At global route the second
+design-rule repair found 13 slew violations left by timing repair and
+inserted 19 buffers on those 13 nets (``[INFO RSZ-0034] Found 13 slew
+violations``, ``[INFO RSZ-0038] Inserted 19 buffers in 13 nets``). Setup and
+hold on the estimates are unchanged (-2.2 ps at SS, +5.6 ps at FF), and the
+design has 19 more cells than p10's. ``net13746`` is among them: the two far
+loads, ``_087128_/A`` and ``place13746/A``, now hang on their own net,
+``net17449``, driven by the new buffer ``wire17450`` (BUFx12f).
+
+Detailed route took 14,979 s on eight threads (p10: 11,605 s on ten), with
+26,746, 4,998, 4,429, 167, 7 and 0 violations after its passes (p10: 26,706,
+5,141, 4,281, 163, 1, 0)::
+
+   detail_route: done in 14979 s
+   detailed route: 0 violations
+   5_2_detail_route: WNS 12.8 ps, TNS 0.0 ps at SS; WHS -4.3 ps, THS -5.2 ps at FF; WHS 8.2 ps at SS; cells 67860
+   limit violations: slew 0, capacitance 0
+   clock report: slow insertion 404 ps, skew 155 ps, port registers -12 to +14 ps (met); typical insertion 299 ps,
+                 skew 115 ps, port registers -8 to +10 ps (met); fast insertion 240 ps, skew 93 ps, port registers -7 to +8 ps (met)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed, on the extraction
+     - p10
+     - p11
+   * - Pins over the slew limit at SS
+     - 2 (349.7 and 346.6 ps, limit 320)
+     - 0
+   * - Setup at SS
+     - +13.2 ps
+     - +12.8 ps
+   * - Hold at FF
+     - -3.7 ps
+     - -4.3 ps
+   * - Cells
+     - 67,841
+     - 67,860
+   * - Router violations after the last pass
+     - 0
+     - 0
+   * - Port registers from the mean at SS
+     - -12.2 to +12.7 ps
+     - -12 to +14 ps
+
+The slew miss is gone at its cause, before routing, for 0.4 ps of setup and
+0.6 ps of hold at FF, which the ECO round's threshold swaps take back.
+
+ECO round and finish
+--------------------
+
+The round of commit f687b5b (unchanged since p10) found no pin over the slew
+limit, so it changed no footprint and left every route as it was::
+
+   eco: before, WNS 12.8 ps, TNS 0.0 ps at SS; WHS -4.3 ps at FF, 8.2 ps at SS
+   eco: after, WNS 12.8 ps, TNS 0.0 ps at SS; WHS 2.3 ps at FF, 8.2 ps at SS
+   eco: 5 threshold swaps, 0 instances touched, routes unchanged
+   eco: done in 1091 s
+   finish: done in 149 s
+   gds: done in 38 s

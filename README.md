@@ -7,15 +7,14 @@ adds the next one to eight sequential lines, filters the candidates against
 recent allocations and issues one prefetch a cycle to the L2. I-cache events
 train the table, and a usefulness tracker with four record macros sets the
 sequential depth. The block is one flat level, `bigfork_ipf`, in ASAP7, closed
-at 960 MHz, with a 1.0 GHz revision to follow by timing ECO.
+at 960 MHz, with a 1.0 GHz revision built from it by timing ECO.
 
-![Routed layout of run p7e](doc/images/routed.png)
+![Routed layout of run p11](doc/images/routed.png)
 
-Run p7e (p7's routes after the ECO round of commit 11cc32e), drawn by
-`make routed-picture` with `flow/picture.tcl` and `flow/picture.py`: table
-macros in blue by bank, record macros in purple, the keep-out hatched, cell
-density in green, the clock tree without its leaf nets in red, and the signal
-pins as ticks on the die edges.
+Run p11's final database, drawn by `make routed-picture` with
+`flow/picture.tcl` and `flow/picture.py`: table macros in blue by bank, record
+macros in purple, the keep-out hatched, cell density in green, the clock tree
+without its leaf nets in red, and the signal pins as ticks on the die edges.
 
 ## Status
 
@@ -60,8 +59,10 @@ before routing, so that no footprint changes after it.
 
 Run p11, a clean-checkout `make signoff` of commit 2d2ca9d, whose
 global-route stage repairs the design rules again after its timing repair,
-was started at the end of the session that wrote this and has no figures
-here.
+routed with 0 violations and no pin over the slew limit, met setup at SS by
++12.8 ps, and after five threshold swaps for hold (+2.3 ps at FF, every route
+kept) reached its final database and GDS (`runs/p11_clean_rebuild.rst`). Its
+sign-off was running when this was written.
 
 Figures come from runs p7 and p7e (commit 81bc808), p9 (commits 92eba75 and
 6e3aeff), p10 (commits fbf7007 and f687b5b) and e3 (commit 013c933), as
