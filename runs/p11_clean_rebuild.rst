@@ -110,3 +110,92 @@ limit, so it changed no footprint and left every route as it was::
    eco: done in 1091 s
    finish: done in 149 s
    gds: done in 38 s
+
+The 1.0 GHz revision
+--------------------
+
+``signoff-1g0`` started its rounds on p11's final database as soon as it was
+written, beside the base's hand-off views and sign-off. At the 1.0 ns clock
+the base reads 28.9 ps short at SS, as p10s did (28.5 ps)::
+
+   eco 1g0: round 1, core_clk 1000.000000 ps, before, WNS -28.9 ps, TNS -297.5 ps at SS; WHS 2.3 ps at FF, 8.2 ps at SS
+   eco 1g0: swap pass 1, WNS -2.1 ps, TNS -3.8 ps at SS; WHS 2.3 ps at FF, 8.2 ps at SS, SLVT 0.55%, 370 swaps
+   eco 1g0: swap pass 2, WNS -1.3 ps, TNS -1.3 ps at SS; WHS 2.3 ps at FF, 8.2 ps at SS, SLVT 0.58%, 393 swaps
+   eco 1g0: swap pass 3, WNS 1.2 ps, TNS 0.0 ps at SS; WHS 2.3 ps at FF, 8.2 ps at SS, SLVT 0.59%, 401 swaps
+   eco 1g0: after 323 swaps back, WNS 1.2 ps, TNS 0.0 ps at SS; WHS 2.3 ps at FF, 8.2 ps at SS
+   round 1: WNS 1.2 ps, TNS 0.0 ps at SS; WHS 2.3 ps at FF, 8.2 ps at SS; 300 Vt swaps, SLVT 0.11%; 0 instances added, 0 moved, 0 resized; 0 nets rerouted
+   apply swaps: 300 swaps, 0 connected nets without a wire, as in the base
+   round 2: WNS 1.2 ps, TNS 0.0 ps at SS; WHS 2.3 ps at FF, 8.2 ps at SS; 0 Vt swaps, SLVT 0.11%; 0 instances added, 0 moved, 0 resized; 0 nets rerouted
+
+Round 1 ended after three passes, 1.2 ps past zero on the extraction, with
+300 swaps kept. Round 2 found nothing failing and passed the database
+through, so every wire and the extraction are the base's, and no instance was
+added or moved.
+
+Sign-off of the base
+--------------------
+
+``signoff run signoff/bigfork_ipf.toml -D flow=build/flow --out build/signoff/bigfork_ipf -j 4 --record``,
+started by ``signoff-base`` once the hand-off views and the layout picture
+were written, beside the revision's rounds and sign-off. Its last lines::
+
+   PASS  electrical   13 of 13 items passed, 1837 s
+   PASS  slack        36 of 36 items passed, 1843 s
+   PASS  clocks       10 of 10 items passed, 3144 s
+   PASS  drc          3 of 3 items passed, 3957 s
+   PASS  mutants      2 of 2 items passed, 4014 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 23 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: ... cell_area_um2=9606.8 wire_length_um=8.606e+05 power_mw=149.23 period_ns=1.0417 setup_slack_ns=0.014113 hold_slack_ns=0.002326 ...
+   SIGNOFF PASS bigfork_ipf: 30 passed; not applicable: frozen, antenna, levels, record
+
+Every other check passed as well: lock, rebuilt, size, structure, design,
+crossings, placement, lvs, grid, rtl, equiv, coverage, bench, parasitics,
+corners, power, routing, macros, ir, gatesim (24 of 24), exceptions,
+constrained and sdc. ``record`` is not applicable because the run wrote its
+figures (``--record``); they are committed in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - p7 and p7e (last whole sign-off before)
+     - p11
+   * - Verdict
+     - SIGNOFF OPEN (clocks)
+     - SIGNOFF PASS
+   * - Setup at SS
+     - +5.2 ps after 9 Vt swaps (-45.4 ps routed)
+     - +14.1 ps (+12.8 ps routed, before the round)
+   * - Hold at SS, TT, FF
+     - +26.1, +15.7, +9.6 ps
+     - +8.2, +10.2, +2.3 ps
+   * - Worst port register from the mean
+     - 62.8 ps at SS (limit 52.1)
+     - 13.7 ps
+   * - Register spread at SS
+     - 145 ps
+     - 154 ps
+   * - Cells (placed and routed)
+     - 78,825
+     - 67,860
+   * - Cell area
+     - 10,337 um2
+     - 9,607 um2
+   * - Wire
+     - 851 mm
+     - 861 mm
+   * - Power at TT
+     - 149.4 mW
+     - 149.2 mW
+   * - IR drop on VDD
+     - 5.49 mV
+     - 5.38 mV
+   * - DRC deck, stock markers not judged
+     - 0, 50,291
+     - 0, 53,796
+
+Sign-off's setup at SS reads 1.3 ps better than the flow's own report on the
+same database (+14.1 against +12.8 ps); the hold figures agree.

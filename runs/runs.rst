@@ -197,16 +197,18 @@ stage reached.
    * - p11
      - frozen RTL; flow of commit 2d2ca9d (design rules repaired again after
        timing repair at global route) from a clean checkout
-     - started; running when the session ended
-     - not reached
-     - not reached
-     - not reached
-     - not reached
-     - not timed
-     - not reached
-     - not reached
-     - not reached
-     - ``p10_clean_rebuild.rst``
+     - whole ``make signoff``: base SIGNOFF PASS; revision's rounds, GDS
+       and sign-off (see the record)
+     - 61,576 / 67,860
+     - 9,607
+     - +12.8 routed and final (-2.2 global route, +31.5 tree)
+     - 0.0
+     - +2.7 sign-off of the revision (-28.9 base, +1.2 after round 1 in the
+       rounds' report)
+     - -4.3 ps routed, +2.3 ps after five threshold swaps
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - ``p11_clean_rebuild.rst``
    * - e1
      - base p7e's routed database; round 1 of commit 02f055c (one pass of
        Vt swaps)

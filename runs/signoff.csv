@@ -2,19 +2,19 @@ name,figure,value
 bigfork_ipf,bench_hit_latency_cycles,6
 bigfork_ipf,bench_lookups_per_cycle,2
 bigfork_ipf,bench_prefetches_per_cycle,1
-bigfork_ipf,cell_area_um2,10337.3
+bigfork_ipf,cell_area_um2,9606.83
 bigfork_ipf,core_area_um2,40201.3
 bigfork_ipf,die_area_um2,42056.1
 bigfork_ipf,excepted_endpoints,4
 bigfork_ipf,exceptions,6
-bigfork_ipf,hold_slack_ns,0.009622
+bigfork_ipf,hold_slack_ns,0.002326
 bigfork_ipf,max_delays_ns,22.0834
 bigfork_ipf,period_ns,1.0417
-bigfork_ipf,power_mw,149.434
-bigfork_ipf,setup_slack_ns,0.005199
+bigfork_ipf,power_mw,149.233
+bigfork_ipf,setup_slack_ns,0.014113
 bigfork_ipf,synth_cells,61556
 bigfork_ipf,timed_endpoints,39684
-bigfork_ipf,wire_length_um,851429
+bigfork_ipf,wire_length_um,860595
 bigfork_ipf_1g0,bench_hit_latency_cycles,6
 bigfork_ipf_1g0,bench_lookups_per_cycle,2
 bigfork_ipf_1g0,bench_prefetches_per_cycle,1
