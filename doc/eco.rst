@@ -363,4 +363,53 @@ the base's two slew pins. It was stopped from outside to keep memory for
 another run's router, so e4 has no verdict. Its own checks passed, and its
 hand-off views were built and read back (``doc/integration.rst``).
 
-A whole ``make signoff`` with the revision included has not run to its end.
+Runs on base p11
+================
+
+Run p11 (``runs/p11_clean_rebuild.rst``) is the first whole ``make signoff``
+from a clean checkout with the revision included. Its rounds ran on the
+base's final database with ``NUM_CORES=8`` as soon as it was written, beside
+the base's sign-off. The base has 67,860 logic cells, which allows 2,714
+added or moved instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, round
+     - WNS at SS
+     - TNS at SS
+     - WHS at FF
+     - Added, moved, resized
+     - Vt swaps
+     - SLVT
+     - Touched
+   * - p11, before the rounds
+     - -28.9 ps
+     - -297.5 ps
+     - +2.3 ps
+     - 0, 0, 0
+     - 0
+     - 0%
+     - 0%
+   * - p11, round 1 (three passes)
+     - +1.2 ps
+     - 0
+     - +2.3 ps
+     - 0, 0, 0
+     - 300
+     - 0.11%
+     - 0%
+   * - p11, round 2
+     - +1.2 ps
+     - 0
+     - +2.3 ps
+     - 0, 0, 0
+     - 0 more
+     - 0.11%
+     - 0%
+
+The passes took -28.9 ps to -2.1, -1.3 and +1.2 ps. Sign-off of the revision
+reads +2.7 ps at SS and +2.3 ps hold at FF, and passed electrical, slack (36
+of 36), clocks (10 of 10, so the base's tree meets 5% of 1.0 ns at every
+port register), equivalence, ``[frozen]``, IR drop (5.52 mV on VDD) and the
+other checks that had reported when this was written.

@@ -101,7 +101,7 @@ Power
 * The static drop inside the block is held to 2% of the supply on each rail.
   The block is the only level, so it uses the whole budget. A core grid that
   adds its own drop must share the 2% out between the levels, since the drops
-  add. Sign-off of run p7 read 5.49 mV on VDD and 5.38 mV on VSS at 960 MHz
+  add. Sign-off of run p11 read 5.38 mV on VDD and 5.12 mV on VSS at 960 MHz
   from these landing points (an estimate, see below).
 
 Clock
@@ -339,8 +339,8 @@ check.
 functional SDC that sources a file, and a GDS with an M5 wire across the
 keep-out (``shapes in the keep-out: 1 on 50/0``).
 
-Results on the base's views of run p7e, written and read back at commit
-507d831:
+Results on the base's views of run p11 (commit 2d2ca9d), written and read
+back by its ``make signoff``:
 
 .. list-table::
    :header-rows: 1
@@ -350,21 +350,21 @@ Results on the base's views of run p7e, written and read back at commit
      - Hold slack
      - Arrival at the block's pin
    * - flop to ``fb_valid[0]``
-     - 490.6 ps
-     - 229.3 ps
-     - 519.0 to 521.4 ps
+     - 475.0 ps
+     - 257.6 ps
+     - 533.2 to 535.6 ps
    * - flop to ``l2_req_ready``
-     - 621.2 ps
-     - 250.6 ps
-     - 528.2 to 530.6 ps
+     - 608.9 ps
+     - 256.0 ps
+     - 536.9 to 540.6 ps
    * - ``fb_ready`` to flop
-     - 552.6 ps
-     - 421.5 ps
-     - 796.2 to 808.0 ps
+     - 598.9 ps
+     - 361.9 ps
+     - 758.6 to 759.2 ps
    * - ``l2_req_valid`` to flop
-     - 644.1 ps
-     - 306.5 ps
-     - 692.9 to 704.2 ps
+     - 696.5 ps
+     - 256.0 ps
+     - 657.9 to 667.6 ps
 
 * The LEF has 322 pins (320 signals, VDD and VSS), every one on its edge, and
   the keep-out from (114.234, 255.120) um to the corner is free on every
@@ -372,29 +372,24 @@ Results on the base's views of run p7e, written and read back at commit
   ones that the block does not read: ``fb_addr_0[5:0]``, ``fb_addr_1[5:0]``
   and 52 bits of ``l2_rsp_data``.
 * The functional SDC, read alone on the netlist and SS SPEF, gives setup
-  +5.2 ps and hold +26.1 ps at SS, which are sign-off's figures for p7e. The
-  shift SDC at FF gives hold +14.7 ps.
-* The flat read shows the functional outputs changing from 542.7 ps
-  (``l2_req_line[16]``) to 886.6 ps (``fb_ready``) after the edge at ``clk``.
-  The model's clock-to-output for ``l2_req_line[16]`` is 709 ps at its
-  smallest load, 166 ps later than the flat early arrival, because the model
-  carries only the late delay. Hold at the top on the block's outputs is
-  therefore read at least that much optimistic from the model. The core must
-  rely on the ``-min 0`` output budget, or time these paths flat on the
-  netlist and SPEF.
+  +12.8 ps and hold +8.2 ps at SS, the flow's own figures for the final
+  database. Sign-off reads +14.1 ps setup at SS on the same database.
+* The flat read shows the functional outputs changing from 516.1 ps
+  (``l2_req_line[4]``) to 838.0 ps (``fb_ready``) after the edge at ``clk``.
+  The model carries only the late delay of each arc, so hold at the top on
+  the block's outputs reads optimistic from the model. The core must rely on
+  the ``-min 0`` output budget, or time these paths flat on the netlist and
+  SPEF.
 * The slacks in the table are not sign-off figures. They show that the views
   can be timed together, with a top whose own path takes about 120 ps of the
   neighbour's budget.
 
-The revision's views were built and read back the same way on a stand-in,
-run p7e's database with the 1.0 ns period (``make handoff-1g0
-handoff-check-1g0 HANDOFF_AS_BUILT=1``, with ``build/flow_p7e_1g0`` holding
-p7e's final files), at the same commit. The check passed. The top's setup
-slacks came out 41.7 ps lower, as the shorter period gives, and the
-functional SDC read alone gave setup -36.5 ps at SS, which is what the ECO
-rounds have to recover on this database. These figures show that the targets
-and the 1.0 ns constraints work. They are not the revision's, whose database
-comes from the ECO rounds.
+The revision's own views were first built from a database that its rounds
+wrote in run e4, on trial base p10s (``runs/e4_rounds_on_p10s.rst``), and
+read back there with ``make handoff-check-1g0``. The check passed. The
+functional SDC read alone gave the rounds' figures (setup +3.9 ps, hold
++7.1 ps at SS at 1.0 ns), and the slow model's clock insertion ran from 327.8
+to 501.7 ps.
 
 Estimates
 =========
@@ -405,7 +400,7 @@ estimates:
 
 * every timing figure of a path through a macro, at any corner, in sign-off
   and in the hand-off models (the table read stage and the record reads);
-* the macros' power (124.8 mW of the block's 149.4 mW at TT in run p7), which
+* the macros' power (124.8 mW of the block's 149.2 mW at TT in run p11), which
   is their Liberty power plus the 3 mW per macro that the specification sets;
 * the static IR drop, which that power drives.
 
@@ -415,10 +410,6 @@ macro delay.
 Not done
 ========
 
-* The revision's own views have not been built, since its ECO rounds have not
-  produced a final database yet. ``make signoff-1g0`` does not build them.
-* The views above come from run p7e's database, which was not made by one
-  ``make signoff`` from a clean checkout.
 * The read-back does not route the top. The LEF's obstructions cover the pins'
   layers up to the die edge, as OpenROAD's abstracts do, and pin access from
   the core's router was not tried.

@@ -19,89 +19,68 @@ without its leaf nets in red, and the signal pins as ticks on the die edges.
 ## Status
 
 The RTL is frozen at commit 46b39fb (the specification, section Floorplan,
-gives the frozen outline). The design is **not signed off**.
+gives the frozen outline).
 
-The last whole sign-off is run p7, a clean-checkout `make signoff`, with its
-routed database taken through the fixed ECO round of commit 11cc32e as run
-p7e. It gave SIGNOFF OPEN: setup and hold met at every corner in both modes
-(p7e), and one port register 62.8 ps off the registers' mean at SS against
-the limit of 52.1 ps.
+**The 960 MHz base is signed off.** Run p11, a clean-checkout `make signoff
+NUM_CORES=8 SIGNOFF_RECORD=1` of commit 2d2ca9d with an empty build folder,
+gave `SIGNOFF PASS bigfork_ipf: 30 passed; not applicable: frozen, antenna,
+levels, record` (`runs/p11_clean_rebuild.rst`). The run was stopped once, with
+the session that started it, during global route, and was started again with
+the same command in the same clone. Its sign-off read `signoff/pending` of
+commit 9ed43c6, from which both port-skew rows had been removed, and which no
+stage reads. The global-route stage repairs the design rules again after its
+timing repair, so the routed database has no pin over the slew limit, and the
+ECO round only swaps five cells' threshold flavour for hold, with every route
+kept. Every own check passed in the same run (`signoff exit 0, own checks
+exit 0`): scan shift, four-state reset, Vt share, outline and the hand-off
+read-back, and each one's fault case failed as it should.
 
-Run p9 is a new clean-checkout `make signoff` (commits 92eba75 and 6e3aeff,
-`runs/p9_clean_rebuild.rst`). The tree stage stitches the scan chains again
-by clock leaf, which ends every chain on a leaf at the registers' mean and
-takes the hold buffers from 12,795 (p7) to 1,549; the estimator reads wire
-RC fitted to p7's extraction; and the ECO round mends slew misses. Routed,
-p9 meets setup at SS by +13.2 ps before its ECO round, and every port
-register lies within 12.7 ps of the mean at every corner by the project's
-clock report. Its ECO round was rerouting one resized buffer's nets when
-the session that ran it ended, so p9 has no GDS or sign-off result yet, and
-the table below gives p7's and p7e's sign-off figures except where a row
-names p9.
+**The 1.0 GHz revision is not yet signed off.** In the same run its rounds
+took the base's final database from -28.9 ps to +1.2 ps at SS at 1.0 ns with
+300 Vt swaps (SLVT 0.11%) and no instance added or moved, and round 2 passed
+the database through. Its sign-off in p11 had passed slack (36 of 36 at
+1.0 ns, +2.7 ps at SS), electrical, clocks (10 of 10), equivalence,
+`[frozen]`, IR drop and every other check that had reported when the session
+that ran it ended; its DRC deck, mutants, goals, faults and record and its own
+checks had not reported, so the revision has no verdict yet. In run e4, on a
+trial base, its own checks passed and its hand-off views were built and read
+back (`runs/e4_rounds_on_p10s.rst`).
 
-Run p10 is the next clean-checkout `make signoff`, of both levels in one make
-run (commit fbf7007, with the ECO script of f687b5b,
-`runs/p10_clean_rebuild.rst`). Through detailed routing it gives p9's
-figures exactly: setup +13.2 ps at SS, hold -3.7 ps at FF, 0 router
-violations, and the same two pins of one net over the slew limit. Its ECO
-round mended hold with five RVT swaps (+3.0 ps at FF) and upsized the slew
-net's buffer, but the reroute, though kept to the nets near that buffer,
-still walked the whole die at about 40 minutes a pass with 236 violations at
-70% of its first pass, and was stopped. p10 therefore has no GDS or sign-off
-of its own. Trial p10s took p10's routed database through the same round
-without the upsizing, to GDS and `signoff run`: setup and hold pass in both
-modes at every corner, `clocks` passes the port skew on this tree (its pending
-row is removed), routing and DRC pass, and electrical fails on the two slew
-pins (333 and 330 ps); mutants, levels, goals, faults and record had not
-reported when this was written. The slew net carries two loads 100 um from its other eight, and the
-estimates read its slew at 41% of the extraction; the next rebuild mends it
-before routing, so that no footprint changes after it.
+Release 1.0 has not been made: `signoff run --release` has not run on either
+configuration.
 
-Run p11, a clean-checkout `make signoff` of commit 2d2ca9d, whose
-global-route stage repairs the design rules again after its timing repair,
-routed with 0 violations and no pin over the slew limit, met setup at SS by
-+12.8 ps, and after five threshold swaps for hold (+2.3 ps at FF, every route
-kept) reached its final database and GDS (`runs/p11_clean_rebuild.rst`). Its
-sign-off was running when this was written.
-
-Figures come from runs p7 and p7e (commit 81bc808), p9 (commits 92eba75 and
-6e3aeff), p10 (commits fbf7007 and f687b5b) and e3 (commit 013c933), as
-recorded in `runs/runs.rst` at this README's commit.
-
-The 1.0 GHz revision was built by its ECO rounds from p7e's routed database
-(run e3, `runs/e3_swap_passes.rst`). Round 1 swapped 425 cells' threshold
-flavour (SLVT 0.11% of cells) and took setup at SS from -36.5 to +22.3 ps, and
-round 2 found nothing to repair, so every wire is the base's. Its whole
-`signoff` run gives SIGNOFF OPEN with 28 checks passed and one open: the same
-port register misses the port skew (62.8 ps at SS and 51.3 ps at TT, against
-50 ps). `runs/signoff.csv` holds its figures, and its own checks pass. `make
-signoff` has not yet run with the revision included.
+Figures come from run p11 (commits 2d2ca9d and 9ed43c6) unless a row names
+another run, as recorded in `runs/runs.rst` at this README's commit.
 
 ## Targets and results
 
-| Target | Specification | Measured | Where |
-|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 960 MHz (1041.7 ps) | WNS +5.2 ps after the ECO round's 9 Vt swaps (-45.4 ps routed, +10.4 ps at global route, -23.8 ps placed) | sign-off, run p7e |
-| 1.0 GHz revision | 1000 ps by ECO | setup +22.3 ps at SS, hold +9.6 ps at FF after 425 Vt swaps (-36.5 ps before the rounds); 0 instances added or moved; not signed off (port skew) | sign-off, run e3 on p7e, `doc/eco.rst` |
-| Hold at SS, TT and FF | 8 ps uncertainty | +26.1 ps at SS, +15.7 ps at TT, +9.6 ps at FF | sign-off, run p7 |
-| Clock skew at port registers | within 5% of the period (52.1 ps) of the registers' mean | sign-off `clocks` passes on p10s (p9's tree); p9 routed: -12.2 to +12.7 ps at SS, within 9 ps at TT and FF (clock report); p7 sign-off: 62.8 ps at SS on the last flop of scan chain 6; clock pin slew 58.8 ps at TT in p9 (limit 60) | `scripts/clock_report.tcl`, run p9; sign-off, run p7 |
-| Scan shift | 100 MHz, eight chains | eight chains of 1,141 to 1,142 flops; the shift simulation passes on the final netlist | `make scan-shift`, run p7 |
-| Four-state reset | no control output unknown after reset | passes on the synthesized netlist | `make four-state`, run p7 |
-| Port budgets | 40% west, 50% east | in the SDC; sdc, constrained and exceptions pass | sign-off, run p7 |
-| Outline | about 2:1, 52% starting utilization | die 146.394 x 287.280 um (42,056 um2), core 142.074 x 282.960 um, 52.2% | run p7 |
-| Keep-out | 30 x 30 um at the northeast corner | placement blockage and obstructions on M1 to M7 to the die corner; no cell, pin, rail, strap or wire inside | run p7, floorplan check |
-| Signal layers | M1 to M7 | M2 to M7, 851 mm of wire | sign-off, run p7 |
-| Routing, DRC, LVS | clean | router 0 violations, routing rules 0; DRC deck 0 (50,291 markers of stock classes not judged); LVS by tracing 0 opens or shorts | sign-off, run p7 |
-| Slew and capacitance | Liberty limits | 0 pins over; worst slew 0.315 ns at SS (limit 0.32) | sign-off, run p7 |
-| Power | on the workload | 149.4 mW at TT, 124.8 mW of it in the macros | sign-off, run p7 |
-| Static IR drop | 2% per rail (14 mV) | 5.49 mV (0.78%) on VDD, 5.38 mV (0.77%) on VSS at 960 MHz, from the core's M8 landing points | sign-off, run p7 |
-| SLVT share | at most 25% (the base keeps 10%) | 0% (LVT 25.0%, RVT 75.0%) | `make vt-share`, run p7 |
-| Table hit latency | at most 7 cycles | 6 | bench, `hit_latency` |
-| Lookups per cycle | at least 1.99 | 2.00 | bench, `workload` |
-| Prefetches per cycle | at least 0.99 | 1.00 | bench, `workload` |
-| Size | about 61,600 cells at FILTER_ENTRIES 24 (first planned at 50,000) | 61,576 after synthesis (55,758 without buffers and ties), 78,825 routed, FILTER_ENTRIES 24 | run p7 |
-| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | sign-off, run p7 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off, run p7 |
+Base is the 960 MHz revision, `bigfork_ipf`; revision is the 1.0 GHz one,
+`bigfork_ipf_1g0`, built from the base by ECO rounds. Timing is sign-off's,
+on the extraction with 5% OCV, in both modes.
+
+| Target | Specification | Base, 960 MHz (p11) | Revision, 1.0 GHz (p11) | Where |
+|---|---|---|---|---|
+| Core clock, setup at SS | 960 MHz (1041.7 ps); 1.0 GHz (1000 ps) by ECO | WNS +14.1 ps (+12.8 ps in the flow's report, -2.2 ps at global route) | WNS +2.7 ps (-28.9 ps before the rounds) | sign-off `slack`; `doc/eco.rst` |
+| Hold at SS, TT and FF | 8 ps uncertainty | +8.2 ps at SS, +10.2 ps at TT, +2.3 ps at FF | the same | sign-off `slack` |
+| ECO touch | at most 4% of instances added or moved | 5 Vt swaps, 0 added or moved | 300 Vt swaps, 0 added or moved | `reports/eco_round_N.txt` |
+| Clock skew at port registers | within 5% of the period of the registers' mean (52.1 ps; 50.0 ps) | 13.7 ps at worst; clock report -12 to +14 ps at SS, -8 to +10 ps at TT, -7 to +8 ps at FF | the base's tree | sign-off `clocks`; `scripts/clock_report.tcl` |
+| Scan shift | 100 MHz, eight chains | eight chains of 1,141 to 1,142 flops; the shift simulation passes on the final netlist, 9,135 flops | passes through the revision's netlist (run e4) | `make scan-shift` |
+| Four-state reset | no control output unknown after reset | passes on the synthesized netlist (646 sampled edges) | the base's synthesized netlist | `make four-state` |
+| Port budgets | 40% west, 50% east | in the SDC; sdc, constrained and exceptions pass | the same shares of 1.0 ns; the same checks pass | sign-off |
+| Outline | about 2:1, 52% starting utilization | die 146.394 x 287.280 um (42,056 um2), core 142.074 x 282.960 um, 52.2% | the base's | `make outline` |
+| Keep-out | 30 x 30 um at the northeast corner | placement blockage and obstructions on M1 to M7 to the die corner; no cell, pin, rail, strap or wire inside | the base's | floorplan check, hand-off read-back |
+| Signal layers | M1 to M7 | M2 to M7, 861 mm of wire | the base's wires | sign-off `routing` |
+| Routing, DRC, LVS | clean | router 0 violations, routing rules pass; DRC deck 0 (53,796 markers of stock classes not judged); LVS by tracing passes | router 0 violations (the base's wires), routing rules pass; DRC deck and LVS not reported in p11 | sign-off |
+| Slew and capacitance | Liberty limits | 0 pins over | 0 pins over | sign-off `electrical` |
+| Power | on the workload | 149.2 mW at TT, 124.8 mW of it in the macros (an estimate) | power check passes; its figure is written only at the run's end | sign-off `power` |
+| Static IR drop | 2% per rail (14 mV) | 5.38 mV (0.77%) on VDD, 5.12 mV on VSS | 5.52 mV on VDD, 5.34 mV on VSS | sign-off `ir` |
+| SLVT share | at most 25% (the base keeps 10%) | 0% (LVT 29.5%, RVT 70.5%) | 0.11% | `make vt-share`; round reports |
+| Table hit latency | at most 7 cycles | 6 | 6 | bench, `hit_latency` |
+| Lookups per cycle | at least 1.99 | 2.00 | 2.00 | bench, `workload` |
+| Prefetches per cycle | at least 0.99 | 1.00 | 1.00 | bench, `workload` |
+| Size | about 61,600 cells at FILTER_ENTRIES 24 (first planned at 50,000) | 61,576 after synthesis (55,758 without buffers and ties), 67,860 placed and routed | 67,860 | run p11 |
+| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | the same RTL | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | the same RTL | sign-off `mutants` |
 
 ## What is closed and what is open
 
@@ -110,39 +89,34 @@ design review (both reviews); the full-size RTL, frozen; the self-checking
 testbench (fifteen runs, all passing), coverage and mutants, which run in CI;
 the constraints of both modes; the flow from synthesis through scan, clock
 tree, global and detailed routing, the ECO round, fill, GDS and hand-off
-views on the frozen outline, rebuilt by `make signoff` from a clean checkout;
-setup and hold at every corner in both modes (p7e), slew and capacitance,
-routing, DRC, LVS, IR drop and power in sign-off; and the project's own checks
-(`make own-checks`), each with a fault case.
+views on the frozen outline; the base's sign-off from one clean-checkout
+`make signoff` (run p11), SIGNOFF PASS with every own check passing; and
+the 1.0 GHz revision's ECO rounds, which meet 1.0 GHz at SS by Vt swaps
+alone (0.11% SLVT, nothing added or moved).
 
-Open, and not signed off:
+Open:
 
-- Runs p9 and p10 reach a routed database that meets setup (+13.2 ps at
-  SS) with two pins of one net over the slew limit (350 ps against 320), and
-  no ECO round that changes a footprint after routing has finished on this
-  design within a session: the detailed router walks the whole die on every
-  pass, even with a routing window. The fix belongs before routing.
-  The port skew that p7 missed (62.8 ps at SS on the last flop of scan chain
-  6, limit 52.1 ps) is met on p9's tree by the project's clock report and by
-  sign-off's `clocks` check (trial p10s).
-- The 1.0 GHz revision has been judged only on p7e's base (run e3): its Vt
-  swaps take setup at SS from -36.5 to +22.3 ps with no instance added or
-  moved, and its sign-off fails the port skew on p7's register, since it
-  keeps the base's clock tree (`doc/eco.rst`). Round 2's path that sizes,
-  buffers and reroutes has not yet written a database. `make signoff` now
-  builds and signs off the revision after the base, but has not run whole
-  with it.
-- The registers' clock arrivals spread over 153 ps at SS in p9 (145 ps in
+- The 1.0 GHz revision's sign-off of run p11 had not ended when the session
+  that ran it ended, so the revision has no verdict. Its margin is thin
+  (+2.7 ps at SS), because round 1's passes stop once the extracted WNS is
+  positive.
+- Release 1.0: `signoff run --release` has not run on either configuration.
+- The registers' clock arrivals spread over 154 ps at SS in p11 (145 ps in
   p7). The balance works on branches and leaves the leaves inside a gate's
   subtree as built. After the scan reorder the spread costs few hold buffers.
+- Hold at FF is +2.3 ps in both revisions, which the ECO round's hold floor of
+  2 ps sets. It is met, but with little room.
 - Two mutants survive and no test can kill them. An inverted record write
   clock only moves a write half a cycle earlier, which only a same-row read at
   that edge could see, and that read finds nothing by rule. The filter's
   wrap-lane select, stuck at 1, selects the same line at 24 entries. The bar
   is met.
 - The DRC deck ran on 87 of the die's 435 windows, as the command chooses.
-- A whole `make signoff` takes about four hours on eight threads, two of
-  them in detailed routing (global route 33 minutes in p9, 89 in p7).
+- A whole `make signoff` takes about eight hours on eight threads
+  on this machine, four of them in detailed routing.
+- No footprint can change after routing within a session: the detailed
+  router walks the whole die on every pass, even with a routing window
+  (run p10). Design rules are therefore mended before routing.
 
 ## Layout of the repository
 
