@@ -411,5 +411,9 @@ added or moved instances.
 The passes took -28.9 ps to -2.1, -1.3 and +1.2 ps. Sign-off of the revision
 reads +2.7 ps at SS and +2.3 ps hold at FF, and passed electrical, slack (36
 of 36), clocks (10 of 10, so the base's tree meets 5% of 1.0 ns at every
-port register), equivalence, ``[frozen]``, IR drop (5.52 mV on VDD) and the
-other checks that had reported when this was written.
+port register), equivalence, ``[frozen]``, IR drop (5.52 mV on VDD), DRC,
+LVS, mutants and the goal ``eco_touched_pct`` (0), and ended with
+``SIGNOFF PASS bigfork_ipf_1g0: 30 passed; not applicable: antenna, levels,
+faults, record``. Its 17 figures are in ``runs/signoff.csv``. The own checks
+of ``make signoff-1g0`` were still running when the session that ran them
+ended.

@@ -199,3 +199,27 @@ figures (``--record``); they are committed in ``runs/signoff.csv``.
 
 Sign-off's setup at SS reads 1.3 ps better than the flow's own report on the
 same database (+14.1 against +12.8 ps); the hold figures agree.
+
+Sign-off of the revision ran beside the base's, with ``-j 4 --record``::
+
+   PASS  slack        36 of 36 items passed, 1685 s
+   PASS  clocks       10 of 10 items passed, 2736 s
+   PASS  drc          3 of 3 items passed, 3948 s
+   PASS  mutants      2 of 2 items passed, 4014 s
+   PASS  goals        5 of 5 items passed, 0 s
+   figures: ... power_mw=152.88 period_ns=1 setup_slack_ns=0.002709 hold_slack_ns=0.002326 ... eco_touched_pct=0
+   SIGNOFF PASS bigfork_ipf_1g0: 30 passed; not applicable: antenna, levels, faults, record
+
+The revision's own checks (round 1's equivalence, Vt share, outline, scan
+shift, frozen layout and the read-back of its hand-off views, which are built
+first) were still running when the session ended, and are not recorded for
+p11. Run e4 passed them on a trial base.
+
+What failed or went unchecked
+-----------------------------
+
+* The run was not one uninterrupted command: it was stopped during global
+  route and started again in the same clone (see above).
+* The revision's own checks did not report in p11.
+* ``signoff run --release`` has not run on either level.
+* Hold at FF is +2.3 ps in both levels, set by the ECO round's 2 ps floor.

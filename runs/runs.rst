@@ -197,8 +197,8 @@ stage reached.
    * - p11
      - frozen RTL; flow of commit 2d2ca9d (design rules repaired again after
        timing repair at global route) from a clean checkout
-     - whole ``make signoff``: base SIGNOFF PASS; revision's rounds, GDS
-       and sign-off (see the record)
+     - whole ``make signoff``: base SIGNOFF PASS with every own check;
+       revision SIGNOFF PASS, its own checks not reported
      - 61,576 / 67,860
      - 9,607
      - +12.8 routed and final (-2.2 global route, +31.5 tree)

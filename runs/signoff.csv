@@ -18,17 +18,17 @@ bigfork_ipf,wire_length_um,860595
 bigfork_ipf_1g0,bench_hit_latency_cycles,6
 bigfork_ipf_1g0,bench_lookups_per_cycle,2
 bigfork_ipf_1g0,bench_prefetches_per_cycle,1
-bigfork_ipf_1g0,cell_area_um2,10337.3
+bigfork_ipf_1g0,cell_area_um2,9606.83
 bigfork_ipf_1g0,core_area_um2,40201.3
 bigfork_ipf_1g0,die_area_um2,42056.1
 bigfork_ipf_1g0,eco_touched_pct,0
 bigfork_ipf_1g0,excepted_endpoints,4
 bigfork_ipf_1g0,exceptions,6
-bigfork_ipf_1g0,hold_slack_ns,0.009622
+bigfork_ipf_1g0,hold_slack_ns,0.002326
 bigfork_ipf_1g0,max_delays_ns,22
 bigfork_ipf_1g0,period_ns,1
-bigfork_ipf_1g0,power_mw,153.088
-bigfork_ipf_1g0,setup_slack_ns,0.022289
+bigfork_ipf_1g0,power_mw,152.878
+bigfork_ipf_1g0,setup_slack_ns,0.002709
 bigfork_ipf_1g0,synth_cells,61556
 bigfork_ipf_1g0,timed_endpoints,39684
-bigfork_ipf_1g0,wire_length_um,851429
+bigfork_ipf_1g0,wire_length_um,860595

@@ -35,16 +35,16 @@ kept. Every own check passed in the same run (`signoff exit 0, own checks
 exit 0`): scan shift, four-state reset, Vt share, outline and the hand-off
 read-back, and each one's fault case failed as it should.
 
-**The 1.0 GHz revision is not yet signed off.** In the same run its rounds
-took the base's final database from -28.9 ps to +1.2 ps at SS at 1.0 ns with
-300 Vt swaps (SLVT 0.11%) and no instance added or moved, and round 2 passed
-the database through. Its sign-off in p11 had passed slack (36 of 36 at
-1.0 ns, +2.7 ps at SS), electrical, clocks (10 of 10), equivalence,
-`[frozen]`, IR drop and every other check that had reported when the session
-that ran it ended; its DRC deck, mutants, goals, faults and record and its own
-checks had not reported, so the revision has no verdict yet. In run e4, on a
-trial base, its own checks passed and its hand-off views were built and read
-back (`runs/e4_rounds_on_p10s.rst`).
+**The 1.0 GHz revision passes sign-off.** In the same run its rounds took
+the base's final database from -28.9 ps to +1.2 ps at SS at 1.0 ns with 300
+Vt swaps (SLVT 0.11%) and no instance added or moved, and round 2 passed the
+database through. Its sign-off gave `SIGNOFF PASS bigfork_ipf_1g0: 30 passed;
+not applicable: antenna, levels, faults, record`. Its own checks (round 1's
+equivalence, Vt share, outline, scan shift, frozen layout and the hand-off
+read-back) were still running when the session that ran them ended, so
+`make signoff` has not yet ended with both levels passing. In run e4, on a
+trial base, those own checks passed and the revision's hand-off views were
+built and read back (`runs/e4_rounds_on_p10s.rst`).
 
 Release 1.0 has not been made: `signoff run --release` has not run on either
 configuration.
@@ -70,9 +70,9 @@ on the extraction with 5% OCV, in both modes.
 | Outline | about 2:1, 52% starting utilization | die 146.394 x 287.280 um (42,056 um2), core 142.074 x 282.960 um, 52.2% | the base's | `make outline` |
 | Keep-out | 30 x 30 um at the northeast corner | placement blockage and obstructions on M1 to M7 to the die corner; no cell, pin, rail, strap or wire inside | the base's | floorplan check, hand-off read-back |
 | Signal layers | M1 to M7 | M2 to M7, 861 mm of wire | the base's wires | sign-off `routing` |
-| Routing, DRC, LVS | clean | router 0 violations, routing rules pass; DRC deck 0 (53,796 markers of stock classes not judged); LVS by tracing passes | router 0 violations (the base's wires), routing rules pass; DRC deck and LVS not reported in p11 | sign-off |
+| Routing, DRC, LVS | clean | router 0 violations, routing rules pass; DRC deck 0 (53,796 markers of stock classes not judged); LVS by tracing passes | the base's wires; routing rules, DRC deck (0) and LVS pass | sign-off |
 | Slew and capacitance | Liberty limits | 0 pins over | 0 pins over | sign-off `electrical` |
-| Power | on the workload | 149.2 mW at TT, 124.8 mW of it in the macros (an estimate) | power check passes; its figure is written only at the run's end | sign-off `power` |
+| Power | on the workload | 149.2 mW at TT, 124.8 mW of it in the macros (an estimate) | 152.9 mW at TT, 127.4 mW of it in the macros (an estimate) | sign-off `power` |
 | Static IR drop | 2% per rail (14 mV) | 5.38 mV (0.77%) on VDD, 5.12 mV on VSS | 5.52 mV on VDD, 5.34 mV on VSS | sign-off `ir` |
 | SLVT share | at most 25% (the base keeps 10%) | 0% (LVT 29.5%, RVT 70.5%) | 0.11% | `make vt-share`; round reports |
 | Table hit latency | at most 7 cycles | 6 | 6 | bench, `hit_latency` |
@@ -89,15 +89,16 @@ design review (both reviews); the full-size RTL, frozen; the self-checking
 testbench (fifteen runs, all passing), coverage and mutants, which run in CI;
 the constraints of both modes; the flow from synthesis through scan, clock
 tree, global and detailed routing, the ECO round, fill, GDS and hand-off
-views on the frozen outline; the base's sign-off from one clean-checkout
+views on the frozen outline; the 1.0 GHz revision's sign-off (SIGNOFF PASS in
+run p11); the base's sign-off from one clean-checkout
 `make signoff` (run p11), SIGNOFF PASS with every own check passing; and
 the 1.0 GHz revision's ECO rounds, which meet 1.0 GHz at SS by Vt swaps
 alone (0.11% SLVT, nothing added or moved).
 
 Open:
 
-- The 1.0 GHz revision's sign-off of run p11 had not ended when the session
-  that ran it ended, so the revision has no verdict. Its margin is thin
+- The 1.0 GHz revision's own checks in run p11 had not ended when the
+  session that ran them ended. Its margin is thin
   (+2.7 ps at SS), because round 1's passes stop once the extracted WNS is
   positive.
 - Release 1.0: `signoff run --release` has not run on either configuration.
