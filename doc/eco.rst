@@ -414,6 +414,8 @@ of 36), clocks (10 of 10, so the base's tree meets 5% of 1.0 ns at every
 port register), equivalence, ``[frozen]``, IR drop (5.52 mV on VDD), DRC,
 LVS, mutants and the goal ``eco_touched_pct`` (0), and ended with
 ``SIGNOFF PASS bigfork_ipf_1g0: 30 passed; not applicable: antenna, levels,
-faults, record``. Its 17 figures are in ``runs/signoff.csv``. The own checks
-of ``make signoff-1g0`` were still running when the session that ran them
-ended.
+faults, record``. Its 17 figures are in ``runs/signoff.csv``. Of the own
+checks of ``make signoff-1g0``, round 1's equivalence, the Vt share, the
+outline, the scan shift and the frozen layout passed, with their fault cases;
+the read-back of the hand-off views was still running when the session that
+ran it ended.

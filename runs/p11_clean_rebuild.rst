@@ -210,16 +210,26 @@ Sign-off of the revision ran beside the base's, with ``-j 4 --record``::
    figures: ... power_mw=152.88 period_ns=1 setup_slack_ns=0.002709 hold_slack_ns=0.002326 ... eco_touched_pct=0
    SIGNOFF PASS bigfork_ipf_1g0: 30 passed; not applicable: antenna, levels, faults, record
 
-The revision's own checks (round 1's equivalence, Vt share, outline, scan
-shift, frozen layout and the read-back of its hand-off views, which are built
-first) were still running when the session ended, and are not recorded for
-p11. Run e4 passed them on a trial base.
+The revision's own checks that had reported when the session ended all
+passed::
+
+   PASS  equiv        6 of 6 items passed, 85 s      (round 1's database, --only equiv)
+   vt-share: PASS SLVT 0.11% of 67860 cells (specification's limit 25%, base budget 25%), LVT 29.78% (20208), RVT 70.11% (47574), SLVT 78, 6_final.odb
+   vt-share-fault: the check failed as it should
+   outline: PASS die 146.394 x 287.280 um (42056.1 um2) ...
+   frozen-layout: PASS as in the base: 9222 registers, 20 macros and 93015 special shapes of the supply nets; 6_final.odb against 6_final.odb
+   frozen-layout-fault: the check failed as it should
+   scan-shift: PASS 8 listed chains of 1141 to 1142 flops name each of the 9135 scan flops once ... (306 s, 6_final.v)
+
+The read-back of the revision's hand-off views had not reported: its views
+were being written when the session ended. Run e4 passed it on a trial base.
 
 What failed or went unchecked
 -----------------------------
 
 * The run was not one uninterrupted command: it was stopped during global
   route and started again in the same clone (see above).
-* The revision's own checks did not report in p11.
+* The revision's hand-off read-back did not report in p11, so ``make
+  signoff`` did not end, and its exit code for the revision is not known.
 * ``signoff run --release`` has not run on either level.
 * Hold at FF is +2.3 ps in both levels, set by the ECO round's 2 ps floor.

@@ -39,12 +39,13 @@ read-back, and each one's fault case failed as it should.
 the base's final database from -28.9 ps to +1.2 ps at SS at 1.0 ns with 300
 Vt swaps (SLVT 0.11%) and no instance added or moved, and round 2 passed the
 database through. Its sign-off gave `SIGNOFF PASS bigfork_ipf_1g0: 30 passed;
-not applicable: antenna, levels, faults, record`. Its own checks (round 1's
-equivalence, Vt share, outline, scan shift, frozen layout and the hand-off
-read-back) were still running when the session that ran them ended, so
-`make signoff` has not yet ended with both levels passing. In run e4, on a
-trial base, those own checks passed and the revision's hand-off views were
-built and read back (`runs/e4_rounds_on_p10s.rst`).
+not applicable: antenna, levels, faults, record`. Its own checks passed
+(round 1's equivalence, Vt share at 0.11% SLVT, outline, scan shift, frozen
+layout, with their fault cases) except the hand-off read-back, whose views
+were still being written when the session that ran them ended, so `make
+signoff` has not yet ended with both levels passing. In run e4, on a trial
+base, the revision's hand-off views were built and read back
+(`runs/e4_rounds_on_p10s.rst`).
 
 Release 1.0 has not been made: `signoff run --release` has not run on either
 configuration.
@@ -97,8 +98,8 @@ alone (0.11% SLVT, nothing added or moved).
 
 Open:
 
-- The 1.0 GHz revision's own checks in run p11 had not ended when the
-  session that ran them ended. Its margin is thin
+- The 1.0 GHz revision's hand-off read-back in run p11 had not ended when
+  the session that ran it ended. Its margin is thin
   (+2.7 ps at SS), because round 1's passes stop once the extracted WNS is
   positive.
 - Release 1.0: `signoff run --release` has not run on either configuration.
