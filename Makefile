@@ -42,11 +42,12 @@ ci-parts: function flow-check check-floorplan check-floorplan-fault early
 # Every stage from synthesis to GDS reruns where its inputs changed, so from a clean checkout this rebuilds
 # everything, the 1.0 GHz revision's ECO rounds included. The command judges both modes at every corner; the
 # project's own checks follow, and both run to the end so that every miss is seen. SIGNOFF_RECORD=1 writes
-# the run's figures to runs/signoff.csv.
+# the run's figures to runs/signoff.csv, and SIGNOFF_RELEASE=1 judges both levels by the release bars.
 SIGNOFF_RECORD ?= 0
+SIGNOFF_RELEASE ?= 0
 # Once the base is finished, its sign-off runs beside the revision's rounds, so the command takes few jobs.
 SIGNOFF_JOBS ?= 4
-SIGNOFF_FLAGS = $(if $(filter 1,$(SIGNOFF_RECORD)),--record)
+SIGNOFF_FLAGS = $(if $(filter 1,$(SIGNOFF_RECORD)),--record) $(if $(filter 1,$(SIGNOFF_RELEASE)),--release)
 
 .PHONY: signoff signoff-base
 signoff-base: backend handoff routed-picture
