@@ -75,7 +75,7 @@ set ::env(HANDOFF_PERIOD_PS) $period
 proc run_session {label command prefix} {
     global work
     set log $work/$label.log
-    catch {exec {*}$command > $log 2>&1}
+    catch {exec {*}$command >& $log}
     set channel [open $log]
     set lines [split [read $channel] \n]
     close $channel
