@@ -419,3 +419,13 @@ checks of ``make signoff-1g0``, round 1's equivalence, the Vt share, the
 outline, the scan shift and the frozen layout passed, with their fault cases;
 the read-back of the hand-off views was still running when the session that
 ran it ended.
+
+The release run p11r (``runs/p11r_release.rst``, commit f549570) reran
+``make signoff`` on p11's databases with ``--release``. No stage's inputs
+had changed, so the rounds were not run again. Both levels gave SIGNOFF
+PASS with 31 checks, ``record`` among them (19 of 19 of the revision's
+figures within 2% of ``runs/signoff.csv``), and every own check of
+``make signoff-1g0`` passed, the hand-off read-back included::
+
+   SIGNOFF PASS bigfork_ipf_1g0: 31 passed; not applicable: antenna, levels, faults
+   make signoff: bigfork_ipf_1g0, signoff exit 0, own checks exit 0

@@ -384,12 +384,44 @@ back by its ``make signoff``:
   can be timed together, with a top whose own path takes about 120 ps of the
   neighbour's budget.
 
-The revision's own views were first built from a database that its rounds
-wrote in run e4, on trial base p10s (``runs/e4_rounds_on_p10s.rst``), and
-read back there with ``make handoff-check-1g0``. The check passed. The
-functional SDC read alone gave the rounds' figures (setup +3.9 ps, hold
-+7.1 ps at SS at 1.0 ns), and the slow model's clock insertion ran from 327.8
-to 501.7 ps.
+The revision's views of run p11's databases were written and read back by
+the release run p11r (``runs/p11r_release.rst``, commit f549570), with
+``make handoff-check-1g0``. The check passed with the same pins, arcs and
+keep-out as the base's. At 1000 ps the top's paths keep the base's hold
+slacks and arrivals, and setup loses the 41.7 ps of period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path in the top at SS, 1000 ps
+     - Setup slack
+     - Hold slack
+   * - flop to ``fb_valid[0]``
+     - 433.3 ps
+     - 257.6 ps
+   * - flop to ``l2_req_ready``
+     - 567.2 ps
+     - 256.0 ps
+   * - ``fb_ready`` to flop
+     - 557.2 ps
+     - 361.9 ps
+   * - ``l2_req_valid`` to flop
+     - 654.8 ps
+     - 256.0 ps
+
+* The slow model's clock insertion runs from 327.3 to 503.0 ps.
+* The revision's functional SDC, read alone on its netlist and SS SPEF,
+  gives setup +1.2 ps and hold +8.2 ps at SS, the rounds' own figures.
+  Sign-off reads +2.7 ps setup at SS on the same database.
+* The shift SDC, read alone at FF, gives hold +5.4 ps, as for the base.
+
+The same check first passed on views that the rounds wrote in run e4, on
+trial base p10s (``runs/e4_rounds_on_p10s.rst``).
+
+Until commit 3e3385b the check lost each session's standard error (Tcl's
+``exec`` took ``2>&1`` for a file name), so an error printed only there
+would not have failed it. After the fix both levels' views of run p11 were
+read back again and passed, and the fault cases failed as they should.
 
 Estimates
 =========

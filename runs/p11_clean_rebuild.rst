@@ -222,7 +222,9 @@ passed::
    scan-shift: PASS 8 listed chains of 1141 to 1142 flops name each of the 9135 scan flops once ... (306 s, 6_final.v)
 
 The read-back of the revision's hand-off views had not reported: its views
-were being written when the session ended. Run e4 passed it on a trial base.
+were being written when the session ended. Run e4 passed it on a trial base,
+and run p11r, the release sign-off of these databases, passed it on p11's
+(``p11r_release.rst``).
 
 What failed or went unchecked
 -----------------------------
@@ -231,5 +233,6 @@ What failed or went unchecked
   route and started again in the same clone (see above).
 * The revision's hand-off read-back did not report in p11, so ``make
   signoff`` did not end, and its exit code for the revision is not known.
-* ``signoff run --release`` has not run on either level.
+* ``signoff run --release`` did not run in p11. Run p11r ran it on both
+  levels of p11's databases.
 * Hold at FF is +2.3 ps in both levels, set by the ECO round's 2 ps floor.

@@ -209,6 +209,20 @@ stage reached.
      - 0
      - 0 (router), 0 (DRC deck)
      - ``p11_clean_rebuild.rst``
+   * - p11r
+     - p11's databases; commit f549570 (no stage input changed)
+     - whole ``make signoff`` with ``--release``: both levels SIGNOFF PASS,
+       every own check of both passing, the revision's hand-off views
+       written and read back
+     - 61,576 / 67,860
+     - 9,607
+     - +14.1 sign-off
+     - 0.0
+     - +2.7 sign-off of the revision
+     - +2.3 ps
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - ``p11r_release.rst``
    * - e1
      - base p7e's routed database; round 1 of commit 02f055c (one pass of
        Vt swaps)

@@ -21,37 +21,41 @@ without its leaf nets in red, and the signal pins as ticks on the die edges.
 The RTL is frozen at commit 46b39fb (the specification, section Floorplan,
 gives the frozen outline).
 
-**The 960 MHz base is signed off.** Run p11, a clean-checkout `make signoff
-NUM_CORES=8 SIGNOFF_RECORD=1` of commit 2d2ca9d with an empty build folder,
-gave `SIGNOFF PASS bigfork_ipf: 30 passed; not applicable: frozen, antenna,
-levels, record` (`runs/p11_clean_rebuild.rst`). The run was stopped once, with
-the session that started it, during global route, and was started again with
-the same command in the same clone. Its sign-off read `signoff/pending` of
-commit 9ed43c6, from which both port-skew rows had been removed, and which no
-stage reads. The global-route stage repairs the design rules again after its
-timing repair, so the routed database has no pin over the slew limit, and the
-ECO round only swaps five cells' threshold flavour for hold, with every route
-kept. Every own check passed in the same run (`signoff exit 0, own checks
-exit 0`): scan shift, four-state reset, Vt share, outline and the hand-off
-read-back, and each one's fault case failed as it should.
+**Release 1.0: both revisions are signed off.** Run p11r, `make signoff
+NUM_CORES=8 SIGNOFF_RELEASE=1` at commit f549570 on run p11's build folder,
+gave `SIGNOFF PASS bigfork_ipf: 31 passed; not applicable: frozen, antenna,
+levels` and `SIGNOFF PASS bigfork_ipf_1g0: 31 passed; not applicable:
+antenna, levels, faults`, both with `signoff run --release`, and every own
+check of both levels passed (`make signoff: bigfork_ipf, signoff exit 0, own
+checks exit 0`, and the same for `bigfork_ipf_1g0`;
+`runs/p11r_release.rst`). No stage's inputs had changed since p11, so p11r
+judged p11's databases and built only the revision's hand-off views. The
+hand-off read-back was then fixed to keep each session's standard error in
+its log (commit 3e3385b) and passed again on both levels' views. Release
+1.0 is tagged `v1.0`.
 
-**The 1.0 GHz revision passes sign-off.** In the same run its rounds took
-the base's final database from -28.9 ps to +1.2 ps at SS at 1.0 ns with 300
-Vt swaps (SLVT 0.11%) and no instance added or moved, and round 2 passed the
-database through. Its sign-off gave `SIGNOFF PASS bigfork_ipf_1g0: 30 passed;
-not applicable: antenna, levels, faults, record`. Its own checks passed
-(round 1's equivalence, Vt share at 0.11% SLVT, outline, scan shift, frozen
-layout, with their fault cases) except the hand-off read-back, whose views
-were still being written when the session that ran them ended, so `make
-signoff` has not yet ended with both levels passing. In run e4, on a trial
-base, the revision's hand-off views were built and read back
-(`runs/e4_rounds_on_p10s.rst`).
+**The 960 MHz base.** Run p11, a clean-checkout `make signoff NUM_CORES=8
+SIGNOFF_RECORD=1` of commit 2d2ca9d with an empty build folder, built
+everything from synthesis to GDS and gave `SIGNOFF PASS bigfork_ipf`
+(`runs/p11_clean_rebuild.rst`). The run was stopped once, with the session
+that started it, during global route, and was started again with the same
+command in the same clone. The global-route stage repairs the design rules
+again after its timing repair, so the routed database has no pin over the
+slew limit, and the ECO round only swaps five cells' threshold flavour for
+hold, with every route kept. Every own check passed: scan shift, four-state
+reset, Vt share, outline and the hand-off read-back, and each one's fault
+case failed as it should.
 
-Release 1.0 has not been made: `signoff run --release` has not run on either
-configuration.
+**The 1.0 GHz revision.** In the same run its rounds took the base's final
+database from -28.9 ps to +1.2 ps at SS at 1.0 ns with 300 Vt swaps (SLVT
+0.11%) and no instance added or moved, and round 2 passed the database
+through. Its sign-off passed in p11, and its own checks (round 1's
+equivalence, Vt share, outline, scan shift, frozen layout with their fault
+cases, and the hand-off read-back) all passed in p11r.
 
-Figures come from run p11 (commits 2d2ca9d and 9ed43c6) unless a row names
-another run, as recorded in `runs/runs.rst` at this README's commit.
+Figures come from run p11 (commits 2d2ca9d and 9ed43c6), which p11r (commit
+f549570) judged again with the same results, unless a row names another run,
+as recorded in `runs/runs.rst` at this README's commit.
 
 ## Targets and results
 
@@ -65,7 +69,7 @@ on the extraction with 5% OCV, in both modes.
 | Hold at SS, TT and FF | 8 ps uncertainty | +8.2 ps at SS, +10.2 ps at TT, +2.3 ps at FF | the same | sign-off `slack` |
 | ECO touch | at most 4% of instances added or moved | 5 Vt swaps, 0 added or moved | 300 Vt swaps, 0 added or moved | `reports/eco_round_N.txt` |
 | Clock skew at port registers | within 5% of the period of the registers' mean (52.1 ps; 50.0 ps) | 13.7 ps at worst; clock report -12 to +14 ps at SS, -8 to +10 ps at TT, -7 to +8 ps at FF | the base's tree | sign-off `clocks`; `scripts/clock_report.tcl` |
-| Scan shift | 100 MHz, eight chains | eight chains of 1,141 to 1,142 flops; the shift simulation passes on the final netlist, 9,135 flops | passes through the revision's netlist (run e4) | `make scan-shift` |
+| Scan shift | 100 MHz, eight chains | eight chains of 1,141 to 1,142 flops; the shift simulation passes on the final netlist, 9,135 flops | passes through the revision's netlist | `make scan-shift` |
 | Four-state reset | no control output unknown after reset | passes on the synthesized netlist (646 sampled edges) | the base's synthesized netlist | `make four-state` |
 | Port budgets | 40% west, 50% east | in the SDC; sdc, constrained and exceptions pass | the same shares of 1.0 ns; the same checks pass | sign-off |
 | Outline | about 2:1, 52% starting utilization | die 146.394 x 287.280 um (42,056 um2), core 142.074 x 282.960 um, 52.2% | the base's | `make outline` |
@@ -90,19 +94,19 @@ design review (both reviews); the full-size RTL, frozen; the self-checking
 testbench (fifteen runs, all passing), coverage and mutants, which run in CI;
 the constraints of both modes; the flow from synthesis through scan, clock
 tree, global and detailed routing, the ECO round, fill, GDS and hand-off
-views on the frozen outline; the 1.0 GHz revision's sign-off (SIGNOFF PASS in
-run p11); the base's sign-off from one clean-checkout
-`make signoff` (run p11), SIGNOFF PASS with every own check passing; and
-the 1.0 GHz revision's ECO rounds, which meet 1.0 GHz at SS by Vt swaps
-alone (0.11% SLVT, nothing added or moved).
+views on the frozen outline; the 1.0 GHz revision's ECO rounds, which meet
+1.0 GHz at SS by Vt swaps alone (0.11% SLVT, nothing added or moved); the
+sign-off of both revisions, SIGNOFF PASS with `--release` and every own
+check passing (runs p11 and p11r); and release 1.0.
 
 Open:
 
-- The 1.0 GHz revision's hand-off read-back in run p11 had not ended when
-  the session that ran it ended. Its margin is thin
-  (+2.7 ps at SS), because round 1's passes stop once the extracted WNS is
-  positive.
-- Release 1.0: `signoff run --release` has not run on either configuration.
+- The 1.0 GHz revision's setup margin is thin (+2.7 ps at SS), because
+  round 1's passes stop once the extracted WNS is positive.
+- No single uninterrupted `make signoff` from an empty folder has run: p11
+  was stopped and restarted once during global route, and p11r signed off
+  its databases. After p11r only the hand-off read-back was run again (on
+  the same views), for its fixed log.
 - The registers' clock arrivals spread over 154 ps at SS in p11 (145 ps in
   p7). The balance works on branches and leaves the leaves inside a gate's
   subtree as built. After the scan reorder the spread costs few hold buffers.
@@ -160,7 +164,7 @@ stage reruns when the content of its inputs changes.
 | `make handoff-check` | reads the views back as an integrator would (`doc/integration.rst`); `handoff-check-1g0` for the revision |
 | `make own-checks` | the project's own checks and their fault cases |
 | `make signoff-base` | rebuilds what changed up to GDS and the hand-off views, then runs `signoff run` in both modes at every corner and the project's own checks |
-| `make signoff` | `signoff-base`, then `signoff-1g0`, each run to its end; prints both levels' exit codes and fails if either fails; `SIGNOFF_RECORD=1` writes the figures to `runs/signoff.csv` |
+| `make signoff` | `signoff-base`, then `signoff-1g0`, each run to its end; prints both levels' exit codes and fails if either fails; `SIGNOFF_RECORD=1` writes the figures to `runs/signoff.csv`, `SIGNOFF_RELEASE=1` runs `signoff run --release` |
 | `make eco-1g0` | the 1.0 GHz revision's ECO rounds on the base's final database (`doc/eco.rst`) |
 | `make signoff-1g0` | `signoff` on the revision and the own checks that apply to it, the frozen layout against the base among them |
 | `make early` | `signoff run --early` on the placed database |
