@@ -24,6 +24,14 @@ function:
 early: place
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/3_4_placed.odb -j $(NUM_CORES)
 
+# The revisions' constraints at their own periods, on the base's placed database
+.PHONY: early-1g0 early-1g067
+early-1g0: place
+	signoff run $(CONFIG_1G0) --early $(FLOW_BUILD)/3_4_placed.odb -D base=$(FLOW_BUILD) -j 2
+
+early-1g067: place
+	signoff run $(CONFIG_1G067) --early $(FLOW_BUILD)/3_4_placed.odb -D base=$(FLOW_BUILD) -j 2
+
 # CONTINUOUS INTEGRATION
 # The function checks need only the sources, so they run beside the flow on CI_FUNCTION_CORES cores and the
 # flow takes the rest. Global placement, the longest step, keeps little more than one core busy. Each target's
@@ -36,13 +44,13 @@ ci:
 	@$(MAKE) --no-print-directory --jobs=$(CI_JOBS) --output-sync=target --keep-going ci-parts \
 	    NUM_CORES=$$(( $(NUM_CORES) - $(CI_FUNCTION_CORES) )) FUNCTION_CORES=$(CI_FUNCTION_CORES)
 
-ci-parts: function flow-check check-floorplan check-floorplan-fault early
+ci-parts: function flow-check check-floorplan check-floorplan-fault early early-1g0 early-1g067
 
 # SIGN-OFF
 # Every stage from synthesis to GDS reruns where its inputs changed, so from a clean checkout this rebuilds
-# everything, the 1.0 GHz revision's ECO rounds included. The command judges both modes at every corner; the
+# everything, both revisions' ECO rounds included. The command judges both modes at every corner; the
 # project's own checks follow, and both run to the end so that every miss is seen. SIGNOFF_RECORD=1 writes
-# the run's figures to runs/signoff.csv, and SIGNOFF_RELEASE=1 judges both levels by the release bars.
+# the run's figures to runs/signoff.csv, and SIGNOFF_RELEASE=1 judges every level by the release bars.
 SIGNOFF_RECORD ?= 0
 SIGNOFF_RELEASE ?= 0
 # Once the base is finished, its sign-off runs beside the revision's rounds, so the command takes few jobs.
@@ -57,14 +65,16 @@ signoff-base: backend handoff routed-picture
 	mkdir -p $(SIGNOFF_OUT); echo "signoff exit $$status, own checks exit $$own" | tee $(SIGNOFF_OUT)/bigfork_ipf.exit; \
 	test $$status -eq 0 -a $$own -eq 0
 
-# Both levels are made in one make run with -k, so that a miss in the base's sign-off does not stop the
-# revision, while a base that could not be built is not built again for it. Two jobs let the base's
-# sign-off and hand-off run beside the revision's rounds once the base's final database exists. A level
-# without an exit file did not reach its sign-off, and -k still makes the whole run fail.
+# The three levels are made in one make run with -k, so that a miss in the base's sign-off does not stop
+# the revisions, while a base that could not be built is not built again for them. Three jobs let the
+# base's sign-off and hand-off run beside both revisions' rounds once the base's final database exists. A
+# level without an exit file did not reach its sign-off, and -k still makes the whole run fail.
+LEVELS := bigfork_ipf bigfork_ipf_1g0 bigfork_ipf_1g067
+
 signoff:
-	@rm -f $(SIGNOFF_OUT)/bigfork_ipf.exit $(SIGNOFF_OUT)/bigfork_ipf_1g0.exit
-	@$(MAKE) -k -j2 signoff-base signoff-1g0; status=$$?; \
-	for level in bigfork_ipf bigfork_ipf_1g0; do \
+	@rm -f $(foreach level,$(LEVELS),$(SIGNOFF_OUT)/$(level).exit)
+	@$(MAKE) -k -j3 signoff-base signoff-1g0 signoff-1g067; status=$$?; \
+	for level in $(LEVELS); do \
 	    echo "make signoff: $$level, $$(cat $(SIGNOFF_OUT)/$$level.exit 2>/dev/null || echo 'no sign-off, not built')"; \
 	done; \
 	exit $$status

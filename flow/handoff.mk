@@ -65,3 +65,11 @@ handoff-check-fault: handoff
 	$(call HANDOFF_FAULT,arcs,no setup arc)
 	$(call HANDOFF_FAULT,source,sources a file)
 	$(call HANDOFF_FAULT,gds,shapes in the keep-out)
+
+# The 1.0667 GHz revision's views, with its 937.5 ps period
+.PHONY: handoff-1g067 handoff-check-1g067
+handoff-1g067: $(if $(filter 1,$(HANDOFF_AS_BUILT)),,eco-1g067)
+	$(call HANDOFF_VIEWS,$(ECO_BUILD_1G067),bigfork_ipf_1g067,$(ECO_PERIOD_1G067_PS))
+
+handoff-check-1g067: handoff-1g067
+	@$(HANDOFF_CHECK) $(ECO_BUILD_1G067)/handoff bigfork_ipf_1g067 $(ECO_BUILD_1G067)/checks/handoff
