@@ -429,3 +429,68 @@ figures within 2% of ``runs/signoff.csv``), and every own check of
 
    SIGNOFF PASS bigfork_ipf_1g0: 31 passed; not applicable: antenna, levels, faults
    make signoff: bigfork_ipf_1g0, signoff exit 0, own checks exit 0
+
+The 1.0667 GHz grade
+====================
+
+A third revision, ``bigfork_ipf_1g067``, runs ``core_clk`` at 1/3 of the
+3.2 GHz channel clock, 1.0667 GHz (937.5 ps). It is built from the same base
+database under the same rules as the 1.0 GHz revision, and that revision's
+scripts are not changed. ``make eco-1g067`` writes it to
+``$(FLOW_BUILD)_1g067``, ``make signoff-1g067`` signs it off with the same own
+checks, and ``make handoff-1g067`` writes its views. Its configuration,
+``signoff/bigfork_ipf_1g067.toml``, differs from the 1.0 GHz one only in the
+design file (``designs/bigfork_ipf_1g067.json``, target 0.9375 ns), the
+period passed to the SDC (``CORE_PERIOD_PS = 937.5``) and its build folder.
+
+``make measure-1g067`` (``eco/1g067/measure.tcl``) times the base at 937.5 ps
+on its extraction before any round and writes the failing endpoints by path
+class, with the delay shares of each class's worst path and what SLVT on all
+of its cells would gain (run g0, ``runs/g0_measure_937ps.rst``). Cells are
+60 to 88% of every worst path, and SLVT on them gains 161 to 272 ps against
+deficits of up to 91 ps, so the first attempt is Vt swaps alone.
+
+Round 1 (``eco/1g067/round_1.tcl``) swaps on the base's extraction, with no
+router or resizer started, so each swap is timed on the wires that it keeps.
+Each pass takes every cell of the worst path to each endpoint under the aim
+one flavour faster at once, LVT only in the first pass. A recovery step then
+tries the swapped cells with 30 ps to spare one flavour slower, and a hold
+step sets back the swapped cells of every path under 2 ps of hold, with the
+scan enable free, and holds them there. The round aims at +10 ps at SS, since
+sign-off's own extraction read 1.3 and 1.5 ps more slack than the flow's on
+the two earlier levels, and stops on the aim, on 22% SLVT, or when a pass
+gains less than 0.5 ps of WNS and 1% of TNS. ``eco/apply_swaps.tcl`` makes the
+swaps on a fresh copy of the base database, and ``eco/1g067/final.tcl``
+writes it as the revision with the base's extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, round
+     - WNS at SS
+     - TNS at SS
+     - WHS at FF
+     - Added, moved, resized
+     - Vt swaps
+     - SLVT
+     - Touched
+   * - p12, before the rounds
+     - -91.4 ps
+     - -29,213.0 ps
+     - +2.3 ps
+     - 0, 0, 0
+     - 0
+     - 0%
+     - 0%
+   * - g1, round 1 (two turns)
+     - +10.2 ps
+     - 0
+     - +2.1 ps
+     - 0, 0, 0
+     - 5,322
+     - 1.38%
+     - 0%
+
+The recovery was undone in both turns, because the worst slack ended below
+its figure before it, so the grade keeps every swap, more than its timing
+needs (``runs/g1_round_1_1g067.rst``). No second attempt was needed.

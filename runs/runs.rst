@@ -276,6 +276,43 @@ stage reached.
      - 0
      - 0 (router, as p10)
      - ``e4_rounds_on_p10s.rst``
+   * - p12
+     - frozen RTL; release 1.0 (commit 1df7933) from an empty folder, NUM_CORES=14
+     - whole ``make signoff``, uninterrupted (3 h 05 min): both levels SIGNOFF
+       PASS with every own check
+     - 61,576 / 67,860
+     - 9,607
+     - +12.8 routed and final (-2.2 global route, +31.5 tree)
+     - 0.0
+     - +2.7 sign-off of the revision (+1.2 after round 1)
+     - +2.3 ps
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - ``p12_clean_rebuild.rst``
+   * - g0
+     - frozen RTL; base p12 timed at 937.5 ps, measurement of commit 3421104
+     - path classes of the base's failing endpoints, no change
+     - 61,576 / 67,860
+     - 9,607
+     - not timed
+     - not timed
+     - -91.4 at 937.5 ps (TNS -29.2 ns, 1,457 endpoints)
+     - +2.3 ps
+     - 0
+     - as p12
+     - ``g0_measure_937ps.rst``
+   * - g1
+     - frozen RTL; base p12, round 1 of the 1.0667 GHz grade, commit 3421104
+     - round 1 (5,322 Vt swaps, SLVT 1.38%), GDS, sign-off
+     - 61,576 / 67,860
+     - 9,607
+     - not timed
+     - not timed
+     - +10.2 at 937.5 ps on the extraction (TNS 0)
+     - +2.1 ps
+     - 0
+     - the base's wires
+     - ``g1_round_1_1g067.rst``
 
 From p4 on, the placed report holds ``scan_en`` at 0, as the func mode of
 sign-off does. Earlier reports left it free, so p1 to p3 also contain

@@ -32,3 +32,20 @@ bigfork_ipf_1g0,setup_slack_ns,0.002709
 bigfork_ipf_1g0,synth_cells,61556
 bigfork_ipf_1g0,timed_endpoints,39684
 bigfork_ipf_1g0,wire_length_um,860595
+bigfork_ipf_1g067,bench_hit_latency_cycles,6
+bigfork_ipf_1g067,bench_lookups_per_cycle,2
+bigfork_ipf_1g067,bench_prefetches_per_cycle,1
+bigfork_ipf_1g067,cell_area_um2,9606.83
+bigfork_ipf_1g067,core_area_um2,40201.3
+bigfork_ipf_1g067,die_area_um2,42056.1
+bigfork_ipf_1g067,eco_touched_pct,0
+bigfork_ipf_1g067,excepted_endpoints,4
+bigfork_ipf_1g067,exceptions,6
+bigfork_ipf_1g067,hold_slack_ns,0.001947
+bigfork_ipf_1g067,max_delays_ns,21.875
+bigfork_ipf_1g067,period_ns,0.9375
+bigfork_ipf_1g067,power_mw,158.962
+bigfork_ipf_1g067,setup_slack_ns,0.011106
+bigfork_ipf_1g067,synth_cells,61556
+bigfork_ipf_1g067,timed_endpoints,39684
+bigfork_ipf_1g067,wire_length_um,860595

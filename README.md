@@ -7,7 +7,8 @@ adds the next one to eight sequential lines, filters the candidates against
 recent allocations and issues one prefetch a cycle to the L2. I-cache events
 train the table, and a usefulness tracker with four record macros sets the
 sequential depth. The block is one flat level, `bigfork_ipf`, in ASAP7, closed
-at 960 MHz, with a 1.0 GHz revision built from it by timing ECO.
+at 960 MHz, with a 1.0 GHz revision and a 1.0667 GHz speed grade built from
+it by timing ECO.
 
 ![Routed layout of run p11](doc/images/routed.png)
 
@@ -21,18 +22,24 @@ without its leaf nets in red, and the signal pins as ticks on the die edges.
 The RTL is frozen at commit 46b39fb (the specification, section Floorplan,
 gives the frozen outline).
 
-**Release 1.0: both revisions are signed off.** Run p11r, `make signoff
-NUM_CORES=8 SIGNOFF_RELEASE=1` at commit f549570 on run p11's build folder,
-gave `SIGNOFF PASS bigfork_ipf: 31 passed; not applicable: frozen, antenna,
-levels` and `SIGNOFF PASS bigfork_ipf_1g0: 31 passed; not applicable:
-antenna, levels, faults`, both with `signoff run --release`, and every own
-check of both levels passed (`make signoff: bigfork_ipf, signoff exit 0, own
-checks exit 0`, and the same for `bigfork_ipf_1g0`;
-`runs/p11r_release.rst`). No stage's inputs had changed since p11, so p11r
-judged p11's databases and built only the revision's hand-off views. The
-hand-off read-back was then fixed to keep each session's standard error in
-its log (commit 3e3385b) and passed again on both levels' views. Release
-1.0 is tagged `v1.0`.
+**Release 1.0 is commit 1df7933: both revisions are signed off.** Run p11r,
+`make signoff NUM_CORES=8 SIGNOFF_RELEASE=1` at commit f549570 on run p11's
+build folder, gave `SIGNOFF PASS` on both levels with `signoff run
+--release` and every own check (`runs/p11r_release.rst`). Run p12 then built
+commit 1df7933 from a clean checkout and an empty build folder, `make
+signoff NUM_CORES=14 SIGNOFF_JOBS=4`, uninterrupted in 3 h 05 min, and gave
+`SIGNOFF PASS bigfork_ipf` and `SIGNOFF PASS bigfork_ipf_1g0` with every own
+check and every figure equal to p11's (`runs/p12_clean_rebuild.rst`). Release
+runs pin `NUM_CORES=14`, which p12 used.
+
+**The 1.0667 GHz grade, `bigfork_ipf_1g067`.** The base at 937.5 ps misses
+by 91.4 ps (TNS -29.2 ns over 1,457 endpoints, run g0,
+`runs/g0_measure_937ps.rst`). Round 1 of Vt swaps, timed on the base's
+extraction, took it to +10.2 ps at SS with 5,322 swaps, SLVT 1.38% and no
+instance added or moved (run g1, `runs/g1_round_1_1g067.rst`). Its sign-off, `make signoff-1g067 SIGNOFF_RECORD=1` at commit 3421104,
+gave `SIGNOFF PASS bigfork_ipf_1g067: 30 passed` with every own check passing
+(`signoff exit 0, own checks exit 0`).
+Release 1.1, a `--release` run of all three levels, has not been made yet.
 
 **The 960 MHz base.** Run p11, a clean-checkout `make signoff NUM_CORES=8
 SIGNOFF_RECORD=1` of commit 2d2ca9d with an empty build folder, built
