@@ -53,13 +53,16 @@ ci-parts: function flow-check check-floorplan check-floorplan-fault early early-
 # the run's figures to runs/signoff.csv, and SIGNOFF_RELEASE=1 judges every level by the release bars.
 SIGNOFF_RECORD ?= 0
 SIGNOFF_RELEASE ?= 0
-# Once the base is finished, its sign-off runs beside the revision's rounds, so the command takes few jobs.
-SIGNOFF_JOBS ?= 4
+# The levels' sign-off runs take turns through a lock, while the rounds and own checks still run side by
+# side: three sign-offs at four jobs each ran the machine's 47 GB out of memory in run p13r, and the kernel
+# killed a routing-rules session of one of them. One sign-off at a time takes eight jobs.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_SERIAL = mkdir -p $(SIGNOFF_OUT) && flock $(SIGNOFF_OUT)/.serial
 SIGNOFF_FLAGS = $(if $(filter 1,$(SIGNOFF_RECORD)),--record) $(if $(filter 1,$(SIGNOFF_RELEASE)),--release)
 
 .PHONY: signoff signoff-base
 signoff-base: backend handoff routed-picture
-	signoff run $(CONFIG) -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT)/bigfork_ipf -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
+	$(SIGNOFF_SERIAL) signoff run $(CONFIG) -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT)/bigfork_ipf -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
 	status=$$?; \
 	$(MAKE) -k own-checks; own=$$?; \
 	mkdir -p $(SIGNOFF_OUT); echo "signoff exit $$status, own checks exit $$own" | tee $(SIGNOFF_OUT)/bigfork_ipf.exit; \

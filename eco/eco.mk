@@ -40,7 +40,7 @@ equiv-1g0-round-1: eco-1g0
 # read-back of its hand-off views apply to it. The four-state simulation reads the synthesized netlist,
 # which the rounds do not change.
 signoff-1g0: eco-1g0
-	signoff run $(CONFIG_1G0) -D flow=$(ECO_BUILD) -D base=$(ECO_BASE) --out $(SIGNOFF_OUT)/bigfork_ipf_1g0 \
+	$(SIGNOFF_SERIAL) signoff run $(CONFIG_1G0) -D flow=$(ECO_BUILD) -D base=$(ECO_BASE) --out $(SIGNOFF_OUT)/bigfork_ipf_1g0 \
 	    -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) -k equiv-1g0-round-1 vt-share vt-share-fault outline scan-shift frozen-layout frozen-layout-fault \
 	    handoff-check-1g0 SLVT_BUDGET_PCT=25 \
@@ -88,7 +88,7 @@ equiv-1g067-round-1: eco-1g067
 
 # The same own checks as the 1.0 GHz revision's, on this revision's databases and views.
 signoff-1g067: eco-1g067
-	signoff run $(CONFIG_1G067) -D flow=$(ECO_BUILD_1G067) -D base=$(ECO_BASE) --out $(SIGNOFF_OUT)/bigfork_ipf_1g067 \
+	$(SIGNOFF_SERIAL) signoff run $(CONFIG_1G067) -D flow=$(ECO_BUILD_1G067) -D base=$(ECO_BASE) --out $(SIGNOFF_OUT)/bigfork_ipf_1g067 \
 	    -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) -k equiv-1g067-round-1 vt-share vt-share-fault outline scan-shift frozen-layout frozen-layout-fault \
 	    handoff-check-1g067 SLVT_BUDGET_PCT=25 \
