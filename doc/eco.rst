@@ -24,14 +24,18 @@ read-back of the revision's hand-off views, each with its fault case where it
 has one. The four-state simulation reads the synthesized netlist, which the
 rounds do not change.
 
-``make signoff`` makes the base's sign-off (``signoff-base``) and
-``signoff-1g0`` in one make run with ``-k`` and two jobs, so that once the
-base's final database exists its hand-off and sign-off run beside the
-revision's rounds (each ``signoff run`` with ``SIGNOFF_JOBS``, default 4). A
-miss in the base's sign-off therefore does not stop the revision, and a base
-that failed to build is not built again for it. Each level writes the exit codes of its ``signoff`` run and
-its own checks to ``build/signoff/LEVEL.exit``, ``make signoff`` prints both
-levels' lines at the end, and it fails if either level fails.
+``make signoff`` makes the base's sign-off (``signoff-base``),
+``signoff-1g0`` and the 1.0667 GHz grade's ``signoff-1g067`` (see below) in
+one make run with ``-k`` and three jobs, so that once the base's final
+database exists its hand-off and sign-off run beside the two revisions'
+rounds. The three ``signoff run`` commands take turns through a lock, each
+with ``SIGNOFF_JOBS`` (default 8), since three side by side at four jobs ran
+the machine out of memory in run p13. A miss in the
+base's sign-off therefore does not stop the revisions, and a base that failed
+to build is not built again for them. Each level writes the exit codes of its
+``signoff`` run and its own checks to ``build/signoff/LEVEL.exit``, ``make
+signoff`` prints the three levels' lines at the end, and it fails if any level
+fails.
 
 .. list-table::
    :header-rows: 1

@@ -8,10 +8,11 @@ L2 request and response channels on the east edge, and the scan ports on the
 south edge. The block's behaviour at the ports is in the Bigfork-IPF interface
 specification.
 
-Two revisions are delivered. They share the outline, the pins, the power grid,
-the keep-out, the macros and the clock tree, so one floorplan of the core
-serves both. They differ in the cells that the 1.0 GHz revision's ECO rounds
-swap, resize or add, and so in their netlist, GDS and timing views.
+Three revisions are delivered. They share the outline, the pins, the power
+grid, the keep-out, the macros and the clock tree, so one floorplan of the
+core serves all three. They differ in the cells that the ECO rounds of the
+1.0 GHz revision and of the 1.0667 GHz grade swap, resize or add, and so in
+their netlist, GDS and timing views.
 
 .. list-table::
    :header-rows: 1
@@ -28,11 +29,15 @@ swap, resize or add, and so in their netlist, GDS and timing views.
      - 1.0 GHz, 1000 ps
      - ``build/flow_1g0/6_final.odb`` by ``make handoff-1g0``
      - ``build/flow_1g0/handoff/bigfork_ipf_1g0*``
+   * - 1.0667 GHz (speed grade)
+     - 1.0667 GHz, 937.5 ps
+     - ``build/flow_1g067/6_final.odb`` by ``make handoff-1g067``
+     - ``build/flow_1g067/handoff/bigfork_ipf_1g067*``
 
-In both, the LEF macro, the GDS top cell, the Liberty cell and the netlist
-module are named ``bigfork_ipf``, so either revision drops into the same
+In all three, the LEF macro, the GDS top cell, the Liberty cell and the
+netlist module are named ``bigfork_ipf``, so any revision drops into the same
 instance. The Liberty libraries are named after the revision and corner
-(``bigfork_ipf_slow``, ``bigfork_ipf_1g0_slow``).
+(``bigfork_ipf_slow``, ``bigfork_ipf_1g0_slow``, ``bigfork_ipf_1g067_slow``).
 
 Outline and pins
 ================
@@ -102,13 +107,15 @@ Power
   The block is the only level, so it uses the whole budget. A core grid that
   adds its own drop must share the 2% out between the levels, since the drops
   add. Sign-off of run p11 read 5.38 mV on VDD and 5.12 mV on VSS at 960 MHz
-  from these landing points (an estimate, see below).
+  from these landing points, and sign-off of run p13 read 5.75 mV on VDD and
+  5.69 mV on VSS for the 1.0667 GHz grade (estimates, see below).
 
 Clock
 =====
 
-* ``clk`` is the core clock, 3/10 of the 3.2 GHz channel clock (960 MHz, or
-  1.0 GHz in the top bin). It is generated outside the block, and the block
+* ``clk`` is the core clock, 3/10 of the 3.2 GHz channel clock (960 MHz), or
+  1.0 GHz in the top bin, or 1/3 of the channel clock (1.0667 GHz) in the
+  speed grade. It is generated outside the block, and the block
   has no divider. In scan shift the same pin carries the 100 MHz scan clock.
 * The clock must run during reset, since the reset is synchronized inside.
 * The block's tree starts at ``clk`` and reaches every register and the 24
@@ -143,10 +150,10 @@ The tree balances the port registers to their mean. The project's clock
 report on p11's final database puts every port register within 14 ps of the
 registers' mean at SS (-12 to +14 ps), within 10 ps at TT and within 8 ps at
 FF, against the limit of 5% of the period (52.1 ps at 960 MHz, 50.0 ps at
-1.0 GHz). The registers' arrivals spread over 155 ps at SS.
+1.0 GHz, 46.9 ps at 1.0667 GHz). The registers' arrivals spread over 155 ps at SS.
 
-The 1.0 GHz revision keeps the base's clock tree, since its ECO rounds touch no
-clock net, so these figures apply to it as well.
+The 1.0 GHz revision and the grade keep the base's clock tree, since their ECO
+rounds touch no clock net, so these figures apply to them as well.
 
 Port budgets
 ============
@@ -160,11 +167,12 @@ Port budgets
      - Driver and load assumed
    * - ``fb_``, ``ic_``
      - west
-     - 40% of the period (417 ps at 960 MHz, 400 ps at 1.0 GHz)
+     - 40% of the period (417 ps at 960 MHz, 400 ps at 1.0 GHz, 375 ps at
+       1.0667 GHz)
      - ``BUFx2_ASAP7_75t_R``, 5 fF
    * - ``l2_``
      - east
-     - 50% (521 ps, 500 ps)
+     - 50% (521 ps, 500 ps, 469 ps)
      - ``BUFx2_ASAP7_75t_R``, 10 fF
    * - ``scan_``
      - south
@@ -251,15 +259,16 @@ Scan
 Hand-off views
 ==============
 
-``make handoff`` writes the base's views and ``make handoff-1g0`` the
-revision's, each from its own final routed database (``flow/handoff.tcl``).
+``make handoff`` writes the base's views, ``make handoff-1g0`` the 1.0 GHz
+revision's and ``make handoff-1g067`` the grade's, each from its own final
+routed database (``flow/handoff.tcl``).
 The abstract and the netlist come from one OpenROAD session, and every other
 view except the copied GDS from a session of its own.
 
 .. list-table::
    :header-rows: 1
 
-   * - File (base; the revision adds ``_1g0`` to the name)
+   * - File (base; the revisions add ``_1g0`` or ``_1g067`` to the name)
      - Contents and how it is made
    * - ``bigfork_ipf.gds``
      - the final GDS, with the kit's cell layouts; the SRAM macros are empty
@@ -305,7 +314,8 @@ Points an integrator should know:
 Read-back
 =========
 
-``make handoff-check`` (``handoff-check-1g0`` for the revision) opens the views
+``make handoff-check`` (``handoff-check-1g0`` and ``handoff-check-1g067`` for
+the revisions) opens the views
 as an integrator would, with ``scripts/handoff_check.tcl``. Every session
 runs without the variables that the project's SDCs read, and any error or
 warning, a missing view, or a session that stops before its end fails the
@@ -414,6 +424,50 @@ slacks and arrivals, and setup loses the 41.7 ps of period:
   gives setup +1.2 ps and hold +8.2 ps at SS, the rounds' own figures.
   Sign-off reads +2.7 ps setup at SS on the same database.
 * The shift SDC, read alone at FF, gives hold +5.4 ps, as for the base.
+
+The grade's views of run p13 (commit 38d8630, ``runs/p13r_release.rst``)
+were written by ``make handoff-1g067`` and read back by ``make
+handoff-check-1g067`` in the same run, and the check passed with the same
+pins, arcs and keep-out as the base's. Its LEF obstructions also cover the
+SLVT implant layers (``SLVTN``, ``SLVTP``), since the grade has SLVT cells. At
+937.5 ps the top's paths into the block keep the base's hold slacks and lose
+104.2 ps of setup with the period. The paths out of the block are faster than
+in the base, since the round swapped cells on them, so their hold slack is
+smaller:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path in the top at SS, 937.5 ps
+     - Setup slack
+     - Hold slack
+     - Arrival at the block's pin
+   * - flop to ``fb_valid[0]``
+     - 370.8 ps
+     - 257.6 ps
+     - 533.2 to 535.6 ps
+   * - flop to ``l2_req_ready``
+     - 504.7 ps
+     - 256.0 ps
+     - 536.9 to 540.6 ps
+   * - ``fb_ready`` to flop
+     - 530.2 ps
+     - 324.2 ps
+     - 720.9 to 723.8 ps
+   * - ``l2_req_valid`` to flop
+     - 619.1 ps
+     - 228.4 ps
+     - 630.3 to 640.9 ps
+
+* The slow model's clock insertion runs from 327.3 to 503.0 ps, as in the
+  base, since the round touched no clock net.
+* The grade's functional SDC, read alone on its netlist and SS SPEF, gives
+  setup +10.2 ps and hold +4.3 ps at SS, the round's own figures. Sign-off
+  reads +11.1 ps setup at SS on the same database.
+* The flat read shows the functional outputs changing from 516.1 ps
+  (``l2_req_line[4]``) to 819.6 ps (``l2_req_tag[3]``) after the edge at
+  ``clk``, against 838.0 ps in the base.
+* The shift SDC, read alone at FF, gives hold +5.5 ps.
 
 The same check first passed on views that the rounds wrote in run e4, on
 trial base p10s (``runs/e4_rounds_on_p10s.rst``).

@@ -313,6 +313,34 @@ stage reached.
      - 0
      - the base's wires
      - ``g1_round_1_1g067.rst``
+   * - p13
+     - frozen RTL; commit 38d8630 from an empty folder on a new machine,
+       NUM_CORES=14
+     - whole ``make signoff`` of three levels, uninterrupted (3 h 18 min):
+       base and 1.0 GHz SIGNOFF PASS with ``--release``; the grade's
+       ``routing`` rules item killed by the out-of-memory killer, every
+       other item and own check passing
+     - 61,576 / 67,860
+     - 9,607
+     - +12.8 routed and final (-2.2 global route); +14.1 sign-off
+     - 0.0
+     - +2.7 sign-off of the revision; +11.1 sign-off of the grade at 937.5 ps
+     - +2.3 ps (+1.9 ps in the grade)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - ``p13r_release.rst``
+   * - p13r
+     - p13's databases; commit 96d1b15 (no stage input changed)
+     - ``make signoff`` with ``--release``, sign-offs one at a time: all three levels SIGNOFF PASS (31 passed each), every own check passing, 69 min
+     - 61,576 / 67,860
+     - 9,607
+     - +14.1 sign-off
+     - 0.0
+     - +2.7 sign-off of the revision; +11.1 sign-off of the grade at 937.5 ps
+     - +2.3 ps (+1.9 ps in the grade)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - ``p13r_release.rst``
 
 From p4 on, the placed report holds ``scan_en`` at 0, as the func mode of
 sign-off does. Earlier reports left it free, so p1 to p3 also contain

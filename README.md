@@ -22,77 +22,85 @@ without its leaf nets in red, and the signal pins as ticks on the die edges.
 The RTL is frozen at commit 46b39fb (the specification, section Floorplan,
 gives the frozen outline).
 
-**Release 1.0 is commit 1df7933: both revisions are signed off.** Run p11r,
-`make signoff NUM_CORES=8 SIGNOFF_RELEASE=1` at commit f549570 on run p11's
-build folder, gave `SIGNOFF PASS` on both levels with `signoff run
---release` and every own check (`runs/p11r_release.rst`). Run p12 then built
-commit 1df7933 from a clean checkout and an empty build folder, `make
-signoff NUM_CORES=14 SIGNOFF_JOBS=4`, uninterrupted in 3 h 05 min, and gave
-`SIGNOFF PASS bigfork_ipf` and `SIGNOFF PASS bigfork_ipf_1g0` with every own
-check and every figure equal to p11's (`runs/p12_clean_rebuild.rst`). Release
-runs pin `NUM_CORES=14`, which p12 used.
+**Release 1.1 is commit 96d1b15: all three levels are signed off.** Run
+p13, a clean clone of commit 38d8630 with an empty build folder and an empty
+HOME, on a machine with no earlier database, ran `make signoff NUM_CORES=14
+SIGNOFF_JOBS=4 SIGNOFF_RELEASE=1` uninterrupted in 3 h 18 min. It built the
+base from synthesis to GDS, both revisions' ECO rounds and every level's
+hand-off views, with every figure equal to runs p11, p12 and g1, and gave
+`SIGNOFF PASS` with `--release` and every own check on `bigfork_ipf` and
+`bigfork_ipf_1g0`. The grade's sign-off failed one item, the routing rules,
+whose session the kernel killed when the three sign-offs side by side ran out
+of memory; every other item and every own check of the grade passed. Commit
+96d1b15 makes the sign-offs take turns. Run p13r, `make signoff NUM_CORES=14
+SIGNOFF_JOBS=8 SIGNOFF_RELEASE=1` at 96d1b15 in the same clone, found every
+stage's inputs unchanged and gave `SIGNOFF PASS` with `--release` on all three levels (31 passed each) and every own check, in 69 minutes: `make signoff: LEVEL, signoff exit 0, own checks exit 0` for each (`runs/p13r_release.rst`). The
+commit that records the runs changes only the README, `doc/` and `runs/`.
+Release runs pin `NUM_CORES=14`.
+
+**Release 1.0 is commit 1df7933** (base and 1.0 GHz revision; run p11r, and
+run p12 from a clean checkout, `runs/p12_clean_rebuild.rst`). Release 1.1
+leaves both levels as released: their flow and round scripts did not change, and p13r gives
+the same figures as p11 and p12.
+
+**The 960 MHz base.** Placement, clock tree, global and detailed route, the
+ECO round (five Vt swaps for hold, every route kept), fill and GDS meet
+960 MHz at SS, with +14.1 ps of setup in sign-off. The global-route stage
+repairs the design rules again after its timing repair, so the routed
+database has no pin over the slew limit. Every own check passes: scan shift,
+four-state reset, Vt share, outline and the hand-off read-back, and each
+one's fault case fails as it should.
+
+**The 1.0 GHz revision.** Its rounds take the base's final database from
+-28.9 ps to +1.2 ps at SS at 1.0 ns with 300 Vt swaps (SLVT 0.11%) and no
+instance added or moved; sign-off reads +2.7 ps.
 
 **The 1.0667 GHz grade, `bigfork_ipf_1g067`.** The base at 937.5 ps misses
 by 91.4 ps (TNS -29.2 ns over 1,457 endpoints, run g0,
 `runs/g0_measure_937ps.rst`). Round 1 of Vt swaps, timed on the base's
-extraction, took it to +10.2 ps at SS with 5,322 swaps, SLVT 1.38% and no
-instance added or moved (run g1, `runs/g1_round_1_1g067.rst`). Its sign-off, `make signoff-1g067 SIGNOFF_RECORD=1` at commit 3421104,
-gave `SIGNOFF PASS bigfork_ipf_1g067: 30 passed` with every own check passing
-(`signoff exit 0, own checks exit 0`).
-Release 1.1, a `--release` run of all three levels, has not been made yet.
+extraction, takes it to +10.2 ps at SS with 5,322 swaps, SLVT 1.38% and no
+instance added or moved (run g1, `runs/g1_round_1_1g067.rst`); sign-off reads
++11.1 ps.
 
-**The 960 MHz base.** Run p11, a clean-checkout `make signoff NUM_CORES=8
-SIGNOFF_RECORD=1` of commit 2d2ca9d with an empty build folder, built
-everything from synthesis to GDS and gave `SIGNOFF PASS bigfork_ipf`
-(`runs/p11_clean_rebuild.rst`). The run was stopped once, with the session
-that started it, during global route, and was started again with the same
-command in the same clone. The global-route stage repairs the design rules
-again after its timing repair, so the routed database has no pin over the
-slew limit, and the ECO round only swaps five cells' threshold flavour for
-hold, with every route kept. Every own check passed: scan shift, four-state
-reset, Vt share, outline and the hand-off read-back, and each one's fault
-case failed as it should.
-
-**The 1.0 GHz revision.** In the same run its rounds took the base's final
-database from -28.9 ps to +1.2 ps at SS at 1.0 ns with 300 Vt swaps (SLVT
-0.11%) and no instance added or moved, and round 2 passed the database
-through. Its sign-off passed in p11, and its own checks (round 1's
-equivalence, Vt share, outline, scan shift, frozen layout with their fault
-cases, and the hand-off read-back) all passed in p11r.
-
-Figures come from run p11 (commits 2d2ca9d and 9ed43c6), which p11r (commit
-f549570) judged again with the same results, unless a row names another run,
-as recorded in `runs/runs.rst` at this README's commit.
+Figures come from runs p13 and p13r (commits 38d8630 and 96d1b15), which
+repeat those of runs p11 and p12 on the base and the 1.0 GHz revision and of
+run g1 on the grade,
+unless a row names another run, as recorded in `runs/runs.rst` at this
+README's commit.
 
 ## Targets and results
 
 Base is the 960 MHz revision, `bigfork_ipf`; revision is the 1.0 GHz one,
-`bigfork_ipf_1g0`, built from the base by ECO rounds. Timing is sign-off's,
-on the extraction with 5% OCV, in both modes.
+`bigfork_ipf_1g0`, and grade the 1.0667 GHz one, `bigfork_ipf_1g067`, both
+built from the base's final database by ECO rounds. Timing is sign-off's, on
+the extraction with 5% OCV, in both modes. Every figure is sign-off's in runs
+p13 and p13r (commits 38d8630 and 96d1b15) unless the cell names another
+run.
 
-| Target | Specification | Base, 960 MHz (p11) | Revision, 1.0 GHz (p11) | Where |
-|---|---|---|---|---|
-| Core clock, setup at SS | 960 MHz (1041.7 ps); 1.0 GHz (1000 ps) by ECO | WNS +14.1 ps (+12.8 ps in the flow's report, -2.2 ps at global route) | WNS +2.7 ps (-28.9 ps before the rounds) | sign-off `slack`; `doc/eco.rst` |
-| Hold at SS, TT and FF | 8 ps uncertainty | +8.2 ps at SS, +10.2 ps at TT, +2.3 ps at FF | the same | sign-off `slack` |
-| ECO touch | at most 4% of instances added or moved | 5 Vt swaps, 0 added or moved | 300 Vt swaps, 0 added or moved | `reports/eco_round_N.txt` |
-| Clock skew at port registers | within 5% of the period of the registers' mean (52.1 ps; 50.0 ps) | 13.7 ps at worst; clock report -12 to +14 ps at SS, -8 to +10 ps at TT, -7 to +8 ps at FF | the base's tree | sign-off `clocks`; `scripts/clock_report.tcl` |
-| Scan shift | 100 MHz, eight chains | eight chains of 1,141 to 1,142 flops; the shift simulation passes on the final netlist, 9,135 flops | passes through the revision's netlist | `make scan-shift` |
-| Four-state reset | no control output unknown after reset | passes on the synthesized netlist (646 sampled edges) | the base's synthesized netlist | `make four-state` |
-| Port budgets | 40% west, 50% east | in the SDC; sdc, constrained and exceptions pass | the same shares of 1.0 ns; the same checks pass | sign-off |
-| Outline | about 2:1, 52% starting utilization | die 146.394 x 287.280 um (42,056 um2), core 142.074 x 282.960 um, 52.2% | the base's | `make outline` |
-| Keep-out | 30 x 30 um at the northeast corner | placement blockage and obstructions on M1 to M7 to the die corner; no cell, pin, rail, strap or wire inside | the base's | floorplan check, hand-off read-back |
-| Signal layers | M1 to M7 | M2 to M7, 861 mm of wire | the base's wires | sign-off `routing` |
-| Routing, DRC, LVS | clean | router 0 violations, routing rules pass; DRC deck 0 (53,796 markers of stock classes not judged); LVS by tracing passes | the base's wires; routing rules, DRC deck (0) and LVS pass | sign-off |
-| Slew and capacitance | Liberty limits | 0 pins over | 0 pins over | sign-off `electrical` |
-| Power | on the workload | 149.2 mW at TT, 124.8 mW of it in the macros (an estimate) | 152.9 mW at TT, 127.4 mW of it in the macros (an estimate) | sign-off `power` |
-| Static IR drop | 2% per rail (14 mV) | 5.38 mV (0.77%) on VDD, 5.12 mV on VSS | 5.52 mV on VDD, 5.34 mV on VSS | sign-off `ir` |
-| SLVT share | at most 25% (the base keeps 10%) | 0% (LVT 29.5%, RVT 70.5%) | 0.11% | `make vt-share`; round reports |
-| Table hit latency | at most 7 cycles | 6 | 6 | bench, `hit_latency` |
-| Lookups per cycle | at least 1.99 | 2.00 | 2.00 | bench, `workload` |
-| Prefetches per cycle | at least 0.99 | 1.00 | 1.00 | bench, `workload` |
-| Size | about 61,600 cells at FILTER_ENTRIES 24 (first planned at 50,000) | 61,576 after synthesis (55,758 without buffers and ties), 67,860 placed and routed | 67,860 | run p11 |
-| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | the same RTL | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | the same RTL | sign-off `mutants` |
+| Target | Specification | Base, 960 MHz | Revision, 1.0 GHz | Grade, 1.0667 GHz | Where |
+|---|---|---|---|---|---|
+| Core clock, setup at SS | 960 MHz (1041.7 ps); 1.0 GHz (1000 ps) and 1.0667 GHz (937.5 ps) by ECO | WNS +14.1 ps (+12.8 ps in the flow's report, -2.2 ps at global route) | WNS +2.7 ps (-28.9 ps before the rounds) | WNS +11.1 ps (-91.4 ps before the rounds, run g0) | sign-off `slack`; `doc/eco.rst` |
+| Hold at SS, TT and FF | 8 ps uncertainty | +8.2 ps at SS, +10.2 ps at TT, +2.3 ps at FF | the same | +4.3 ps at SS, +6.2 ps at TT, +1.9 ps at FF | sign-off `slack` |
+| ECO touch | at most 4% of instances added or moved | 5 Vt swaps, 0 added or moved | 300 Vt swaps, 0 added or moved | 5,322 Vt swaps, 0 added or moved | `reports/eco_round_N.txt` |
+| Clock skew at port registers | within 5% of the period of the registers' mean (52.1, 50.0 and 46.9 ps) | 13.7 ps at worst; clock report -12 to +14 ps at SS, -8 to +10 ps at TT, -7 to +8 ps at FF (p11) | the base's tree | the base's tree | sign-off `clocks`; `scripts/clock_report.tcl` |
+| Scan shift | 100 MHz, eight chains | eight chains of 1,141 to 1,142 flops; the shift simulation passes on the final netlist, 9,135 flops | passes through the revision's netlist | passes through the grade's netlist | `make scan-shift` |
+| Four-state reset | no control output unknown after reset | passes on the synthesized netlist (646 sampled edges) | the base's synthesized netlist | the base's synthesized netlist | `make four-state` |
+| Port budgets | 40% west, 50% east | in the SDC; sdc, constrained and exceptions pass | the same shares of 1.0 ns; the same checks pass | the same shares of 937.5 ps; the same checks pass | sign-off |
+| Outline | about 2:1, 52% starting utilization | die 146.394 x 287.280 um (42,056 um2), core 142.074 x 282.960 um, 52.2% | the base's | the base's | `make outline` |
+| Keep-out | 30 x 30 um at the northeast corner | placement blockage and obstructions on M1 to M7 to the die corner; no cell, pin, rail, strap or wire inside | the base's | the base's | floorplan check, hand-off read-back |
+| Signal layers | M1 to M7 | M2 to M7, 861 mm of wire | the base's wires | the base's wires | sign-off `routing` |
+| Routing, DRC, LVS | clean | router 0 violations, routing rules pass; DRC deck 0 (53,796 markers of stock classes not judged); LVS by tracing passes | the base's wires; routing rules, DRC deck (0) and LVS pass | the base's wires; routing rules, DRC deck (0) and LVS pass | sign-off |
+| Slew and capacitance | Liberty limits | 0 pins over | 0 pins over | 0 pins over | sign-off `electrical` |
+| Power at TT | on the workload; not a target | 149.2 mW, 124.8 mW of it in the macros (an estimate) | 152.9 mW, 127.4 mW of it in the macros (an estimate) | 159.0 mW, 131.7 mW of it in the macros (an estimate) | sign-off `power` |
+| Leakage at TT | not a target; SLVT cells leak more | 2.627 mW | 2.628 mW | 2.645 mW | sign-off `power` |
+| Static IR drop | 2% per rail (14 mV) | 5.38 mV (0.77%) on VDD, 5.12 mV on VSS | 5.52 mV (0.79%) on VDD, 5.34 mV on VSS | 5.75 mV (0.82%) on VDD, 5.69 mV on VSS | sign-off `ir` |
+| SLVT share | at most 25% (the base keeps 10%) | 0% (LVT 29.5%, RVT 70.5%) | 0.11% | 1.38% (LVT 34.85%, RVT 63.78%) | `make vt-share`; round reports |
+| Table hit latency | at most 7 cycles | 6 | 6 | 6 | bench, `hit_latency` |
+| Lookups per cycle | at least 1.99 | 2.00 | 2.00 | 2.00 | bench, `workload` |
+| Prefetches per cycle | at least 0.99 | 1.00 | 1.00 | 1.00 | bench, `workload` |
+| Size | about 61,600 cells at FILTER_ENTRIES 24 (first planned at 50,000) | 61,576 after synthesis (55,758 without buffers and ties), 67,860 placed and routed | 67,860 | 67,860 | the flow's synthesis report (run p11; sign-off's `record` counts 61,556 synthesized cells) |
+| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | the same RTL | the same RTL | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | the same RTL | the same RTL | sign-off `mutants` |
 
 ## What is closed and what is open
 
@@ -103,33 +111,45 @@ the constraints of both modes; the flow from synthesis through scan, clock
 tree, global and detailed routing, the ECO round, fill, GDS and hand-off
 views on the frozen outline; the 1.0 GHz revision's ECO rounds, which meet
 1.0 GHz at SS by Vt swaps alone (0.11% SLVT, nothing added or moved); the
-sign-off of both revisions, SIGNOFF PASS with `--release` and every own
-check passing (runs p11 and p11r); and release 1.0.
+1.0667 GHz grade's round, which meets 937.5 ps at SS by Vt swaps alone (1.38%
+SLVT, nothing added or moved); one uninterrupted `make signoff` of all three
+levels from a clean checkout and an empty build folder (run p13), with the
+grade's sign-off passed in p13r on its databases; and releases 1.0 and 1.1.
 
 Open:
 
 - The 1.0 GHz revision's setup margin is thin (+2.7 ps at SS), because
-  round 1's passes stop once the extracted WNS is positive.
-- No single uninterrupted `make signoff` from an empty folder has run: p11
-  was stopped and restarted once during global route, and p11r signed off
-  its databases. After p11r only the hand-off read-back was run again (on
-  the same views), for its fixed log.
+  round 1's passes stop once the extracted WNS is positive. The grade's round
+  aims at +10 ps instead.
+- The grade's recovery step was undone in both turns of its round, since the
+  worst slack ended 0.1 ps or more below its figure before it. The grade
+  keeps all 5,322 swaps, most of them from the first pass, which swaps every
+  cell of each worst path, so it carries more LVT and SLVT cells, and more
+  leakage, than its timing needs.
+- Hold at FF is about 2 ps in all three levels (+2.3 ps in the base and the
+  1.0 GHz revision, +2.1 ps in the grade's round, +1.9 ps in the grade's
+  sign-off), which the ECO rounds' hold floor of 2 ps sets. It is met, but
+  with little room.
 - The registers' clock arrivals spread over 154 ps at SS in p11 (145 ps in
   p7). The balance works on branches and leaves the leaves inside a gate's
   subtree as built. After the scan reorder the spread costs few hold buffers.
-- Hold at FF is +2.3 ps in both revisions, which the ECO round's hold floor of
-  2 ps sets. It is met, but with little room.
 - Two mutants survive and no test can kill them. An inverted record write
   clock only moves a write half a cycle earlier, which only a same-row read at
   that edge could see, and that read finds nothing by rule. The filter's
   wrap-lane select, stuck at 1, selects the same line at 24 entries. The bar
   is met.
 - The DRC deck ran on 87 of the die's 435 windows, as the command chooses.
-- A whole `make signoff` takes about eight hours on eight threads
-  on this machine, four of them in detailed routing.
+- A whole `make signoff` of the three levels took 3 h 18 min on 14 threads
+  on this machine with the sign-offs side by side (run p13), 71 minutes of it
+  in detailed routing. Run p13r, the three sign-offs taking turns at eight
+  jobs with every own check and no stage to rebuild, took 69 minutes. A whole
+  run from an empty folder with the sign-offs taking turns has not been made,
+  so its time is not measured.
 - No footprint can change after routing within a session: the detailed
   router walks the whole die on every pass, even with a routing window
   (run p10). Design rules are therefore mended before routing.
+- Sizing with a reroute and useful skew at the leaves were not tried for the
+  grade, since Vt swaps alone met it.
 
 ## Layout of the repository
 
@@ -139,9 +159,11 @@ Open:
 | `tb/` | self-checking top-level testbench, reference model, and our own simulation models of the two SRAM macros (`tb/models/`) |
 | `constraints/` | SDC for the functional (`func`, `core_clk`) and scan shift (`shift`, `scan_clk`) modes |
 | `flow/` | ORFS synthesis settings and the project's Tcl stages: floorplan, macros, pins, taps, power grid, scan swap, placement, scan stitch, clock tree, global and detailed route, ECO, finish, GDS and hand-off views |
-| `scripts/` | the project's own checks that sign-off does not make: floorplan targets, clock report, scan shift simulation, four-state reset simulation, Vt share, outline, frozen layout of the 1.0 GHz revision |
+| `eco/` | the revisions' ECO rounds: the 1.0 GHz revision's in `eco/`, the 1.0667 GHz grade's measurement and round in `eco/1g067/`, and their make targets (`eco/eco.mk`) |
+| `designs/` | the revisions' design files for `signoff` (the base's is `design.json`) |
+| `scripts/` | the project's own checks that sign-off does not make: floorplan targets, clock report, scan shift simulation, four-state reset simulation, Vt share, outline, frozen layout of the revisions |
 | `signoff/` | sign-off configuration, the specification's locked limits, the supply sources written by the grid stage, and the pending list |
-| `doc/` | specification (`plan.rst`), interface specification, integration notes, design review |
+| `doc/` | specification (`plan.rst`), interface specification, integration notes, design review, the revisions' ECO (`eco.rst`) |
 | `runs/` | table of flow runs, a record of each run that decided something, and the sign-off record (`signoff.csv`) |
 | `tests/cases/` | fault cases that the project's own checks must catch, each a script that breaks a built file |
 
@@ -160,7 +182,7 @@ stage reruns when the content of its inputs changes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants in `signoff`, run beside the flow through placement with its checks, the floorplan target check and its fault cases, and the early sign-off of the placed design |
+| `make ci` | the test command: lock, design, bench, coverage and mutants in `signoff`, run beside the flow through placement with its checks, the floorplan target check and its fault cases, and the early sign-off of the placed design on all three levels' configurations |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make function` | bench, coverage and mutants through `signoff` |
 | `make flow` | synthesis to a placed, scan-stitched database, with timing reports at 1041.7 and 1000 ps and the layout picture |
@@ -168,10 +190,14 @@ stage reruns when the content of its inputs changes.
 | `make finish` | everything to `build/flow/6_final.odb` and `6_final.gds` |
 | `make handoff` | the hand-off views in `build/flow/handoff/`: LEF with the keep-out free, Liberty and SPEF per corner, netlist, a resolved SDC per mode, GDS |
 | `make handoff-1g0` | the same views of the 1.0 GHz revision in `build/flow_1g0/handoff/` |
-| `make handoff-check` | reads the views back as an integrator would (`doc/integration.rst`); `handoff-check-1g0` for the revision |
+| `make handoff-check` | reads the views back as an integrator would (`doc/integration.rst`); `handoff-check-1g0` and `handoff-check-1g067` for the revisions |
 | `make own-checks` | the project's own checks and their fault cases |
 | `make signoff-base` | rebuilds what changed up to GDS and the hand-off views, then runs `signoff run` in both modes at every corner and the project's own checks |
-| `make signoff` | `signoff-base`, then `signoff-1g0`, each run to its end; prints both levels' exit codes and fails if either fails; `SIGNOFF_RECORD=1` writes the figures to `runs/signoff.csv`, `SIGNOFF_RELEASE=1` runs `signoff run --release` |
+| `make signoff` | `signoff-base`, `signoff-1g0` and `signoff-1g067`, each run to its end; prints the three levels' exit lines and fails if any fails; `SIGNOFF_RECORD=1` writes the figures to `runs/signoff.csv`, `SIGNOFF_RELEASE=1` runs `signoff run --release` |
 | `make eco-1g0` | the 1.0 GHz revision's ECO rounds on the base's final database (`doc/eco.rst`) |
 | `make signoff-1g0` | `signoff` on the revision and the own checks that apply to it, the frozen layout against the base among them |
-| `make early` | `signoff run --early` on the placed database |
+| `make measure-1g067` | times the base's final database at 937.5 ps and writes the failing endpoints by path class (`eco/1g067/measure.tcl`) |
+| `make eco-1g067` | the 1.0667 GHz grade's round on the base's final database, in `build/flow_1g067/` |
+| `make signoff-1g067` | `signoff` on the grade and its own checks, as for the 1.0 GHz revision |
+| `make handoff-1g067` | the grade's hand-off views in `build/flow_1g067/handoff/` |
+| `make early` | `signoff run --early` on the placed database; `early-1g0` and `early-1g067` with the revisions' configurations |
