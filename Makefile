@@ -54,7 +54,7 @@ ci-parts: function flow-check check-floorplan check-floorplan-fault early early-
 SIGNOFF_RECORD ?= 0
 SIGNOFF_RELEASE ?= 0
 # The levels' sign-off runs take turns through a lock, while the rounds and own checks still run side by
-# side: three sign-offs at four jobs each ran the machine's 47 GB out of memory in run p13r, and the kernel
+# side: three sign-offs at four jobs each ran the machine's 47 GB out of memory in run p13, and the kernel
 # killed a routing-rules session of one of them. One sign-off at a time takes eight jobs.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_SERIAL = mkdir -p $(SIGNOFF_OUT) && flock $(SIGNOFF_OUT)/.serial

@@ -35,7 +35,7 @@ of memory; every other item and every own check of the grade passed. Commit
 96d1b15 makes the sign-offs take turns. Run p13r, `make signoff NUM_CORES=14
 SIGNOFF_JOBS=8 SIGNOFF_RELEASE=1` at 96d1b15 in the same clone, found every
 stage's inputs unchanged and gave `SIGNOFF PASS` with `--release` on all three levels (31 passed each) and every own check, in 69 minutes: `make signoff: LEVEL, signoff exit 0, own checks exit 0` for each (`runs/p13r_release.rst`). The
-commit that records the runs changes only the README, `doc/` and `runs/`.
+commit that records the runs, and those after it, change only the README, `doc/`, `runs/` and a Makefile comment that named run p13 wrongly.
 Release runs pin `NUM_CORES=14`.
 
 **Release 1.0 is commit 1df7933** (base and 1.0 GHz revision; run p11r, and
