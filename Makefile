@@ -6,6 +6,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include eco/eco.mk
+include eco/page.mk
 
 # FUNCTION
 # The bench, coverage and mutants need only the sources.

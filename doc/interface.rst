@@ -244,6 +244,15 @@ admission for lack of room or by SEQ_LIMIT, is proposed again while its run
 lasts and the lookups have not reached it. See the sequential unit in the block
 specification for the exact rule and its timing.
 
+In the page revision (``bigfork_ipf_page``) every sequential request lies in
+the 4 KiB page (line bits [41:6]) of the last block of its cycle, and no
+request follows the top line. When the blocks of one cycle all continue a run
+whose proposals stopped at the end of the previous page, and the last of them
+lies in the new page, the requests start at that page's first line, up to four
+lines in that cycle. The block specification (section Sequential unit, Page
+limit) gives the exact rule. The base and the timing revisions request the
+lines past a page end and, within D lines of the top line, from line 0 on.
+
 Each 1,024 events counted by the tracker end an epoch. With U the number of
 first hits and La the number of demand misses that found a valid record of a
 sequential request in that epoch: La >= 32 raises D by one (at most 8); else

@@ -239,6 +239,62 @@ from R again. A refused line is thus given up only when its run ends or the
 lookups reach it. The refusal is registered at the end of L4 and its lowest
 line is picked in the following cycle, so L4 carries none of this logic.
 
+Page limit (page revision)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The page revision (level ``bigfork_ipf_page``) keeps every proposal inside the
+4 KiB page of the cycle's last lookup. Lines are physical at the L2, and the
+line after the last line of a page belongs to another physical page, which the
+fetch stream has no reason to use. The base and the two timing revisions keep
+the rule above unchanged.
+
+With L the last lookup's line of a cycle and P the last line of L's page (L
+with bits [5:0] set), the unit proposes the lines from B to the smallest of
+L + D, B + 3 and P, in ascending order, and sets F to the last line proposed.
+It proposes nothing, and F keeps its value after the lookups, when B is above
+that bound. These sums are plain integers, not taken modulo 2^42, so nothing
+follows the top line, and the line below the top still proposes the top line.
+
+B is normally F + 1, with F as the lookups left it. A run that enters a page
+would then never request the page's first lines, because the lookups reach
+them before any proposal does. So B is F0 + 1 instead, with F0 the frontier
+before the cycle's lookups, when both
+
+* F0 + 1 is the first line of L's page (bits [5:0] zero, bits [41:6] equal to
+  L's), and
+* every lookup of the cycle continued the run.
+
+In that case L is F0 + 1 or F0 + 2, and the proposals include lines at or
+below L. For D = 8 and two blocks a cycle across line 0x1040, the lookups
+0x1040 and 0x1041 find F0 = 0x103F and propose 0x1040 to 0x1043.
+
+The rule for a refused line R changes in one point. Where the base sets F to
+R - 1, the page revision sets F to the larger of R - 1 and L, with L the last
+line of the blocks accepted at the same edge (R - 1 when there are none), under
+the same conditions. A refused line at or below the lookups is given up, since
+the lookups have reached it, and the run goes on. Without this, a line refused
+at a page end while the lookups stand on the page's last lines moves F + 1
+behind them, the next lookups start a new run, and the entered-page rule never
+applies. At the reset settings (D = 4, SEQ_LIMIT = 4) that happened at every
+page crossing of a straight run at two blocks a cycle, which lost the next
+page's first two lines and one request slot in every 32 edges.
+
+The sequential distance that travels with each proposal to its issue record is
+the line less L less one, in three bits, so the lines L - 1 and L of that case
+carry 6 and 7. Everything else in the unit is unchanged: run continuation (F + 1
+is still taken modulo 2^42 there, so a run whose F is the top line ends at its
+next lookup), SEQ_LIMIT, the depth, and the tracking of F while sequential
+prefetch is disabled. Table targets are not limited, since they were learned
+from the fetch stream itself.
+
+The page limit has a cost at one block a cycle. A page's first lines can only
+be proposed once the lookups reach them, so they are admitted four edges later
+and the queue has drained in between. At D = 4 and SEQ_LIMIT = 4 a straight run
+at one block a cycle then loses three request slots and three lines per page
+(0.951 requests a cycle, against 1.0 in the base). A larger SEQ_LIMIT reduces
+the loss (D = 4 with SEQ_LIMIT = 8 loses nothing). No rate is specified at one
+block a cycle.
+
 Candidate stage
 ---------------
 
@@ -965,8 +1021,8 @@ bank channel. The 24 macro clock pins (16 table ``clk`` pins, and ``rclk`` and
 ``wclk`` on each record macro) join the register tree. Skew at the port
 registers must be within 30 ps of the mean.
 
-Level, names and the 1.0 GHz revision
-=====================================
+Levels, names and revisions
+===========================
 
 The block has one level, ``bigfork_ipf``, with modes ``func`` and ``shift``,
 clocks ``core_clk`` and ``scan_clk``, and port prefixes ``fb_``, ``ic_``,
@@ -977,3 +1033,12 @@ The 1.0 GHz revision has its own sign-off configuration with a 1.0 ns
 ``core_clk``. Its ECO rounds are scripts on the 960 MHz routed database. They
 add or move at most 4% of instances, keep SLVT within 25% of cells, and leave
 RTL, macros, pins, power grid and flop placement as frozen.
+
+The page revision, ``bigfork_ipf_page``, is the base with the sequential unit's
+page limit (section Sequential unit). It keeps the base's 960 MHz clock,
+constraints, macros, pins, power grid, clock tree and register placement. The
+RTL change is a patch that make applies to a copy of the sources, so the
+frozen RTL still builds the base and the timing revisions. The patch is carried
+into the base's routed database by a scripted logic ECO, and the level has its
+own sign-off configuration, whose reference netlist is the patched RTL
+synthesized with the base's settings.

@@ -1,0 +1,187 @@
+source eco/common.tcl
+source eco/page/edit.tcl
+source flow/eco_route.tcl
+open_round $base/6_final.odb $base/6_final.spef
+set block [ord::get_db_block]
+set original [snapshot $block]
+set touched_limit [expr {int(floor($touched_limit_pct / 100.0 * [dict size $original]))}]
+set groups {run_next proposal_base proposal_count proposal_first_distance}
+
+# The unit's changed registers by name, worst setup slack at SS and hold at FF of each group
+proc group_slack {groups} {
+    set figures {}
+    foreach group $groups {
+        set setup 1e30
+        set hold 1e30
+        set pins [get_pins -quiet "u_front.u_sequential.$group\[*/D"]
+        set_case_analysis 0 [get_ports scan_en]
+        foreach pin $pins {
+            set setup [expr {min($setup, [get_property $pin slack_max])}]
+        }
+        unset_case_analysis [get_ports scan_en]
+        foreach path [find_timing_paths -path_delay min -to $pins -scene fast -group_path_count 1] {
+            set hold [expr {min($hold, [get_property $path slack])}]
+        }
+        lappend figures $group [list [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
+    }
+    return $figures
+}
+
+set before [round_slack]
+set before_groups [group_slack $groups]
+puts "eco page: before, [slack_text $before]"
+
+# LOGIC ECO
+# The cone script is generated from the two synthesized netlists. It adds the new cells and moves the
+# changed register inputs onto them, and the sweep then removes what only fed the old inputs.
+remove_fillers
+open_incremental_route
+source $build/cone.tcl
+set removed [page_sweep]
+puts "eco page: [llength $page_added] cells added, [llength $removed] removed, [llength $page_rewired] register inputs moved"
+
+# PLACEMENT
+# New cells start beside their neighbours and take the nearest free sites. Every other cell is locked, so a
+# legalization that needs to move one fails the round rather than move it.
+page_place_new
+set locked {}
+foreach inst [$block getInsts] {
+    if {[is_logic $inst] && [dict exists $original [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# TIMING REPAIR
+# Only the new cells may be sized; every cell of the base keeps its master. Buffers serve the base nets that
+# the cone loads, since the synthesized cells were never sized for them.
+foreach inst [$block getInsts] {
+    if {[is_logic $inst] && [dict exists $original [$inst getName]]} {
+        set_dont_touch [sta::find_instance [$inst getName]]
+    }
+}
+estimate_parasitics -global_routing
+annotate_parasitics
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 25.0
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $eco_hold_margin
+foreach inst [$block getInsts] {
+    if {[is_logic $inst] && [dict exists $original [$inst getName]]} {
+        unset_dont_touch [sta::find_instance [$inst getName]]
+    }
+}
+set locked {}
+foreach inst [$block getInsts] {
+    if {[is_logic $inst] && [dict exists $original [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# CHECKPOINT
+# The unit's registers on global-route estimates, before any routing, with the worst path through the cone
+if {[info exists ::env(PAGE_CHECKPOINT)]} {
+    set channel [open $report_dir/checkpoint.txt w]
+    puts $channel "page checkpoint: [llength $page_added] cells added, [llength $removed] removed,\
+        [llength $page_rewired] register inputs moved; before on the base's extraction, after on global-route estimates"
+    puts $channel [format "%-26s %12s %12s %12s %12s" register "setup before" "setup after" "hold before" "hold after"]
+    set after_groups [group_slack $groups]
+    foreach group $groups {
+        lassign [dict get $before_groups $group] setup_before hold_before
+        lassign [dict get $after_groups $group] setup_after hold_after
+        puts $channel [format "%-26s %12.1f %12.1f %12.1f %12.1f" $group $setup_before $setup_after $hold_before $hold_after]
+    }
+    puts $channel "round: [slack_text [round_slack]]"
+    puts $channel ""
+    close $channel
+    set_case_analysis 0 [get_ports scan_en]
+    report_checks -path_delay max -through [get_pins -of_objects [get_cells page_eco_*]] -format full \
+        -fields {fanout cap slew} -digits 1 >> $report_dir/checkpoint.txt
+    exit
+}
+
+# TOUCHED INSTANCES AND NETS
+set final [snapshot $block]
+set added 0
+set moved 0
+set touched_nets $page_touched_nets
+set touched_insts {}
+dict for {name state} $final {
+    if {![dict exists $original $name]} {
+        incr added
+        lappend touched_insts $name
+    } elseif {[lindex [dict get $original $name] 1] ne [lindex $state 1]} {
+        incr moved
+        lappend touched_insts $name
+    } elseif {[lindex [dict get $original $name] 2] eq [lindex $state 2]} {
+        continue
+    }
+    foreach net [lindex $state 2] {
+        dict set touched_nets $net 1
+    }
+}
+if {$added + $moved > $touched_limit} {
+    error "the round adds $added and moves $moved instances, over $touched_limit ($touched_limit_pct% of the base)"
+}
+
+# REROUTE
+set rerouted 0
+foreach name [dict keys $touched_nets] {
+    set net [$block findNet $name]
+    if {$name eq "" || $net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+}
+puts "eco page: $added instances added, $moved moved, [llength $removed] removed, wires of $rerouted nets destroyed"
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_page_congestion.rpt
+hold_distant_routes $block $touched_insts 5.0 $touched_nets
+detailed_route -output_drc $report_dir/eco_page_drc.rpt -verbose 1
+if {![design_is_routed]} {
+    error "the round left unrouted nets"
+}
+
+# FILL
+set fillers {}
+foreach flavour {L R SL} {
+    lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+
+# VIEWS AND LOG
+write_views $build/6_final ""
+set parasitics_file $build/6_final.spef
+annotate_parasitics
+read_sdc constraints/bigfork_ipf_func.sdc
+annotate_parasitics
+set after [round_slack]
+set after_groups [group_slack $groups]
+set channel [open $report_dir/eco_page.txt w]
+puts $channel "page eco: before, [slack_text $before]"
+puts $channel "page eco: after, [slack_text $after]"
+puts $channel "page eco: [llength $page_added] cells of the cone and [expr {$added - [llength $page_added]}] of the repair added,\
+    [llength $removed] removed, [llength $page_rewired] register inputs moved, $moved moved; $rerouted nets rerouted"
+puts $channel [format "%-26s %12s %12s %12s %12s" register "setup before" "setup after" "hold before" "hold after"]
+foreach group $groups {
+    lassign [dict get $before_groups $group] setup_before hold_before
+    lassign [dict get $after_groups $group] setup_after hold_after
+    puts $channel [format "%-26s %12.1f %12.1f %12.1f %12.1f" $group $setup_before $setup_after $hold_before $hold_after]
+}
+puts $channel ""
+puts $channel "removed: [lsort $removed]"
+close $channel
