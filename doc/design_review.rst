@@ -222,3 +222,132 @@ RTL or the floorplan.
      - A record write wins over a clear from an older read, and an event read
        at the edge of a write to its record finds nothing.
      - ``records`` (B's handshake at every offset around A's read)
+
+Page revision review
+--------------------
+
+The page limit of the sequential unit (block specification, Sequential unit,
+Page limit) was reviewed twice. The change request was worked through before it
+was written down, and P1 to P5 were fixed in it. Then the requirements, the
+changed specification sections and the RTL patch plan went to a reviewer with
+no part in the patch, who worked the cases below through them step by step and
+checked the traces on a cycle model written from the specification. Q1 to Q7
+are that reviewer's findings. The cases that held are listed after the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - D = 8, two blocks a cycle across the page at line 0x1040. Proposals
+       stop at 0x103F, the lookups 0x1040 and 0x1041 continue the run and
+       raise F to 0x1041, so 0x1040 and 0x1041 were never requested.
+     - serious
+     - When F + 1 before the cycle's lookups is the first line of L's page
+       and every lookup continued the run, the proposals start at F + 1.
+       No register is added.
+     - ``page`` (page ends at depths 1, 4 and 8, one and two blocks a cycle,
+       every line of the new page requested once)
+   * - P2
+     - The base is synthesized flat, so a net-by-net ECO cannot find the
+       changed logic, and it lies on the unit's deepest loop.
+     - serious
+     - The changed RTL is synthesized with the base's settings, and a
+       generated script replaces the cone between the unchanged registers.
+       The RTL keeps the base's register inputs as nets, so the cone taps
+       them. The unit's endpoints are timed before layout work.
+     - the page round's record (cells added and removed, slack of the
+       unit's registers before and after)
+   * - P3
+     - Equivalence had no valid reference: the base's netlist cannot equal
+       the ECO's, and the gate-level runs would use it too.
+     - serious
+     - The level's reference netlist is the changed RTL synthesized with the
+       base's settings.
+     - sign-off's ``equiv`` and ``rtl`` items on ``bigfork_ipf_page``
+   * - P4
+     - With modulo-2^42 sums a new run at the top line with D = 4 proposed
+       lines 0 to 3, and the line below the top did not propose the top.
+     - serious
+     - The bound is stated without wrap: a line is proposed only in L's
+       page.
+     - ``filter,line_top`` (rewritten top-line runs), ``page``
+   * - P5
+     - Existing directed runs expect lines past page ends (the reset run's
+       random start crosses a page for 24 of 64 offsets, the top-line run
+       expects lines 0 and 1).
+     - minor
+     - The testbench patch rewrites those expectations from the changed rule
+       and lists each run so changed.
+     - the testbench patch's header; every run passes on the changed RTL and
+       fails on the frozen RTL
+   * - Q1
+     - The change request's example with one refusal. Lookups 0x103E and
+       0x103F, R = 0x103E refused, F becomes R - 1 = 0x103D, the next
+       lookups 0x1040 and 0x1041 start a new run, and 0x1040 and 0x1041 are
+       lost. At D = 4 and SEQ_LIMIT = 4 this happened at every page crossing
+       of a straight two-lane stream.
+     - serious
+     - In the page revision a refusal sets F to the larger of R - 1 and the
+       cycle's last lookup line, so the run goes on and P1 applies. One
+       compare, no register.
+     - ``page_refusal`` (refusal at a page end, straight stream at the
+       reset settings)
+   * - Q2
+     - D = 4, SEQ_LIMIT = 4, two blocks a cycle in pairs aligned to even
+       lines: one edge in 32 had no request handshake (0.969), against the
+       specified 0.99.
+     - serious
+     - The fix of Q1, which gives one handshake at every edge in the
+       reviewer's model.
+     - ``page_refusal`` (request rate across page crossings), ``workload``
+   * - Q3
+     - At one block a cycle, D = 4 and SEQ_LIMIT = 4, page ends cost three
+       request slots and three lines per page (0.951).
+     - minor
+     - None in the RTL: the first lines of a page can only be proposed once
+       the lookups reach it. The cost is stated in the specification.
+     - block specification, Page limit
+   * - Q4
+     - It was not said whether F + 1 wraps in the run compare when F is the
+       top line. A 41-line loop in the top page made 114 requests over three
+       passes under one reading and 40 under the other.
+     - minor
+     - Stated: run continuation keeps the base's modulo 2^42, so a run whose
+       F is the top line ends at its next lookup.
+     - block specification, Page limit
+   * - Q5
+     - The interface paragraph promised the new page's first line whenever
+       the run continued into it; lanes (0x1040, 0x1038) do not request
+       0x1040.
+     - minor
+     - The paragraph states the exact condition and points to the block
+       specification.
+     - interface specification, sequential depth
+   * - Q6
+     - The plan's level section did not list ``bigfork_ipf_page``.
+     - minor
+     - Added with its clock, build and sign-off configuration.
+     - block specification, Levels, names and revisions
+   * - Q7
+     - The patch plan left open whether a same-line pair counts as one lane
+       and which depth the entered-page count uses.
+     - minor
+     - A same-line pair is one lookup (lane 1 invalid at the unit), and the
+       count uses the depth of the run-update stage, as every other count.
+     - ``page`` (same-line pair at 0x1040; depth changed at a page end)
+
+Cases worked that held: a straight run to the page end at D = 1, 4 and 8 at one
+and two blocks a cycle; new runs on the last one to four lines of a page; a run
+entering a page at its first line and at a later line; a loop back across a
+page boundary; R on the last line of a page with the lookups below it; R on the
+next page's first line after the lookups passed it; two lookups of one cycle in
+different pages; the top line and the line below it; sequential prefetch
+disabled and enabled again at a page end; the depth changing at a page end; and
+the patch plan against the specification on 10^6 random sequences of the
+reviewer's model.

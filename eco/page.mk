@@ -20,3 +20,74 @@ page-bench: page-sources
 # The changed RTL synthesized with the base's settings: the logic ECO's target and sign-off's reference.
 page-synth: page-sources
 	@$(MAKE) --no-print-directory synth DESIGN_JSON=$(PAGE_DESIGN) FLOW_BUILD=$(PAGE_BUILD)
+
+# LOGIC ECO
+# The cone script is generated from the two synthesized netlists and the base's routed netlist, and its
+# committed copy is what the round runs, so that the round's edits can be read in the repository. A cone
+# that differs from the committed one stops the round.
+PAGE_SYNTH_NETLIST := $(PAGE_BUILD)/orfs/results/asap7/bigfork_ipf/base/1_2_yosys.v
+PAGE_PERIOD_PS := 1041.7
+RUN_PAGE = env FLOW_BUILD=$(PAGE_BUILD) ECO_BASE=$(ECO_BASE) CORE_PERIOD_PS=$(PAGE_PERIOD_PS) FLOW_FREE_SCAN_EN=1 \
+	$(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES)
+PAGE_ROUND_INPUTS = $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.spef eco/page/cone.tcl eco/page/round.tcl \
+	eco/page/edit.tcl eco/common.tcl flow/eco_route.tcl $(FLOW_COMMON)
+
+.PHONY: page-cone page-checkpoint eco-page
+page-cone: page-synth $(if $(filter $(FLOW_BUILD),$(ECO_BASE)),finish)
+	@FLOW_BUILD=$(PAGE_BUILD) $(STAGE) page_cone $(PAGE_BUILD)/cone.tcl \
+	    "eco/page/cone.py $(SYNTH_NETLIST) $(PAGE_SYNTH_NETLIST) $(ECO_BASE)/6_final.v" "" \
+	    python3 eco/page/cone.py $(FLOW_HOME)/platforms/asap7/lib/NLDM $(SYNTH_NETLIST) $(PAGE_SYNTH_NETLIST) \
+	    $(ECO_BASE)/6_final.v u_front.u_sequential. $(PAGE_BUILD)/cone.tcl
+	@grep "^cone: proved\|^cone: *[0-9]* x" $(PAGE_BUILD)/logs/page_cone.log
+	@cmp -s $(PAGE_BUILD)/cone.tcl eco/page/cone.tcl || \
+	    { echo "page-cone: $(PAGE_BUILD)/cone.tcl differs from eco/page/cone.tcl"; diff $(PAGE_BUILD)/cone.tcl eco/page/cone.tcl | head; exit 1; }
+
+# The unit's registers on global-route estimates once the cone is placed and repaired, before any routing
+page-checkpoint: page-cone
+	@FLOW_BUILD=$(PAGE_BUILD) $(STAGE) page_checkpoint $(PAGE_BUILD)/reports/checkpoint.txt "$(PAGE_ROUND_INPUTS)" \
+	    "$(PAGE_PERIOD_PS)" env PAGE_CHECKPOINT=1 $(RUN_PAGE) eco/page/round.tcl
+	@head -n 8 $(PAGE_BUILD)/reports/checkpoint.txt
+
+# The logic round writes the placed database and the nets that it touched; the routing stage lays only those
+# nets, fills, extracts and writes the final views.
+eco-page: page-cone
+	@FLOW_BUILD=$(PAGE_BUILD) $(STAGE) page_round $(PAGE_BUILD)/eco_placed.odb "$(PAGE_ROUND_INPUTS)" "$(PAGE_PERIOD_PS)" \
+	    $(RUN_PAGE) eco/page/round.tcl
+	@cat $(PAGE_BUILD)/reports/eco_page_logic.txt
+	@FLOW_BUILD=$(PAGE_BUILD) $(STAGE) page_route $(PAGE_BUILD)/6_final.odb \
+	    "$(PAGE_BUILD)/eco_placed.odb $(PAGE_BUILD)/eco_nets.txt eco/page/route.tcl flow/eco_route_nets.tcl eco/common.tcl $(FLOW_COMMON)" \
+	    "$(PAGE_PERIOD_PS)" $(RUN_PAGE) eco/page/route.tcl
+	@cat $(PAGE_BUILD)/reports/eco_page.txt
+	@FLOW_BUILD=$(PAGE_BUILD) $(STAGE) eco_gds $(PAGE_BUILD)/6_final.gds \
+	    "$(PAGE_BUILD)/6_final.def flow/gds.sh" "" env FLOW_BUILD=$(PAGE_BUILD) flow/gds.sh
+
+# EQUIVALENCE
+# The ECO's database against the changed RTL's synthesized netlist, and that netlist against the RTL, in a
+# folder of their own ahead of the level's whole sign-off.
+.PHONY: equiv-page handoff-page handoff-check-page signoff-page
+equiv-page: eco-page
+	signoff run $(CONFIG_PAGE) -D flow=$(PAGE_BUILD) -D base=$(ECO_BASE) --only equiv,rtl \
+	    --out $(SIGNOFF_OUT)/bigfork_ipf_page_equiv -j $(SIGNOFF_JOBS)
+
+# HAND-OFF
+# The revision's views come from its own final database and carry the base's period.
+handoff-page: $(if $(filter 1,$(HANDOFF_AS_BUILT)),,eco-page)
+	$(call HANDOFF_VIEWS,$(PAGE_BUILD),bigfork_ipf_page,)
+
+handoff-check-page: handoff-page
+	@$(HANDOFF_CHECK) $(PAGE_BUILD)/handoff bigfork_ipf_page $(PAGE_BUILD)/checks/handoff
+
+# SIGN-OFF OF THE REVISION
+# Of the project's own checks, the scan shift and the four-state reset simulation run on the ECO's netlist,
+# the frozen layout holds registers, macros, clock cells and grid to the base's, and the Vt share, the
+# outline and the read-back of the hand-off views apply as for the base.
+signoff-page: eco-page
+	-$(MAKE) equiv-page
+	$(SIGNOFF_SERIAL) signoff run $(CONFIG_PAGE) -D flow=$(PAGE_BUILD) -D base=$(ECO_BASE) \
+	    --out $(SIGNOFF_OUT)/bigfork_ipf_page -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
+	$(MAKE) -k vt-share vt-share-fault outline scan-shift four-state frozen-layout frozen-layout-fault handoff-check-page \
+	    CHECKS_BUILD=$(PAGE_BUILD)/checks FINAL_DB=$(PAGE_BUILD)/6_final.odb FROZEN_BASE_DB=$(ECO_BASE)/6_final.odb \
+	    SCAN_NETLIST=$(PAGE_BUILD)/6_final.v SCAN_CHAINS=$(ECO_BASE)/scan_chains.txt FOUR_STATE_NETLIST=$(PAGE_BUILD)/6_final.v; \
+	own=$$?; \
+	mkdir -p $(SIGNOFF_OUT); echo "signoff exit $$status, own checks exit $$own" | tee $(SIGNOFF_OUT)/bigfork_ipf_page.exit; \
+	test $$status -eq 0 -a $$own -eq 0

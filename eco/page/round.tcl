@@ -1,6 +1,5 @@
 source eco/common.tcl
 source eco/page/edit.tcl
-source flow/eco_route.tcl
 open_round $base/6_final.odb $base/6_final.spef
 set block [ord::get_db_block]
 set original [snapshot $block]
@@ -33,10 +32,12 @@ puts "eco page: before, [slack_text $before]"
 
 # LOGIC ECO
 # The cone script is generated from the two synthesized netlists. It adds the new cells and moves the
-# changed register inputs onto them, and the sweep then removes what only fed the old inputs.
+# changed register inputs onto them, and the sweep then removes what only fed the old inputs. Every net
+# takes placement estimates first: an edit to a net that carries the extraction stops the resizer later
+# with EST-0104 (inconsistent parasitics state).
 remove_fillers
-open_incremental_route
-source $build/cone.tcl
+estimate_parasitics -placement
+source eco/page/cone.tcl
 set removed [page_sweep]
 puts "eco page: [llength $page_added] cells added, [llength $removed] removed, [llength $page_rewired] register inputs moved"
 
@@ -65,8 +66,6 @@ foreach inst [$block getInsts] {
         set_dont_touch [sta::find_instance [$inst getName]]
     }
 }
-estimate_parasitics -global_routing
-annotate_parasitics
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 25.0
@@ -95,7 +94,7 @@ check_placement -verbose
 if {[info exists ::env(PAGE_CHECKPOINT)]} {
     set channel [open $report_dir/checkpoint.txt w]
     puts $channel "page checkpoint: [llength $page_added] cells added, [llength $removed] removed,\
-        [llength $page_rewired] register inputs moved; before on the base's extraction, after on global-route estimates"
+        [llength $page_rewired] register inputs moved; before on the base's extraction, after on placement estimates"
     puts $channel [format "%-26s %12s %12s %12s %12s" register "setup before" "setup after" "hold before" "hold after"]
     set after_groups [group_slack $groups]
     foreach group $groups {
@@ -136,52 +135,32 @@ if {$added + $moved > $touched_limit} {
     error "the round adds $added and moves $moved instances, over $touched_limit ($touched_limit_pct% of the base)"
 }
 
-# REROUTE
-set rerouted 0
-foreach name [dict keys $touched_nets] {
+# NETS TO ROUTE
+# Every net with a new, removed or moved pin loses its wires, and the routing stage lays exactly these.
+set rerouted {}
+foreach name [lsort [dict keys $touched_nets]] {
     set net [$block findNet $name]
-    if {$name eq "" || $net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+    if {$name eq "" || $net eq "NULL" || [$net isSpecial]} {
         continue
     }
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted $name
 }
-puts "eco page: $added instances added, $moved moved, [llength $removed] removed, wires of $rerouted nets destroyed"
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_page_congestion.rpt
-hold_distant_routes $block $touched_insts 5.0 $touched_nets
-detailed_route -output_drc $report_dir/eco_page_drc.rpt -verbose 1
-if {![design_is_routed]} {
-    error "the round left unrouted nets"
-}
+set channel [open $build/eco_nets.txt w]
+puts $channel [join $rerouted \n]
+close $channel
+write_db $build/eco_placed.odb
 
-# FILL
-set fillers {}
-foreach flavour {L R SL} {
-    lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
-}
-filler_placement $fillers
-check_placement -verbose
-global_connect
-
-# VIEWS AND LOG
-write_views $build/6_final ""
-set parasitics_file $build/6_final.spef
-annotate_parasitics
-read_sdc constraints/bigfork_ipf_func.sdc
-annotate_parasitics
-set after [round_slack]
-set after_groups [group_slack $groups]
-set channel [open $report_dir/eco_page.txt w]
+set channel [open $report_dir/eco_page_logic.txt w]
 puts $channel "page eco: before, [slack_text $before]"
-puts $channel "page eco: after, [slack_text $after]"
 puts $channel "page eco: [llength $page_added] cells of the cone and [expr {$added - [llength $page_added]}] of the repair added,\
-    [llength $removed] removed, [llength $page_rewired] register inputs moved, $moved moved; $rerouted nets rerouted"
-puts $channel [format "%-26s %12s %12s %12s %12s" register "setup before" "setup after" "hold before" "hold after"]
+    [llength $removed] removed, [llength $page_rewired] register inputs moved, $moved moved; [llength $rerouted] nets to route"
 foreach group $groups {
-    lassign [dict get $before_groups $group] setup_before hold_before
-    lassign [dict get $after_groups $group] setup_after hold_after
-    puts $channel [format "%-26s %12.1f %12.1f %12.1f %12.1f" $group $setup_before $setup_after $hold_before $hold_after]
+    lassign [dict get $before_groups $group] setup hold
+    puts $channel [format "before %-26s setup %8.1f ps, hold at FF %8.1f ps" $group $setup $hold]
 }
-puts $channel ""
 puts $channel "removed: [lsort $removed]"
 close $channel
+puts [exec cat $report_dir/eco_page_logic.txt]

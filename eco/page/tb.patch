@@ -3,7 +3,10 @@ Page revision: testbench and reference model.
 The model's sequential unit keeps every proposal inside the 4 KiB page of the
 cycle's last lookup, proposes from the page's first line when every lookup of
 the cycle continued a run whose frontier was the line before that page, and
-proposes nothing past the top line. The explanation of loosely compared
+proposes nothing past the top line. After a refusal that moves the frontier
+back, the frontier becomes the larger of R - 1 and the last lookup of the
+blocks accepted at the same edge, so a refused line that the lookups have
+reached is given up and the run goes on. The explanation of loosely compared
 requests accepts a sequential line only inside the page of the block that
 caused it.
 
@@ -54,8 +57,18 @@ New runs, test names page and page_refusal (plusarg +test=page,page_refusal):
 - page_refusal: the refused line R on the last line of a page, asked for again
   or reached by the lookups; R on the first line of the next page, not asked
   for by blocks of the old page, asked for by a block on it and given up by a
-  block past it; a refused line passed by a lookup of its own edge, which F =
-  R - 1 still brings back.
+  block past it; a refused line passed by a lookup of its own edge, which is
+  given up (F stays on that lookup, so the next probe asks for the lines above
+  it and not for the refused line), and one that only lane 0 of a pair has
+  passed, which is asked for again since lane 1 holds the last lookup; pairs on
+  consecutive edges at depth 8 through 0x1040, where the table targets of
+  0x1036 and 0x1037 leave 0x103E and 0x103F without a slot at the edge of the
+  pair 0x103E, 0x103F, and 0x1040 and 0x1041 are still asked for, once each; a
+  straight stream of pairs on even lines through four page ends at depth 4 and
+  SEQ_LIMIT 4, where each page's first two lines are asked for once, no line of
+  a page comes before the seventh edge after its first block, and the L2 takes
+  a request at every edge from the first page entry to 16 edges after the
+  fourth (l2_req_ready high, tags free, no table hits).
 
 The bench allows twelve runs, so +test=filter and +test=line_top share the
 entry +test=filter,line_top in the page level's design file, and
@@ -536,7 +549,7 @@ entry +test=filter,line_top in the page level's design file, and
      flush_filter();
      go_exact();
      from = mark();
-@@ -3099,13 +3249,361 @@
+@@ -3099,13 +3249,457 @@
      push_fetch_gap(6);
      push_pair(top, top - 2);
      wait_idle(20);
@@ -567,6 +580,32 @@ entry +test=filter,line_top in the page level's design file, and
 +  task automatic push_lines(line_t lines [$]);
 +    foreach (lines[i]) push_block(lines[i]);
 +  endtask
++
++  function automatic void expect_once(string what, int from, line_t line);
++    int count;
++    line_t seen [$];
++    count = 0;
++    for (int i = from; i < requests.size(); i++) if (requests[i].line == line) count++;
++    requested_since(from, seen);
++    if (count != 1) bench_fail($sformatf("%s: expected one request for line %h, seen %0d in %s", what, line, count, line_list(seen)));
++  endfunction
++
++  // A request taken by the L2 at every edge from first to last
++  function automatic void expect_every_edge(string what, longint first, longint last);
++    longint taken;
++    longint missing;
++    taken = 0;
++    missing = -1;
++    for (longint k = first; k <= last; k++) begin
++      bit found;
++      found = 0;
++      for (int i = requests.size() - 1; i >= 0 && requests[i].at >= first; i--) if (requests[i].at == k) found = 1;
++      if (found) taken++;
++      else if (missing < 0) missing = k;
++    end
++    $display("%s: %0d requests taken in %0d edges, %0.4f a cycle", what, taken, last - first + 1, real'(taken) / real'(last - first + 1));
++    if (missing >= 0) bench_fail($sformatf("%s: expected a request taken at every edge from %0d to %0d, seen %0d, the first edge without one %0d", what, first, last, taken, missing));
++  endfunction
 +
 +  task automatic test_page();
 +    line_t next;
@@ -827,6 +866,7 @@ entry +test=filter,line_top in the page level's design file, and
 +  // The lowest refused line R on the last line of a page and on the first line of the next
 +  task automatic test_page_refusal();
 +    line_t next;
++    line_t targets [2];
 +    line_t expected [$];
 +    int from;
 +    start_run();
@@ -873,8 +913,9 @@ entry +test=filter,line_top in the page level's design file, and
 +      end
 +    end
 +
-+    // A refused line that a lookup of its own edge has passed is still asked for again, since F
-+    // becomes R - 1 whatever that edge's lookups are.
++    // A refused line that a lookup of its own edge has passed is given up. The refusal of next + 2
++    // leaves F on that lookup, next + 3, so the probe on next + 2 asks for next + 4 to next + 7,
++    // less next + 5, which the filter holds.
 +    configure(2, 32'd1);
 +    go_exact();
 +    next = inside_page(fresh_line(), 12);
@@ -888,8 +929,76 @@ entry +test=filter,line_top in the page level's design file, and
 +    configure(2, 32'd32);
 +    go_exact();
 +    probe(next + 2, from);
++    expected = '{next + 4, next + 6, next + 7};
++    expect_lines("refused line passed by a lookup of its own edge, given up", from, expected);
++    expect_absent("refused line passed by a lookup of its own edge", from, next + 3);
++
++    // The same with the pair next + 3, next + 1 at the refusal edge. The last lookup, next + 1, is
++    // below the refused line, so F becomes next + 1 and the probe asks for next + 2 again.
++    configure(2, 32'd1);
++    go_exact();
++    next = inside_page(fresh_line(), 12);
++    from = mark();
++    push_block(next);
++    push_fetch_gap(3);
++    push_pair(next + 3, next + 1);
++    wait_idle(14);
++    expected = '{next + 1, next + 5};
++    expect_lines("SEQ_LIMIT 1 with a pair in falling order at the refusal edge", from, expected);
++    configure(2, 32'd32);
++    go_exact();
++    probe(next + 2, from);
 +    expected = '{next + 3, next + 4, next + 6};
-+    expect_lines("refused line passed by a lookup of its own edge, asked for again", from, expected);
++    expect_lines("refused line above the last lookup of its own edge, asked for again", from, expected);
++
++    // Pairs on consecutive edges at depth 8 from 0x1032. The table targets of 0x1036 and 0x1037
++    // take two candidate slots, so 0x103E and 0x103F find none and are refused at the edge that
++    // accepts the pair 0x103E, 0x103F. They are given up there, and the pair 0x1040, 0x1041 still
++    // enters the page and asks for 0x1040 to 0x1043.
++    configure(2, 32'd32);
++    go_exact();
++    targets[0] = fresh_line();
++    targets[1] = fresh_line();
++    teach(42'h1036, targets[0]);
++    teach(42'h1037, targets[1]);
++    flush_filter();
++    go_exact();
++    from = mark();
++    for (line_t line = 42'h1032; line < 42'h1048; line += 2) push_pair(line, line + 1);
++    wait_fetch_done();
++    wait_idle(20);
++    run_lines(42'h1034, 8, expected);
++    expected.push_back(targets[0]);
++    expected.push_back(targets[1]);
++    expected.push_back(42'h103C);
++    expected.push_back(42'h103D);
++    for (int i = 0; i < 16; i++) expected.push_back(42'h1040 + line_t'(i));
++    expect_lines("pairs through 0x1040 at depth 8 with 0x103E refused at the page end", from, expected);
++    expect_once("first line of the page after 0x103E was refused", from, 42'h1040);
++    expect_once("second line of the page after 0x103E was refused", from, 42'h1041);
++
++    // Pairs on even lines at every edge through four page ends, at depth 4 and SEQ_LIMIT 4. The
++    // queue stays at the limit, so lines are refused at every page end while the lookups stand on
++    // the last lines. Each page's first two lines are asked for once, and the L2 takes a request
++    // at every edge from the first page entry to 16 edges after the fourth.
++    configure(2, 32'd4);
++    configure(3, 32'd4);
++    go_exact();
++    next = page_start(fresh_line()) + 42'h40;
++    from = mark();
++    for (int i = -32; i < 3 * 64 + 48; i += 2) push_pair(next + line_t'(i), next + line_t'(i + 1));
++    wait_fetch_done();
++    wait_idle(20);
++    for (int page = 0; page < 4; page++) begin
++      line_t first_line;
++      first_line = next + line_t'(64 * page);
++      expect_once($sformatf("first line of page %0d in a straight stream at the reset settings", page + 1), from, first_line);
++      expect_once($sformatf("second line of page %0d in a straight stream at the reset settings", page + 1), from, first_line + 1);
++      expect_after_entry($sformatf("page %0d in a straight stream at the reset settings", page + 1), from, first_line);
++    end
++    if (accepted_at.exists(next) && accepted_at.exists(next + 42'hC0))
++      expect_every_edge("straight stream through four page ends", accepted_at[next], accepted_at[next + 42'hC0] + 16);
++    else bench_fail("straight stream through four page ends: page entries never accepted");
 +
 +    if (!model.exact) bench_fail($sformatf("refusals at a page end: exact comparison lost (%s)", model.exact_lost));
 +    configure(2, 32'd4);
@@ -899,7 +1008,7 @@ entry +test=filter,line_top in the page level's design file, and
    task automatic test_random();
      longint end_edge;
      line_t sources [$];
-@@ -3192,6 +3690,7 @@
+@@ -3192,6 +3786,7 @@
        "events": return 14000;
        "training": return 20000;
        "records": return 16000;
@@ -907,7 +1016,7 @@ entry +test=filter,line_top in the page level's design file, and
        default: return 12000;
      endcase
    endfunction
-@@ -3212,6 +3711,8 @@
+@@ -3212,6 +3807,8 @@
        "config": test_config();
        "filter": test_filter();
        "line_top": test_line_top();
@@ -918,7 +1027,25 @@ entry +test=filter,line_top in the page level's design file, and
      endcase
 --- a/tb/ipf_model.sv
 +++ b/tb/ipf_model.sv
-@@ -580,12 +580,18 @@
+@@ -157,6 +157,8 @@
+   bit refusal_valid;
+   line_t refusal_line;                  // lowest sequential line refused at this edge's admission
+   bit seq_new_run;
++  bit seq_looked;                       // blocks accepted at this edge
++  line_t seq_last;                      // last lookup of this edge
+   cand_t queue[$];
+   longint queue_at[$];
+   cand_t output_buffer[$];              // two-entry L2 output buffer, oldest entry presented
+@@ -270,6 +272,8 @@
+     refusal_valid = 0;
+     refusal_line = '0;
+     seq_new_run = 0;
++    seq_looked = 0;
++    seq_last = '0;
+     queue.delete();
+     queue_at.delete();
+     output_buffer.delete();
+@@ -580,12 +584,18 @@
  
    // SEQUENTIAL UNIT
  
@@ -940,7 +1067,7 @@ entry +test=filter,line_top in the page level's design file, and
      foreach (lines[i]) begin
        if (seq_valid && lines[i] >= seq_start && lines[i] <= seq_frontier + 1) begin
          if (lines[i] > seq_frontier) seq_frontier = lines[i];
-@@ -594,22 +600,28 @@
+@@ -594,22 +604,30 @@
          seq_start = lines[i];
          seq_frontier = lines[i];
          seq_new_run = 1;
@@ -954,6 +1081,8 @@ entry +test=filter,line_top in the page level's design file, and
 -    reach = longint'(depth) - span;
 -    count = (reach < 4) ? reach : 4;
 -    for (int i = 1; i <= int'(count); i++) begin
++    seq_looked = 1;
++    seq_last = last;
 +
 +    // A run that reaches the first line of the page proposes from that line.
 +    page_end = {1'b0, last[41:6], 6'h3F};
@@ -977,7 +1106,23 @@ entry +test=filter,line_top in the page level's design file, and
    endfunction
  
    // FETCH ACCEPTANCE
-@@ -775,6 +787,13 @@
+@@ -748,12 +766,14 @@
+   endfunction
+ 
+   // The lowest refused line moves the frontier back after this edge's lookups, if the run
+-  // that held it before them is still going.
++  // that held it before them is still going. It never falls below this edge's last lookup, so a
++  // refused line that the lookups reached is given up.
+   function void take_refusal(bit run_valid, line_t run_start, line_t run_frontier);
+     if (!refusal_valid) return;
+     refusal_valid = 0;
+     if (run_valid && !seq_new_run && run_start <= refusal_line && refusal_line <= run_frontier) begin
+       seq_frontier = refusal_line - 1;
++      if (seq_looked && seq_last > seq_frontier) seq_frontier = seq_last;
+       if (trace) $display("trace %0d: frontier back to %h", now, seq_frontier);
+     end
+   endfunction
+@@ -775,6 +795,13 @@
  
    // EXPLANATION OF A PRESENTED REQUEST
  
@@ -991,7 +1136,7 @@ entry +test=filter,line_top in the page level's design file, and
    function void explain(line_t line, longint first_edge);
      int best;
      bit best_table;
-@@ -792,8 +811,8 @@
+@@ -792,8 +819,8 @@
        by_seq = 0;
        by_table = 0;
        if (groups[i].seq_on) begin
@@ -1002,7 +1147,7 @@ entry +test=filter,line_top in the page level's design file, and
        end
        if (groups[i].table_on && groups[i].at + 1 > clear_end() - 8) begin
          if (target_possible(groups[i].line0, line, groups[i].at, groups[i].threshold_min)) by_table = 1;
-@@ -807,7 +826,7 @@
+@@ -807,7 +834,7 @@
        any_seq |= by_seq;
      end
      if (best < 0) begin
@@ -1011,3 +1156,11 @@ entry +test=filter,line_top in the page level's design file, and
        cur_source_known = 0;
        cur_cand = '0;
        cur_cand.line = line;
+@@ -1119,6 +1146,7 @@
+     run_start = seq_start;
+     run_frontier = seq_frontier;
+     seq_new_run = 0;
++    seq_looked = 0;
+     accept_blocks(s.fb_valid & {2{s.fb_ready}}, s.fb_line0, s.fb_line1);
+     take_refusal(run_valid, run_start, run_frontier);
+     if (!ports_ignored(now) && enable_any()[2]) begin
