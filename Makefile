@@ -33,9 +33,14 @@ early-1g0: place
 early-1g067: place
 	signoff run $(CONFIG_1G067) --early $(FLOW_BUILD)/3_4_placed.odb -D base=$(FLOW_BUILD) -j 2
 
+# The page revision's constraints on its own synthesized netlist, since its logic is not the base's
+.PHONY: early-page
+early-page: page-synth
+	signoff run $(CONFIG_PAGE) --early $(PAGE_SYNTH_NETLIST) -j 2
+
 # CONTINUOUS INTEGRATION
 # The function checks need only the sources, so they run beside the flow on CI_FUNCTION_CORES cores and the
-# flow takes the rest. Global placement, the longest step, keeps little more than one core busy. Each target's
+# flow takes the rest. The page revision's patched sources get their bench and their early sign-off. Global placement, the longest step, keeps little more than one core busy. Each target's
 # output is printed whole when it ends, and make keeps going after a failure so that both parts report.
 CI_FUNCTION_CORES ?= 3
 CI_JOBS ?= 5
@@ -45,7 +50,7 @@ ci:
 	@$(MAKE) --no-print-directory --jobs=$(CI_JOBS) --output-sync=target --keep-going ci-parts \
 	    NUM_CORES=$$(( $(NUM_CORES) - $(CI_FUNCTION_CORES) )) FUNCTION_CORES=$(CI_FUNCTION_CORES)
 
-ci-parts: function flow-check check-floorplan check-floorplan-fault early early-1g0 early-1g067
+ci-parts: function flow-check check-floorplan check-floorplan-fault early early-1g0 early-1g067 page-bench early-page
 
 # SIGN-OFF
 # Every stage from synthesis to GDS reruns where its inputs changed, so from a clean checkout this rebuilds
@@ -69,15 +74,15 @@ signoff-base: backend handoff routed-picture
 	mkdir -p $(SIGNOFF_OUT); echo "signoff exit $$status, own checks exit $$own" | tee $(SIGNOFF_OUT)/bigfork_ipf.exit; \
 	test $$status -eq 0 -a $$own -eq 0
 
-# The three levels are made in one make run with -k, so that a miss in the base's sign-off does not stop
-# the revisions, while a base that could not be built is not built again for them. Three jobs let the
-# base's sign-off and hand-off run beside both revisions' rounds once the base's final database exists. A
-# level without an exit file did not reach its sign-off, and -k still makes the whole run fail.
-LEVELS := bigfork_ipf bigfork_ipf_1g0 bigfork_ipf_1g067
+# The four levels are made in one make run with -k, so that a miss in the base's sign-off does not stop
+# the revisions, while a base that could not be built is not built again for them. Four jobs let the
+# base's sign-off and hand-off run beside the three revisions' rounds once the base's final database
+# exists. A level without an exit file did not reach its sign-off, and -k still makes the whole run fail.
+LEVELS := bigfork_ipf bigfork_ipf_1g0 bigfork_ipf_1g067 bigfork_ipf_page
 
 signoff:
 	@rm -f $(foreach level,$(LEVELS),$(SIGNOFF_OUT)/$(level).exit)
-	@$(MAKE) -k -j3 signoff-base signoff-1g0 signoff-1g067; status=$$?; \
+	@$(MAKE) -k -j4 signoff-base signoff-1g0 signoff-1g067 signoff-page; status=$$?; \
 	for level in $(LEVELS); do \
 	    echo "make signoff: $$level, $$(cat $(SIGNOFF_OUT)/$$level.exit 2>/dev/null || echo 'no sign-off, not built')"; \
 	done; \

@@ -29,8 +29,8 @@ PAGE_SYNTH_NETLIST := $(PAGE_BUILD)/orfs/results/asap7/bigfork_ipf/base/1_2_yosy
 PAGE_PERIOD_PS := 1041.7
 RUN_PAGE = env FLOW_BUILD=$(PAGE_BUILD) ECO_BASE=$(ECO_BASE) CORE_PERIOD_PS=$(PAGE_PERIOD_PS) FLOW_FREE_SCAN_EN=1 \
 	$(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES)
-PAGE_ROUND_INPUTS = $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.spef eco/page/cone.tcl eco/page/round.tcl \
-	eco/page/edit.tcl eco/common.tcl flow/eco_route.tcl $(FLOW_COMMON)
+PAGE_ROUND_INPUTS = $(ECO_BASE)/6_final.odb eco/page/cone.tcl eco/page/round.tcl eco/page/edit.tcl eco/common.tcl \
+	$(FLOW_COMMON)
 
 .PHONY: page-cone page-checkpoint eco-page
 page-cone: page-synth $(if $(filter $(FLOW_BUILD),$(ECO_BASE)),finish)
@@ -48,15 +48,31 @@ page-checkpoint: page-cone
 	    "$(PAGE_PERIOD_PS)" env PAGE_CHECKPOINT=1 $(RUN_PAGE) eco/page/round.tcl
 	@head -n 8 $(PAGE_BUILD)/reports/checkpoint.txt
 
-# The logic round writes the placed database and the nets that it touched; the routing stage lays only those
-# nets, fills, extracts and writes the final views.
+# The logic round writes the placed database and the nets that it touched. The routing stage lays only
+# those nets (flow/eco_route_nets.tcl), the finish stage fills and extracts, and the report times the
+# unit's changed registers on the base's extraction and on the revision's.
+PAGE_ROUTE = env ECO_ROUTE_INPUT=$(PAGE_BUILD)/eco_placed.odb ECO_ROUTE_NETS=$(PAGE_BUILD)/eco_nets.txt \
+	ECO_ROUTE_OUTPUT=$(PAGE_BUILD)/eco_routed.odb $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES)
+PAGE_GROUPS = $(RUN_PAGE) eco/page/groups.tcl
+
 eco-page: page-cone
 	@FLOW_BUILD=$(PAGE_BUILD) $(STAGE) page_round $(PAGE_BUILD)/eco_placed.odb "$(PAGE_ROUND_INPUTS)" "$(PAGE_PERIOD_PS)" \
 	    $(RUN_PAGE) eco/page/round.tcl
 	@cat $(PAGE_BUILD)/reports/eco_page_logic.txt
-	@FLOW_BUILD=$(PAGE_BUILD) $(STAGE) page_route $(PAGE_BUILD)/6_final.odb \
-	    "$(PAGE_BUILD)/eco_placed.odb $(PAGE_BUILD)/eco_nets.txt eco/page/route.tcl flow/eco_route_nets.tcl eco/common.tcl $(FLOW_COMMON)" \
-	    "$(PAGE_PERIOD_PS)" $(RUN_PAGE) eco/page/route.tcl
+	@FLOW_BUILD=$(PAGE_BUILD) $(STAGE) page_route $(PAGE_BUILD)/eco_routed.odb \
+	    "$(PAGE_BUILD)/eco_placed.odb $(PAGE_BUILD)/eco_nets.txt flow/eco_route_nets.tcl flow/eco_route_nets.py flow/settings.tcl" \
+	    "" $(PAGE_ROUTE) flow/eco_route_nets.tcl
+	@grep "^eco route nets" $(PAGE_BUILD)/logs/page_route.log | tee $(PAGE_BUILD)/reports/eco_page_route.txt
+	@FLOW_BUILD=$(PAGE_BUILD) $(STAGE) page_finish $(PAGE_BUILD)/6_final.odb \
+	    "$(PAGE_BUILD)/eco_routed.odb eco/page/finish.tcl eco/common.tcl $(FLOW_COMMON)" "$(PAGE_PERIOD_PS)" \
+	    $(RUN_PAGE) eco/page/finish.tcl
+	@FLOW_BUILD=$(PAGE_BUILD) $(STAGE) page_report $(PAGE_BUILD)/reports/eco_page.txt \
+	    "$(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.spef $(PAGE_BUILD)/6_final.odb $(PAGE_BUILD)/6_final.spef \
+	    eco/page/groups.tcl eco/common.tcl $(FLOW_COMMON)" "$(PAGE_PERIOD_PS)" \
+	    sh -c 'env GROUPS_DB=$(ECO_BASE)/6_final.odb GROUPS_REPORT=$(PAGE_BUILD)/reports/groups_base.txt $(PAGE_GROUPS) && \
+	        env GROUPS_DB=$(PAGE_BUILD)/6_final.odb GROUPS_REPORT=$(PAGE_BUILD)/reports/groups_page.txt $(PAGE_GROUPS) && \
+	        cat $(PAGE_BUILD)/reports/eco_page_logic.txt $(PAGE_BUILD)/reports/eco_page_route.txt \
+	        $(PAGE_BUILD)/reports/groups_base.txt $(PAGE_BUILD)/reports/groups_page.txt > $(PAGE_BUILD)/reports/eco_page.txt'
 	@cat $(PAGE_BUILD)/reports/eco_page.txt
 	@FLOW_BUILD=$(PAGE_BUILD) $(STAGE) eco_gds $(PAGE_BUILD)/6_final.gds \
 	    "$(PAGE_BUILD)/6_final.def flow/gds.sh" "" env FLOW_BUILD=$(PAGE_BUILD) flow/gds.sh

@@ -247,6 +247,31 @@ def simulate(netlist, functions, stimulus, counterexample=None):
     return values
 
 
+def logic_depth(netlist):
+    """Cells between each net and the registers, ports and macros, buffers included."""
+    depth = {}
+    for start in netlist.driver:
+        stack = [start]
+        while stack:
+            net = stack[-1]
+            if net in depth:
+                stack.pop()
+                continue
+            name, _ = netlist.driver.get(net, (None, None))
+            if name is None or netlist.is_register(name) or netlist.cells[name][0].startswith(("fake", "TIE", "ICG")):
+                depth[net] = 0
+                stack.pop()
+                continue
+            inputs = [other for pin, other in netlist.cells[name][1].items() if pin not in OUTPUT_PINS]
+            waiting = [other for other in inputs if other not in depth]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            depth[net] = 1 + max((depth[other] for other in inputs), default=0)
+            stack.pop()
+    return depth
+
+
 def informative(signature, size):
     ones = bin(signature).count("1")
     return 16 <= ones <= size - 16
@@ -274,15 +299,22 @@ class Patch:
 
         # A base net is used through the instance that drives it in the routed database, whose name
         # survives sizing. A net whose driver is gone (a buffer that the floorplan removed) is not offered.
+        # Of several base nets with one function, the one with the fewest cells behind it is offered, since
+        # the match knows no timing and a late copy of a function would lengthen the cone's paths.
+        depth = logic_depth(base)
         offered = {}
         for net, signature in base_values.items():
-            if net in base.driver and informative(signature, stimulus.size) and signature not in offered:
+            if net in base.driver and informative(signature, stimulus.size):
                 name, pin = base.driver[net]
-                if name in final.cells and pin in final.cells[name][1]:
+                if name not in final.cells or pin not in final.cells[name][1]:
+                    continue
+                if signature not in offered or depth[net] < depth[offered[signature]]:
                     offered[signature] = net
         inverted = {}
         for signature, net in offered.items():
-            inverted.setdefault(~signature & stimulus.mask, net)
+            complement = ~signature & stimulus.mask
+            if complement not in inverted or depth[net] < depth[inverted[complement]]:
+                inverted[complement] = net
         self.inverters = []
         self.new_cells = []
         self.source = {}

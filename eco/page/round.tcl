@@ -1,6 +1,10 @@
 source eco/common.tcl
 source eco/page/edit.tcl
-open_round $base/6_final.odb $base/6_final.spef
+# Both the figures before and after the cone rest on placement estimates, since the resizer stops with
+# EST-0104 (inconsistent parasitics state) once a net that carries the extraction is edited.
+read_db $base/6_final.odb
+setup_design
+estimate_parasitics -placement
 set block [ord::get_db_block]
 set original [snapshot $block]
 set touched_limit [expr {int(floor($touched_limit_pct / 100.0 * [dict size $original]))}]
@@ -21,7 +25,7 @@ proc group_slack {groups} {
         foreach path [find_timing_paths -path_delay min -to $pins -scene fast -group_path_count 1] {
             set hold [expr {min($hold, [get_property $path slack])}]
         }
-        lappend figures $group [list [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
+        lappend figures $group [list $setup $hold]
     }
     return $figures
 }
@@ -32,11 +36,8 @@ puts "eco page: before, [slack_text $before]"
 
 # LOGIC ECO
 # The cone script is generated from the two synthesized netlists. It adds the new cells and moves the
-# changed register inputs onto them, and the sweep then removes what only fed the old inputs. Every net
-# takes placement estimates first: an edit to a net that carries the extraction stops the resizer later
-# with EST-0104 (inconsistent parasitics state).
+# changed register inputs onto them, and the sweep then removes what only fed the old inputs.
 remove_fillers
-estimate_parasitics -placement
 source eco/page/cone.tcl
 set removed [page_sweep]
 puts "eco page: [llength $page_added] cells added, [llength $removed] removed, [llength $page_rewired] register inputs moved"
@@ -59,22 +60,36 @@ foreach inst $locked {
 check_placement -verbose
 
 # TIMING REPAIR
-# Only the new cells may be sized; every cell of the base keeps its master. Buffers serve the base nets that
-# the cone loads, since the synthesized cells were never sized for them.
+# Registers, clock gates, macros and the clock tree keep their masters. The repair may buffer and size the
+# rest, which it touches only where the cone's loads or paths need it.
+proc is_frozen {inst} {
+    if {[$inst isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} [[$inst getMaster] getName]]} {
+        return 1
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set frozen {}
 foreach inst [$block getInsts] {
-    if {[is_logic $inst] && [dict exists $original [$inst getName]]} {
+    if {[is_logic $inst] && [is_frozen $inst]} {
         set_dont_touch [sta::find_instance [$inst getName]]
+        lappend frozen [$inst getName]
     }
 }
+estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 25.0
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $eco_hold_margin
-foreach inst [$block getInsts] {
-    if {[is_logic $inst] && [dict exists $original [$inst getName]]} {
-        unset_dont_touch [sta::find_instance [$inst getName]]
-    }
+foreach name $frozen {
+    unset_dont_touch [sta::find_instance $name]
 }
 set locked {}
 foreach inst [$block getInsts] {
@@ -90,11 +105,12 @@ foreach inst $locked {
 check_placement -verbose
 
 # CHECKPOINT
-# The unit's registers on global-route estimates, before any routing, with the worst path through the cone
+# The unit's registers before any routing, with the worst path through the cone
+estimate_parasitics -placement
 if {[info exists ::env(PAGE_CHECKPOINT)]} {
     set channel [open $report_dir/checkpoint.txt w]
     puts $channel "page checkpoint: [llength $page_added] cells added, [llength $removed] removed,\
-        [llength $page_rewired] register inputs moved; before on the base's extraction, after on placement estimates"
+        [llength $page_rewired] register inputs moved; both on placement estimates"
     puts $channel [format "%-26s %12s %12s %12s %12s" register "setup before" "setup after" "hold before" "hold after"]
     set after_groups [group_slack $groups]
     foreach group $groups {
