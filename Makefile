@@ -40,8 +40,9 @@ early-page: page-synth
 
 # CONTINUOUS INTEGRATION
 # The function checks need only the sources, so they run beside the flow on CI_FUNCTION_CORES cores and the
-# flow takes the rest. The page revision's patched sources get their bench and their early sign-off. Global placement, the longest step, keeps little more than one core busy. Each target's
-# output is printed whole when it ends, and make keeps going after a failure so that both parts report.
+# flow takes the rest. Global placement, the longest step, keeps little more than one core busy. Each target's
+# output is printed whole when it ends, and make keeps going after a failure so that both parts report. The
+# page revision's patched sources get their bench and, on their own synthesis, the early sign-off.
 CI_FUNCTION_CORES ?= 3
 CI_JOBS ?= 5
 
@@ -74,15 +75,16 @@ signoff-base: backend handoff routed-picture
 	mkdir -p $(SIGNOFF_OUT); echo "signoff exit $$status, own checks exit $$own" | tee $(SIGNOFF_OUT)/bigfork_ipf.exit; \
 	test $$status -eq 0 -a $$own -eq 0
 
-# The four levels are made in one make run with -k, so that a miss in the base's sign-off does not stop
-# the revisions, while a base that could not be built is not built again for them. Four jobs let the
-# base's sign-off and hand-off run beside the three revisions' rounds once the base's final database
-# exists. A level without an exit file did not reach its sign-off, and -k still makes the whole run fail.
-LEVELS := bigfork_ipf bigfork_ipf_1g0 bigfork_ipf_1g067 bigfork_ipf_page
+# The three released levels are made in one make run with -k, so that a miss in the base's sign-off does
+# not stop the revisions, while a base that could not be built is not built again for them. Three jobs let
+# the base's sign-off and hand-off run beside both revisions' rounds once the base's final database exists.
+# A level without an exit file did not reach its sign-off, and -k still makes the whole run fail. The page
+# revision joins once its round passes its checkpoint; until then it is made by make signoff-page.
+LEVELS := bigfork_ipf bigfork_ipf_1g0 bigfork_ipf_1g067
 
 signoff:
 	@rm -f $(foreach level,$(LEVELS),$(SIGNOFF_OUT)/$(level).exit)
-	@$(MAKE) -k -j4 signoff-base signoff-1g0 signoff-1g067 signoff-page; status=$$?; \
+	@$(MAKE) -k -j3 signoff-base signoff-1g0 signoff-1g067; status=$$?; \
 	for level in $(LEVELS); do \
 	    echo "make signoff: $$level, $$(cat $(SIGNOFF_OUT)/$$level.exit 2>/dev/null || echo 'no sign-off, not built')"; \
 	done; \

@@ -498,3 +498,142 @@ writes it as the revision with the base's extraction.
 The recovery was undone in both turns, because the worst slack ended below
 its figure before it, so the grade keeps every swap, more than its timing
 needs (``runs/g1_round_1_1g067.rst``). No second attempt was needed.
+
+The page revision
+=================
+
+The page revision, ``bigfork_ipf_page``, is a functional ECO on the 960 MHz
+base: sequential prefetch stops at the 4 KiB page boundary (block
+specification, Sequential unit, Page limit). It keeps the base's clock,
+constraints, macros, pins, power grid, clock tree, registers and scan chains,
+and it is built from the base's final routed database, the way a late logic
+fix is made on a block that has been closed.
+
+Sources
+-------
+
+``rtl/`` and ``tb/`` stay frozen, so the base and both timing revisions
+rebuild exactly as released. The change is two patches, ``eco/page/rtl.patch``
+(``ipf_sequential.sv`` only) and ``eco/page/tb.patch`` (the reference model and
+the bench, with a header that lists every run whose expectations changed).
+``make page-sources`` copies ``rtl/`` and ``tb/`` to ``build/page_src`` and
+applies both, and ``designs/bigfork_ipf_page.json`` points at the copies.
+``signoff lock`` still compares ``tb/`` with the locked testbench. ``make
+page-synth`` synthesizes the patched RTL with the base's settings into
+``$(FLOW_BUILD)_page``, and that netlist is the level's reference for
+equivalence (``files.synth``).
+
+The patch adds no register and no configuration bit. It leaves the base's run
+update as it is and forms the page limit beside it: the room left in L's page
+and the cut are computed for each case of the run update from that case's own
+base, count and L, so they wait only for the same case select, and a refused
+line is compared with each lane separately. The patch marks a few of the base's
+signals with ``keep`` (F + 1 after the lookups, the case terms, the refusal,
+the proposal base and distance and the gated count), so that they stay nets in
+the changed netlist and the logic ECO can match them in the base.
+
+Logic ECO
+---------
+
+The base is synthesized flat, and ABC maps the changed RTL differently
+throughout, so no gate of the two netlists can be matched by name or by
+structure. ``eco/page/cone.py`` therefore matches nets by function:
+
+* Both synthesized netlists are simulated on the same 8,192 vectors of
+  register, macro and port values. The line registers of one bus are drawn near
+  a common line of each vector, with page ends and the top line favoured, so
+  that the unit's compares and gaps are exercised.
+* Registers whose D signatures differ are the changed endpoints. The cells of
+  the changed netlist in their fan-in are copied, back to nets whose signature
+  a base net has (or its complement, through an added inverter). Of several
+  equal base nets the one with the fewest cells behind it is used, and only
+  nets whose driver is still in the routed database are offered.
+* Every register of the sequential unit is then proved with Yosys's SAT solver
+  on a miter of the changed netlist against the patched one, and each
+  counterexample joins the vectors until the miter is proved. Only the unit's
+  RTL changed, so no register outside it can differ, and sign-off's ``equiv``
+  proves the whole block.
+
+The script that it writes, ``eco/page/cone.tcl``, is committed and is what the
+round runs, so every added cell and connection can be read in the repository.
+``make page-cone`` writes it again from the netlists and stops if it differs.
+It uses three commands of ``eco/page/edit.tcl``: ``add_cell`` (a cell and its
+output net), ``connect`` and ``move_input`` (a register's D pin moves to the
+new cone). A sweep then removes every logic cell left without a load.
+
+Layout
+------
+
+``eco/page/round.tcl`` runs the cone on the base's final database, places each
+new cell at the mean location of its placed neighbours and legalizes with every
+other cell locked, so a move of an existing cell fails the round. The resizer
+may then buffer and size, with registers, clock gates, macros and the clock
+tree held. The round writes the placed database and the nets with a new,
+moved or removed pin. ``flow/eco_route_nets.tcl`` routes only those nets: in a
+scratch database every other net is special, with its wiring as fixed shapes,
+the listed nets are routed, and their wires are spliced into a copy of the
+placed database, which is then checked for any other wire that changed.
+``eco/page/finish.tcl`` fills, writes the views and extracts, and
+``eco/page/groups.tcl`` times the unit's changed registers on the base's
+extraction and on the revision's. ``make page-checkpoint`` stops the round
+before routing and writes the unit's slack on placement estimates.
+
+Checkpoint
+----------
+
+The checkpoint decides whether the RTL patch is ready for layout. It was run on
+the released base database (run p13) with five versions of the patch, each
+with every bench run passing, and each cone proved by SAT (run pg1,
+``runs/pg1_page_checkpoint.rst``). Slack is the worst setup at SS of the
+unit's changed registers, on placement estimates, with the cone's cells as
+synthesized, placed beside their neighbours and the loads buffered, before any
+sizing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Cone cells
+     - ``run_next``
+     - ``proposal_count``
+     - ``proposal_base``
+     - ``proposal_first_distance``
+   * - A: limit after the base's select, cut judged on F + 1
+     - 805
+     - not measured
+     - -487 ps (the resizer's first figure)
+     - not measured
+     - not measured
+   * - B: room and cut formed for each case (committed)
+     - 789
+     - -435 ps
+     - -190 ps
+     - -137 ps
+     - -141 ps
+   * - C: B with R compared with each lane and F + 1 after the lookups kept
+     - 1,430
+     - -528 ps
+     - -469 ps
+     - -316 ps
+     - -340 ps
+   * - D: B with R compared with each lane
+     - 1,327
+     - -617 ps
+     - -514 ps
+     - -350 ps
+     - -303 ps
+   * - E: B with the refusal first in the last select
+     - 1,319
+     - -698 ps
+     - -467 ps
+     - -301 ps
+     - -300 ps
+
+On the same estimates the base's ``run_next`` inputs have +71.6 ps. Small
+changes of the RTL move the cone between 789 and 1,430 cells and its slack by
+up to 260 ps, because ABC maps the patched RTL afresh each time and the match
+follows whatever nets it finds. The worst paths run through the base's logic
+into a net that the cone taps late and then through six to eight of the cone's
+cells. The match knows function but not timing. The patch is therefore not
+ready for layout, and ``make eco-page`` stops at the checkpoint while the
+unit misses by more than 50 ps. No routed page revision exists yet.

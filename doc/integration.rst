@@ -34,6 +34,14 @@ their netlist, GDS and timing views.
      - ``build/flow_1g067/6_final.odb`` by ``make handoff-1g067``
      - ``build/flow_1g067/handoff/bigfork_ipf_1g067*``
 
+The three revisions above request sequential lines past the end of a 4 KiB
+page. A fourth level, the page revision ``bigfork_ipf_page``, keeps every
+sequential request inside the page of the block that caused it (interface
+specification, sequential depth). It is the base with a patched sequential
+unit and keeps the base's clock, outline, pins, grid, macros and clock tree,
+so it would drop into the same floorplan. It has no routed database and no
+hand-off views yet, so no delivered view carries the change.
+
 In all three, the LEF macro, the GDS top cell, the Liberty cell and the
 netlist module are named ``bigfork_ipf``, so any revision drops into the same
 instance. The Liberty libraries are named after the revision and corner

@@ -1,6 +1,6 @@
-================================
+===================================
 Bigfork-IPF interface specification
-================================
+===================================
 
 This is what is seen at the ports of ``bigfork_ipf`` and in its registers,
 written so that the block can be verified from it. The block's function is in

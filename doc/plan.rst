@@ -1,6 +1,6 @@
-==============================
+===============================
 Bigfork-IPF block specification
-==============================
+===============================
 
 Bigfork-IPF is the instruction prefetcher beside one core's front end. It reads
 the predicted fetch stream, two 64-byte fetch blocks a cycle, and looks each

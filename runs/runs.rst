@@ -341,6 +341,18 @@ stage reached.
      - 0
      - 0 (router), 0 (DRC deck)
      - ``p13r_release.rst``
+   * - pg1
+     - page revision: the frozen RTL with ``eco/page/rtl.patch``, five versions (B committed)
+     - the logic ECO's checkpoint on p13's final database: cone of 789 cells placed and buffered, not sized, not routed; bench 15 of 15 on the patched RTL, 0 of 12 runs on the frozen RTL
+     - 63,376 synthesized (version B) / not placed
+     - not measured
+     - -435.1 at the unit's ``run_next`` on placement estimates (+71.6 in the base on the same estimates)
+     - not measured
+     - not measured
+     - not measured
+     - not routed
+     - not routed
+     - ``pg1_page_checkpoint.rst``
 
 From p4 on, the placed report holds ``scan_en`` at 0, as the func mode of
 sign-off does. Earlier reports left it free, so p1 to p3 also contain

@@ -84,6 +84,42 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 repair_design
+
+# CHECKPOINT
+# The unit's registers once the cone is placed and buffered, before any sizing or routing, with the worst
+# path through the cone. The round stops when they miss by more than the checkpoint allows: then the RTL
+# patch is not ready for layout, and the resizer worked for more than seven minutes on the first such cone
+# without finishing a pass.
+set checkpoint_limit -50.0          ;# ps at SS on placement estimates
+estimate_parasitics -placement
+set after_groups [group_slack $groups]
+set worst 1e30
+set channel [open $report_dir/checkpoint.txt w]
+puts $channel "page checkpoint: [llength $page_added] cells added, [llength $removed] removed,\
+    [llength $page_rewired] register inputs moved; both on placement estimates"
+puts $channel [format "%-26s %12s %12s %12s %12s" register "setup before" "setup after" "hold before" "hold after"]
+foreach group $groups {
+    lassign [dict get $before_groups $group] setup_before hold_before
+    lassign [dict get $after_groups $group] setup_after hold_after
+    puts $channel [format "%-26s %12.1f %12.1f %12.1f %12.1f" $group $setup_before $setup_after $hold_before $hold_after]
+    set worst [expr {min($worst, $setup_after)}]
+}
+puts $channel "round: [slack_text [round_slack]]"
+puts $channel ""
+close $channel
+set_case_analysis 0 [get_ports scan_en]
+report_checks -path_delay max -through [get_pins -of_objects [get_cells page_eco_*]] -format full \
+    -fields {fanout cap slew} -digits 1 >> $report_dir/checkpoint.txt
+unset_case_analysis [get_ports scan_en]
+puts [exec head -n 8 $report_dir/checkpoint.txt]
+if {[info exists ::env(PAGE_CHECKPOINT)]} {
+    exit
+}
+if {$worst < $checkpoint_limit} {
+    error [format "page eco: the unit's registers miss by %.1f ps before sizing, beyond the checkpoint's %.1f ps;\
+        the RTL patch is not ready for layout (reports/checkpoint.txt)" $worst $checkpoint_limit]
+}
+
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 25.0
 unset_case_analysis [get_ports scan_en]
@@ -103,29 +139,6 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-
-# CHECKPOINT
-# The unit's registers before any routing, with the worst path through the cone
-estimate_parasitics -placement
-if {[info exists ::env(PAGE_CHECKPOINT)]} {
-    set channel [open $report_dir/checkpoint.txt w]
-    puts $channel "page checkpoint: [llength $page_added] cells added, [llength $removed] removed,\
-        [llength $page_rewired] register inputs moved; both on placement estimates"
-    puts $channel [format "%-26s %12s %12s %12s %12s" register "setup before" "setup after" "hold before" "hold after"]
-    set after_groups [group_slack $groups]
-    foreach group $groups {
-        lassign [dict get $before_groups $group] setup_before hold_before
-        lassign [dict get $after_groups $group] setup_after hold_after
-        puts $channel [format "%-26s %12.1f %12.1f %12.1f %12.1f" $group $setup_before $setup_after $hold_before $hold_after]
-    }
-    puts $channel "round: [slack_text [round_slack]]"
-    puts $channel ""
-    close $channel
-    set_case_analysis 0 [get_ports scan_en]
-    report_checks -path_delay max -through [get_pins -of_objects [get_cells page_eco_*]] -format full \
-        -fields {fanout cap slew} -digits 1 >> $report_dir/checkpoint.txt
-    exit
-}
 
 # TOUCHED INSTANCES AND NETS
 set final [snapshot $block]

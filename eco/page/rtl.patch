@@ -38,7 +38,7 @@
 +  // page limit
 +  // The base revision's next values are kept as nets, so that the logic ECO that carries this
 +  // change into the base's routed database finds them there.
-+  (* keep *) line_t run_next_moved;         // F + 1 after the lookups, before a refusal
++  (* keep *) line_t run_next_base;          // F + 1 after the lookups and a refusal
 +  (* keep *) logic [2:0] proposal_count_base;
 +  line_t last_line;                         // L
 +  logic [UPPER-1:0] last_upper_next;        // L[41:4] + 1
@@ -57,23 +57,29 @@
    // proposals
    line_t proposal_base;
    logic [2:0] proposal_count;
-@@ -94,7 +113,10 @@
+@@ -94,7 +113,8 @@
    line_t refusal_line;
    logic refusal_inside;                     // run valid and S <= R <= F
    logic run_kept;                           // no lookup of this cycle starts a new run
 -  logic refusal_taken;
 +  (* keep *) logic refusal_taken;
 +  logic refusal_reached;                    // R <= L
-+  logic refusal_reached_first;
-+  logic refusal_reached_second;
  
    // x == y + 1 modulo 2^42 without a carry chain: x ^ y must be a run of low ones,
    // and y must hold ones below the top bit of that run and a zero at it
-@@ -237,27 +259,96 @@
+@@ -237,27 +257,101 @@
    assign refusal_taken = refusal_inside & run_kept;
  
    // While sequential prefetch is disabled the run is still followed and F still moves.
-+  assign run_next_moved = first_in ? frontier_next : run_next;
++  always_comb begin
++    run_next_base = run_next;
++    if (first_in) begin
++      run_next_base = frontier_next;
++    end
++    if (refusal_taken) begin
++      run_next_base = refusal_line;
++    end
++  end
 +  assign counting = first_in & sequential_enable & ~rst;
 +  assign proposal_count_base = counting ? count : 3'd0;
 +
@@ -120,9 +126,7 @@
 +  // A refused line that the lookups have reached is given up, and F stays at L. Moving F
 +  // behind L would end the run at the next lookup, and a run that ends just before a page
 +  // boundary would never request the first lines of the next page.
-+  assign refusal_reached_first = refusal_line <= first;
-+  assign refusal_reached_second = refusal_line <= second;
-+  assign refusal_reached = first_in & (second_in ? refusal_reached_second : refusal_reached_first);
++  assign refusal_reached = first_in & (refusal_line <= last_line);
 +
 +  always_comb begin
 +    proposal_count_page = counting & page_cut ? page_room[2:0] : proposal_count_base;
@@ -134,14 +138,13 @@
 +      proposal_distance_page = {2'b11, ~entered_step};
 +    end
 +
-+    if (refusal_taken) begin
-+      run_next_page = refusal_reached ? advance(last_line, last_upper_next, 3'd1) : refusal_line;
-+    end else if (first_in & page_entered) begin
-+      run_next_page = {run_next_moved[LINE_BITS-1:3], entered_count};
-+    end else if (first_in & page_cut) begin
-+      run_next_page = {run_next_moved[LINE_BITS-1:6], page_room == 7'd0 ? base[5:0] : 6'd0};
-+    end else begin
-+      run_next_page = run_next_moved;
++    run_next_page = run_next_base;
++    if (first_in & ~refusal_taken & page_entered) begin
++      run_next_page = {run_next_base[LINE_BITS-1:3], entered_count};
++    end else if (first_in & ~refusal_taken & page_cut) begin
++      run_next_page = {run_next_base[LINE_BITS-1:6], page_room == 7'd0 ? base[5:0] : 6'd0};
++    end else if (refusal_taken & refusal_reached) begin
++      run_next_page = advance(last_line, last_upper_next, 3'd1);
 +    end
 +  end
 +

@@ -8,7 +8,9 @@ recent allocations and issues one prefetch a cycle to the L2. I-cache events
 train the table, and a usefulness tracker with four record macros sets the
 sequential depth. The block is one flat level, `bigfork_ipf`, in ASAP7, closed
 at 960 MHz, with a 1.0 GHz revision and a 1.0667 GHz speed grade built from
-it by timing ECO.
+it by timing ECO. A fourth level, the page revision `bigfork_ipf_page`, in which
+sequential prefetch stops at the 4 KiB page boundary, is being built from the
+base by a functional ECO and is not closed.
 
 ![Routed layout of run p11](doc/images/routed.png)
 
@@ -35,13 +37,32 @@ of memory; every other item and every own check of the grade passed. Commit
 96d1b15 makes the sign-offs take turns. Run p13r, `make signoff NUM_CORES=14
 SIGNOFF_JOBS=8 SIGNOFF_RELEASE=1` at 96d1b15 in the same clone, found every
 stage's inputs unchanged and gave `SIGNOFF PASS` with `--release` on all three levels (31 passed each) and every own check, in 69 minutes: `make signoff: LEVEL, signoff exit 0, own checks exit 0` for each (`runs/p13r_release.rst`). The
-commit that records the runs, and those after it, change only the README, `doc/`, `runs/` and a Makefile comment that named run p13 wrongly.
+commits after 96d1b15 record the runs, fix a Makefile comment and add the
+page revision (`eco/page/`, `eco/page.mk`, its design file and configuration,
+and two CI targets). They change no input of the three released levels'
+stages: on those databases `make page-cone` found every base stage's inputs
+unchanged, and `rtl/`, `tb/`, `flow/`, `constraints/` and `eco/eco.mk` are as
+released.
 Release runs pin `NUM_CORES=14`.
 
 **Release 1.0 is commit 1df7933** (base and 1.0 GHz revision; run p11r, and
 run p12 from a clean checkout, `runs/p12_clean_rebuild.rst`). Release 1.1
 leaves both levels as released: their flow and round scripts did not change, and p13r gives
 the same figures as p11 and p12.
+
+**The page revision, `bigfork_ipf_page` (open).** The specification, its
+review, the RTL and testbench patches (`eco/page/`), the level's design file
+and configuration, and the logic-ECO generator are in place, and CI runs the
+level's bench and early sign-off on the patched sources. Every bench run
+passes on the patched RTL and fails on the frozen RTL, and coverage and the
+mutant bars were met on an earlier version of the patch. The generated cone
+(789 cells, 50 register inputs, `eco/page/cone.tcl`) is proved by SAT to equal
+the patched RTL's synthesis on every register of the sequential unit. At its
+checkpoint, before any layout work, the unit's changed registers miss by 137
+to 435 ps on placement estimates, so the patch is not ready for layout, and
+the level has no routed database, sign-off or hand-off views yet (run pg1,
+`runs/pg1_page_checkpoint.rst`). `make signoff` therefore still makes the
+three released levels.
 
 **The 960 MHz base.** Placement, clock tree, global and detailed route, the
 ECO round (five Vt swaps for hold, every route kept), fill and GDS meet
@@ -105,7 +126,7 @@ run.
 ## What is closed and what is open
 
 Closed: the specification, interface specification, integration notes and
-design review (both reviews); the full-size RTL, frozen; the self-checking
+design review (the plan's two reviews and the page revision's); the full-size RTL, frozen; the self-checking
 testbench (fifteen runs, all passing), coverage and mutants, which run in CI;
 the constraints of both modes; the flow from synthesis through scan, clock
 tree, global and detailed routing, the ECO round, fill, GDS and hand-off
@@ -150,6 +171,14 @@ Open:
   (run p10). Design rules are therefore mended before routing.
 - Sizing with a reroute and useful skew at the leaves were not tried for the
   grade, since Vt swaps alone met it.
+- The page revision (`bigfork_ipf_page`) stops at its checkpoint: its logic
+  ECO's cone misses the sequential unit's timing by up to 435 ps on placement
+  estimates (run pg1). The cone generator matches the base's nets by function
+  alone and taps nets that arrive late; the next step is to choose taps by
+  their arrival in the base's timing and to copy logic rather than tap a late
+  net. The round, the route of only the changed nets, equivalence, sign-off
+  and hand-off of that level have not run, and release 1.2 has not been made.
+  Mutants and coverage last ran on an earlier version of the RTL patch.
 
 ## Layout of the repository
 
@@ -159,7 +188,7 @@ Open:
 | `tb/` | self-checking top-level testbench, reference model, and our own simulation models of the two SRAM macros (`tb/models/`) |
 | `constraints/` | SDC for the functional (`func`, `core_clk`) and scan shift (`shift`, `scan_clk`) modes |
 | `flow/` | ORFS synthesis settings and the project's Tcl stages: floorplan, macros, pins, taps, power grid, scan swap, placement, scan stitch, clock tree, global and detailed route, ECO, finish, GDS and hand-off views |
-| `eco/` | the revisions' ECO rounds: the 1.0 GHz revision's in `eco/`, the 1.0667 GHz grade's measurement and round in `eco/1g067/`, and their make targets (`eco/eco.mk`) |
+| `eco/` | the revisions' ECO rounds: the 1.0 GHz revision's in `eco/`, the 1.0667 GHz grade's measurement and round in `eco/1g067/`, the page revision's patches, cone generator, cone script and round in `eco/page/`, and their make targets (`eco/eco.mk`, `eco/page.mk`) |
 | `designs/` | the revisions' design files for `signoff` (the base's is `design.json`) |
 | `scripts/` | the project's own checks that sign-off does not make: floorplan targets, clock report, scan shift simulation, four-state reset simulation, Vt share, outline, frozen layout of the revisions |
 | `signoff/` | sign-off configuration, the specification's locked limits, the supply sources written by the grid stage, and the pending list |
@@ -182,7 +211,7 @@ stage reruns when the content of its inputs changes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants in `signoff`, run beside the flow through placement with its checks, the floorplan target check and its fault cases, and the early sign-off of the placed design on all three levels' configurations |
+| `make ci` | the test command: lock, design, bench, coverage and mutants in `signoff`, run beside the flow through placement with its checks, the floorplan target check and its fault cases, the early sign-off of the placed design on all three levels' configurations, and the page revision's bench and early sign-off on its patched sources |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make function` | bench, coverage and mutants through `signoff` |
 | `make flow` | synthesis to a placed, scan-stitched database, with timing reports at 1041.7 and 1000 ps and the layout picture |
@@ -193,7 +222,7 @@ stage reruns when the content of its inputs changes.
 | `make handoff-check` | reads the views back as an integrator would (`doc/integration.rst`); `handoff-check-1g0` and `handoff-check-1g067` for the revisions |
 | `make own-checks` | the project's own checks and their fault cases |
 | `make signoff-base` | rebuilds what changed up to GDS and the hand-off views, then runs `signoff run` in both modes at every corner and the project's own checks |
-| `make signoff` | `signoff-base`, `signoff-1g0` and `signoff-1g067`, each run to its end; prints the three levels' exit lines and fails if any fails; `SIGNOFF_RECORD=1` writes the figures to `runs/signoff.csv`, `SIGNOFF_RELEASE=1` runs `signoff run --release` |
+| `make signoff` | `signoff-base`, `signoff-1g0` and `signoff-1g067`, each run to its end (the page revision is not among them yet); prints the three levels' exit lines and fails if any fails; `SIGNOFF_RECORD=1` writes the figures to `runs/signoff.csv`, `SIGNOFF_RELEASE=1` runs `signoff run --release` |
 | `make eco-1g0` | the 1.0 GHz revision's ECO rounds on the base's final database (`doc/eco.rst`) |
 | `make signoff-1g0` | `signoff` on the revision and the own checks that apply to it, the frozen layout against the base among them |
 | `make measure-1g067` | times the base's final database at 937.5 ps and writes the failing endpoints by path class (`eco/1g067/measure.tcl`) |
@@ -201,3 +230,11 @@ stage reruns when the content of its inputs changes.
 | `make signoff-1g067` | `signoff` on the grade and its own checks, as for the 1.0 GHz revision |
 | `make handoff-1g067` | the grade's hand-off views in `build/flow_1g067/handoff/` |
 | `make early` | `signoff run --early` on the placed database; `early-1g0` and `early-1g067` with the revisions' configurations |
+| `make page-sources` | copies `rtl/` and `tb/` to `build/page_src/` and applies the page revision's patches (`eco/page/`) |
+| `make page-bench` | the page revision's bench on the patched sources through `signoff` |
+| `make page-synth` | synthesizes the patched RTL with the base's settings into `build/flow_page/` |
+| `make early-page` | `signoff run --early` on the page revision's synthesized netlist |
+| `make page-cone` | writes the logic ECO's cone script from the two synthesized netlists and the base's routed netlist, proves it, and stops if it differs from `eco/page/cone.tcl` |
+| `make page-checkpoint` | runs the cone on the base's final database, places and buffers it, and writes the unit's slack before and after (`reports/checkpoint.txt`) |
+| `make eco-page` | the page revision's round, the route of only the changed nets, fill, extraction and GDS in `build/flow_page/`; stops at the checkpoint while the unit misses by more than 50 ps |
+| `make equiv-page`, `make signoff-page`, `make handoff-page` | the page revision's equivalence and RTL items, its whole sign-off with its own checks, and its hand-off views |
