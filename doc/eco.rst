@@ -567,16 +567,24 @@ Layout
 ``eco/page/round.tcl`` runs the cone on the base's final database, places each
 new cell at the mean location of its placed neighbours and legalizes with every
 other cell locked, so a move of an existing cell fails the round. The resizer
-may then buffer and size, with registers, clock gates, macros and the clock
-tree held. The round writes the placed database and the nets with a new,
-moved or removed pin. ``flow/eco_route_nets.tcl`` routes only those nets: in a
-scratch database every other net is special, with its wiring as fixed shapes,
-the listed nets are routed, and their wires are spliced into a copy of the
-placed database, which is then checked for any other wire that changed.
-``eco/page/finish.tcl`` fills, writes the views and extracts, and
-``eco/page/groups.tcl`` times the unit's changed registers on the base's
-extraction and on the revision's. ``make page-checkpoint`` stops the round
-before routing and writes the unit's slack on placement estimates.
+then buffers and sizes, with registers, clock gates, macros and the clock tree
+held, and every cell of the base whose footprint is unchanged is locked again
+for the second legalization, so only new and resized cells move. The round
+writes the placed database and the nets with a new, moved or removed pin.
+The routing stage is to lay only those nets: in a scratch database every other
+net is special, with its wiring as fixed shapes, the listed nets are routed,
+and their wires are spliced into a copy of the placed database, which is then
+checked for any other wire that changed. ``eco/page/finish.tcl`` fills, writes
+the views and extracts, and ``eco/page/groups.tcl`` times the unit's changed
+registers on the base's extraction and on the revision's. ``make
+page-checkpoint`` stops the round before routing and writes the checkpoint.
+
+The script of that routing stage, ``flow/eco_route_nets.tcl``, is not part of
+this commit. A version of it routed the 1,896 nets of version B's round in one
+pass of 2,190 s (1,390 s of it in single-threaded pin access over the whole
+block, the rest in detailed routing of a scratch that kept 9.6% of the die),
+ending with 191 violations, and its second pass stopped on an error of the
+script. No routed page revision exists yet.
 
 Checkpoint
 ----------
@@ -632,8 +640,49 @@ sizing:
 On the same estimates the base's ``run_next`` inputs have +71.6 ps. Small
 changes of the RTL move the cone between 789 and 1,430 cells and its slack by
 up to 260 ps, because ABC maps the patched RTL afresh each time and the match
-follows whatever nets it finds. The worst paths run through the base's logic
-into a net that the cone taps late and then through six to eight of the cone's
-cells. The match knows function but not timing. The patch is therefore not
-ready for layout, and ``make eco-page`` stops at the checkpoint while the
-unit misses by more than 50 ps. No routed page revision exists yet.
+follows whatever nets it finds. The match knows function but not timing, so
+the cone taps some base nets late, and its cells come as synthesized, at the
+smallest drive, with up to 82 loads on one select.
+
+Sizing closes the gap. In the round, version B's cone is placed, buffered and
+then repaired with 10 ps of setup margin, the base's registers, clock gates,
+macros and clock tree held: the resizer inserted 150 buffers, resized 244
+cells (80 upsized, 164 to a faster flavour), cloned 8, swapped pins on 49 and
+removed 3 buffers, in one pass. The checkpoint then reads, on placement
+estimates at SS (``reports/checkpoint.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Setup before
+     - Setup after
+     - Hold at FF before
+     - Hold at FF after
+   * - ``run_next``
+     - +71.6 ps
+     - +10.7 ps
+     - +35.0 ps
+     - +57.6 ps
+   * - ``proposal_base``
+     - +74.7 ps
+     - +93.7 ps
+     - +45.4 ps
+     - +45.4 ps
+   * - ``proposal_count``
+     - +104.0 ps
+     - +11.0 ps
+     - +42.2 ps
+     - +49.0 ps
+   * - ``proposal_first_distance``
+     - +116.3 ps
+     - +75.5 ps
+     - +46.9 ps
+     - +66.7 ps
+
+The round stops when the unit's registers miss by more than 10 ps after
+sizing. Version B passes, so the layout work went ahead on it. The round added
+789 cells of the cone and 175 of the repair, removed 46 cells that the sweep
+and the resizer freed, moved 24 resized cells and left 1,896 nets to route,
+in 579 s on four threads. Added and moved instances are 988, 1.5% of the
+base's 67,860 logic cells, against the 4% goal.

@@ -1,14 +1,14 @@
-======================================================
-pg1: the page revision's logic ECO at its checkpoint
-======================================================
+========================================================
+pg1: the page revision's logic ECO, checkpoint and round
+========================================================
 
 Run pg1 took the page limit of the sequential unit (block specification,
-Sequential unit, Page limit) from the specification to the checkpoint that
-decides whether the RTL patch is ready for layout, on the released base
-database of run p13 (commit 38d8630, ``build/flow/6_final.odb``). It stopped
-there: the patch passes every bench run, its cone is proved, and it misses the
-unit's timing by about 0.4 to 0.65 ns on placement estimates, so no routed page
-revision was made.
+Sequential unit, Page limit) from the specification through the checkpoint
+that decides whether the RTL patch is ready for layout, and on into the
+round, on the released base database of run p13 (commit 38d8630,
+``build/flow/6_final.odb``). Five versions of the patch were tried; version B
+is committed. Unsized, every cone missed the unit's timing by 0.14 to 0.7 ns;
+sized in the round, version B passes the checkpoint with +10.7 ps.
 
 Function
 --------
@@ -114,8 +114,9 @@ any sizing (``openroad`` on ``build/flow/6_final.odb``, four threads):
      - -299.6
 
 Version C legalized, buffered and timed over the whole design read -649.5 ps
-(``sta::worst_slack_cmd``), and ``repair_timing`` then ran ten minutes on 170
-failing endpoints without finishing its first pass, and was stopped.
+(``sta::worst_slack_cmd``). Its ``repair_timing`` on 170 failing endpoints was
+stopped after ten minutes, having printed no line after its first (it prints
+none without ``-verbose``).
 
 The base's ``run_next`` inputs have +71.6 ps on the same estimates (arrival
 1,328 ps). Each cone changes 50 register inputs: ``run_next`` (42),
@@ -140,18 +141,77 @@ A's placed and repaired round showed the resizer needing more than seven
 minutes for its first pass on 127 failing endpoints, with placement estimates
 for every net.
 
+Round on version B
+------------------
+
+Sized in the round (``make eco-page``, ``NUM_CORES=4``), version B passes the
+checkpoint. The resizer's pass, from its log::
+
+   0* |  0 |   0 |   0 | 0 |  0 | +0.0% | -485.722 | ... | 162 | u_front.u_sequential.run_next\[5\
+   final |  3 | 244 | 150 | 8 | 49 | +0.1% | 10.653 | ... |   0 |
+   [INFO RSZ-0040] Inserted 150 buffers.
+   [INFO RSZ-0051] Resized 244 instances: 80 up, 0 up match, 0 down, 164 VT
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Setup at SS, base
+     - Setup at SS, after sizing
+     - Hold at FF, base
+     - Hold at FF, after sizing
+   * - ``run_next``
+     - +71.6 ps
+     - +10.7 ps
+     - +35.0 ps
+     - +57.6 ps
+   * - ``proposal_base``
+     - +74.7 ps
+     - +93.7 ps
+     - +45.4 ps
+     - +45.4 ps
+   * - ``proposal_count``
+     - +104.0 ps
+     - +11.0 ps
+     - +42.2 ps
+     - +49.0 ps
+   * - ``proposal_first_distance``
+     - +116.3 ps
+     - +75.5 ps
+     - +46.9 ps
+     - +66.7 ps
+
+All on placement estimates. The whole block reads WNS +10.7 ps at SS and WHS
+-1.0 ps at FF, the same hold as the base on these estimates (+2.3 ps on its
+extraction). The round took 579 s: 789 cells of the cone and 175 of the
+repair added, 46 removed, 24 resized cells moved, 988 added or moved in all
+(1.5% of 67,860), and 1,896 nets to route.
+
+The routing stage ran a version of ``flow/eco_route_nets.tcl`` that was still
+being written. Its first pass took 2,190 s: pin access over the whole block,
+single-threaded, 1,377 s; global routing of the listed nets; a scratch that
+kept 9.6% of the die (68,423 nets held as special wiring, 57,370 instances
+left out); and detailed routing from 2,799 violations down to 191 in nine
+iterations. The second pass stopped on an error in the script
+(``invalid command name "&&"``), so no routed database was written.
+
 What failed and what is next
 ----------------------------
 
-* Three rounds of the placed checkpoint stopped on tool errors before the
+* Three attempts at the placed checkpoint stopped on tool errors before the
   figures above: EST-0104 (inconsistent parasitics state) when the extraction
-  was read before the edits, and RSZ-3006 when every base cell was dont-touch
-  during ``repair_design``. The round now starts on placement estimates and
-  holds only registers, clock gates, macros and the clock tree.
-* The patch is not ready for layout. The next attempt needs the match to
-  prefer base nets by their arrival in the base's timing, and to copy a
-  function rather than tap a late net, and the RTL's corrections to depend on
-  late signals only through the last select.
-* The route that lays only the changed nets (``flow/eco_route_nets.tcl``) was
-  built and measured on the base apart from this run, and has not yet laid a
-  page cone.
+  was read before the edits, RSZ-3006 when every base cell was dont-touch
+  during ``repair_design``, and RSZ-3009 in the hold repair on a held
+  register's output. The round now starts on placement estimates, holds only
+  registers, clock gates, macros and the clock tree, and leaves hold to
+  sign-off's extraction.
+* Earlier checkpoints were stopped after seven to ten minutes in the
+  resizer's first pass, taken for a hang. Without ``-verbose`` the resizer
+  prints nothing between its first and last lines; the pass took about five
+  minutes with two corners loaded.
+* The cone generator matches by function alone. Choosing taps by their
+  arrival in the base's timing would leave less to the resizer.
+* Next: the route of the listed nets to zero violations, with pin access
+  limited to the listed nets' cells or run on every thread; then fill,
+  extraction, the equivalence and RTL items, the level's sign-off and its own
+  checks, the hand-off views, and mutants and coverage on version B.

@@ -85,12 +85,16 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 repair_design
 
+# The resizer aims 10 ps past zero on placement estimates.
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 10.0
+unset_case_analysis [get_ports scan_en]
+
 # CHECKPOINT
-# The unit's registers once the cone is placed and buffered, before any sizing or routing, with the worst
-# path through the cone. The round stops when they miss by more than the checkpoint allows: then the RTL
-# patch is not ready for layout, and the resizer worked for more than seven minutes on the first such cone
-# without finishing a pass.
-set checkpoint_limit -50.0          ;# ps at SS on placement estimates
+# The unit's registers once the cone is placed, buffered and sized, before any routing, with the worst
+# path through the cone. The round stops when they miss by more than the checkpoint allows, since then
+# the RTL patch is not ready for layout.
+set checkpoint_limit -10.0          ;# ps at SS on placement estimates
 estimate_parasitics -placement
 set after_groups [group_slack $groups]
 set worst 1e30
@@ -116,20 +120,26 @@ if {[info exists ::env(PAGE_CHECKPOINT)]} {
     exit
 }
 if {$worst < $checkpoint_limit} {
-    error [format "page eco: the unit's registers miss by %.1f ps before sizing, beyond the checkpoint's %.1f ps;\
+    error [format "page eco: the unit's registers miss by %.1f ps after sizing, beyond the checkpoint's %.1f ps;\
         the RTL patch is not ready for layout (reports/checkpoint.txt)" $worst $checkpoint_limit]
 }
 
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 25.0
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $eco_hold_margin
+# Hold is not repaired here. On placement estimates the base itself reads -1.0 ps at FF on a table macro's
+# input, which its extraction reads +2.3 ps, and the repair stops with RSZ-3009 on a held register's
+# output. The cone's own paths keep at least 45 ps of hold at FF, and sign-off judges hold on the
+# extraction.
 foreach name $frozen {
     unset_dont_touch [sta::find_instance $name]
 }
+
+# Every cell of the base whose footprint is unchanged is locked, so only new and resized cells move.
 set locked {}
 foreach inst [$block getInsts] {
-    if {[is_logic $inst] && [dict exists $original [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {![is_logic $inst] || ![dict exists $original $name] || [$inst getPlacementStatus] ne "PLACED"} {
+        continue
+    }
+    if {[footprint [lindex [dict get $original $name] 0]] eq [footprint [[$inst getMaster] getName]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }

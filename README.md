@@ -57,10 +57,12 @@ level's bench and early sign-off on the patched sources. Every bench run
 passes on the patched RTL and fails on the frozen RTL, and coverage and the
 mutant bars were met on an earlier version of the patch. The generated cone
 (789 cells, 50 register inputs, `eco/page/cone.tcl`) is proved by SAT to equal
-the patched RTL's synthesis on every register of the sequential unit. At its
-checkpoint, before any layout work, the unit's changed registers miss by 137
-to 435 ps on placement estimates, so the patch is not ready for layout, and
-the level has no routed database, sign-off or hand-off views yet (run pg1,
+the patched RTL's synthesis on every register of the sequential unit. Placed
+and sized in the round, it passes its checkpoint: the unit's changed
+registers keep +10.7 ps or more of setup at SS on placement estimates, with
+988 instances added or moved (1.5%). The route of only the changed nets did
+not finish (191 violations after its first pass of 37 minutes), so the level
+has no routed database, sign-off or hand-off views yet (run pg1,
 `runs/pg1_page_checkpoint.rst`). `make signoff` therefore still makes the
 three released levels.
 
@@ -171,14 +173,15 @@ Open:
   (run p10). Design rules are therefore mended before routing.
 - Sizing with a reroute and useful skew at the leaves were not tried for the
   grade, since Vt swaps alone met it.
-- The page revision (`bigfork_ipf_page`) stops at its checkpoint: its logic
-  ECO's cone misses the sequential unit's timing by up to 435 ps on placement
-  estimates (run pg1). The cone generator matches the base's nets by function
-  alone and taps nets that arrive late; the next step is to choose taps by
-  their arrival in the base's timing and to copy logic rather than tap a late
-  net. The round, the route of only the changed nets, equivalence, sign-off
-  and hand-off of that level have not run, and release 1.2 has not been made.
-  Mutants and coverage last ran on an earlier version of the RTL patch.
+- The page revision (`bigfork_ipf_page`) is not built: its round passes the
+  checkpoint, but the route of only the changed nets is not finished (its
+  script is not in this commit; a first pass of 37 minutes, 23 of them in
+  single-threaded pin access over the whole block, left 191 violations). Fill,
+  extraction, equivalence, sign-off and hand-off of that level have not run,
+  and release 1.2 has not been made. Mutants and coverage last ran on an
+  earlier version of the RTL patch. The cone generator matches the base's
+  nets by function alone, so the resizer has to recover up to 0.5 ns on the
+  unit's paths.
 
 ## Layout of the repository
 
@@ -236,5 +239,5 @@ stage reruns when the content of its inputs changes.
 | `make early-page` | `signoff run --early` on the page revision's synthesized netlist |
 | `make page-cone` | writes the logic ECO's cone script from the two synthesized netlists and the base's routed netlist, proves it, and stops if it differs from `eco/page/cone.tcl` |
 | `make page-checkpoint` | runs the cone on the base's final database, places and buffers it, and writes the unit's slack before and after (`reports/checkpoint.txt`) |
-| `make eco-page` | the page revision's round, the route of only the changed nets, fill, extraction and GDS in `build/flow_page/`; stops at the checkpoint while the unit misses by more than 50 ps |
+| `make eco-page` | the page revision's round, the route of only the changed nets, fill, extraction and GDS in `build/flow_page/`; stops at the checkpoint while the unit misses by more than 10 ps after sizing (the routing script is not yet in the repository) |
 | `make equiv-page`, `make signoff-page`, `make handoff-page` | the page revision's equivalence and RTL items, its whole sign-off with its own checks, and its hand-off views |
