@@ -571,20 +571,46 @@ then buffers and sizes, with registers, clock gates, macros and the clock tree
 held, and every cell of the base whose footprint is unchanged is locked again
 for the second legalization, so only new and resized cells move. The round
 writes the placed database and the nets with a new, moved or removed pin.
-The routing stage is to lay only those nets: in a scratch database every other
-net is special, with its wiring as fixed shapes, the listed nets are routed,
-and their wires are spliced into a copy of the placed database, which is then
-checked for any other wire that changed. ``eco/page/finish.tcl`` fills, writes
-the views and extracts, and ``eco/page/groups.tcl`` times the unit's changed
-registers on the base's extraction and on the revision's. ``make
-page-checkpoint`` stops the round before routing and writes the checkpoint.
+``eco/page/route.tcl`` then lays every net again from new global routes with
+the base flow's settings, repairs hold on those routes with the base flow's
+margin (only the new buffers move), and routes in detail over the whole die.
+The cells, the clock tree's buffers and the power grid stay as they are.
+``eco/page/finish.tcl`` fills, writes the views
+and extracts, and ``eco/page/groups.tcl`` times the unit's changed registers
+on the base's extraction and on the revision's. ``make page-checkpoint`` stops
+the round before routing and writes the checkpoint.
 
-The script of that routing stage, ``flow/eco_route_nets.tcl``, is not part of
-this commit. A version of it routed the 1,896 nets of version B's round in one
-pass of 2,190 s (1,390 s of it in single-threaded pin access over the whole
-block, the rest in detailed routing of a scratch that kept 9.6% of the die),
-ending with 191 violations, and its second pass stopped on an error of the
-script. No routed page revision exists yet.
+Routing only the changed nets
+-----------------------------
+
+The round touches 1,896 nets, and we tried to lay only those and keep every
+other wire. Two ways were measured (run pg2, ``runs/pg2_page_route.rst``), and
+neither is in the flow:
+
+* In a scratch database cut to 2 um around the listed nets' global routes,
+  every other net was made special, with its wires as fixed shapes, and the
+  routed wires were spliced back into the placed database. On a test of 306
+  nets of the base every other wire stayed as it was, but sign-off's routing
+  rules found 82 Corner_Spacing violations on M2 and M3, each between a routed
+  net and a held one. The router checks no corner spacing against fixed
+  shapes. Guards over the corners and rerouting the held neighbours did not
+  converge in three passes.
+* In the whole database, the listed nets alone got guides and every other net
+  kept its wires without guides. Global routing then routed only the 1,896
+  listed nets, but detailed routing still worked through the whole die: pin
+  access took 7.2 minutes and the first iteration had reached 30% after
+  12.7 minutes with 2,284 violations and 27.8 GB, on four threads. It was
+  stopped there, because memory would not allow it beside the whole-die run.
+
+A third way kept only the clock nets' wires, without guides, and laid every
+signal net again. The router came down to 244 violations in its fourth pass
+(70 of metal spacing on M1, 168 on M2) and held there in the fifth, so it was
+stopped. The router writes its marker report only at its end, so where they
+lay was not read. We take the fixed clock wires to be the cause, since the
+same route with every net free converges in the base flow. Laying every
+net again costs one detailed route of the block, as measured below, and
+changes every wire. It keeps the cells and the power grid, which the frozen
+items of the level's sign-off cover.
 
 Checkpoint
 ----------

@@ -48,21 +48,21 @@ page-checkpoint: page-cone
 	    "$(PAGE_PERIOD_PS)" env PAGE_CHECKPOINT=1 $(RUN_PAGE) eco/page/round.tcl
 	@head -n 8 $(PAGE_BUILD)/reports/checkpoint.txt
 
-# The logic round writes the placed database and the nets that it touched. The routing stage lays only
-# those nets (flow/eco_route_nets.tcl), the finish stage fills and extracts, and the report times the
-# unit's changed registers on the base's extraction and on the revision's.
-PAGE_ROUTE = env ECO_ROUTE_INPUT=$(PAGE_BUILD)/eco_placed.odb ECO_ROUTE_NETS=$(PAGE_BUILD)/eco_nets.txt \
-	ECO_ROUTE_OUTPUT=$(PAGE_BUILD)/eco_routed.odb $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES)
+# The logic round writes the placed database and the nets that it touched. The routing stage lays every
+# net again from new global routes (eco/page/route.tcl says why not only the touched ones), the finish
+# stage fills and extracts, and the report times the unit's changed registers on the base's extraction
+# and on the revision's. The route needs about 31 GB, so it takes turns with the levels' sign-offs through
+# their lock.
 PAGE_GROUPS = $(RUN_PAGE) eco/page/groups.tcl
 
 eco-page: page-cone
 	@FLOW_BUILD=$(PAGE_BUILD) $(STAGE) page_round $(PAGE_BUILD)/eco_placed.odb "$(PAGE_ROUND_INPUTS)" "$(PAGE_PERIOD_PS)" \
 	    $(RUN_PAGE) eco/page/round.tcl
 	@cat $(PAGE_BUILD)/reports/eco_page_logic.txt
-	@FLOW_BUILD=$(PAGE_BUILD) $(STAGE) page_route $(PAGE_BUILD)/eco_routed.odb \
-	    "$(PAGE_BUILD)/eco_placed.odb $(PAGE_BUILD)/eco_nets.txt flow/eco_route_nets.tcl flow/eco_route_nets.py flow/settings.tcl" \
-	    "" $(PAGE_ROUTE) flow/eco_route_nets.tcl
-	@grep "^eco route nets" $(PAGE_BUILD)/logs/page_route.log | tee $(PAGE_BUILD)/reports/eco_page_route.txt
+	@$(SIGNOFF_SERIAL) env FLOW_BUILD=$(PAGE_BUILD) $(STAGE) page_route $(PAGE_BUILD)/eco_routed.odb \
+	    "$(PAGE_BUILD)/eco_placed.odb eco/page/route.tcl eco/common.tcl $(FLOW_COMMON)" "$(PAGE_PERIOD_PS)" \
+	    $(RUN_PAGE) eco/page/route.tcl
+	@cat $(PAGE_BUILD)/reports/eco_page_route.txt
 	@FLOW_BUILD=$(PAGE_BUILD) $(STAGE) page_finish $(PAGE_BUILD)/6_final.odb \
 	    "$(PAGE_BUILD)/eco_routed.odb eco/page/finish.tcl eco/common.tcl $(FLOW_COMMON)" "$(PAGE_PERIOD_PS)" \
 	    $(RUN_PAGE) eco/page/finish.tcl

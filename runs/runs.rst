@@ -353,6 +353,18 @@ stage reached.
      - not routed
      - not routed
      - ``pg1_page_checkpoint.rst``
+   * - pg2
+     - page revision, patch version B; pg1's placed round, two versions of ``eco/page/route.tcl``
+     - route of only the changed nets given up; whole-die route keeping the clock wires stopped at 244 violations in its fifth pass; every net laid again
+     - 63,356 synthesized / 68,776 after the round (964 added, 48 removed), 128 hold buffers at the route
+     - not measured
+     - -101.0 on global-route estimates (clock wires kept)
+     - -2.53 on the same estimates
+     - not measured
+     - +9.1 ps at FF on global-route estimates after hold repair
+     - 0
+     - 244 (router, stopped)
+     - ``pg2_page_route.rst``
 
 From p4 on, the placed report holds ``scan_en`` at 0, as the func mode of
 sign-off does. Earlier reports left it free, so p1 to p3 also contain

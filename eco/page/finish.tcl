@@ -2,6 +2,24 @@ source eco/common.tcl
 read_db $build/eco_routed.odb
 setup_design
 
+# NET NAMES
+# Each cell that the cone adds drives a net of its own name, which the database allows and Verilog does not,
+# since instances and nets of a module share one namespace. Those nets take a suffix before any view is
+# written. The wires stay as routed.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        if {[$block findNet ${name}_y] ne "NULL"} {
+            error "page eco: net ${name}_y exists already"
+        }
+        $net rename ${name}_y
+        incr renamed
+    }
+}
+puts "page finish: $renamed nets renamed"
+
 # FILL
 # A gap takes the flavour of its neighbours, so fillers of all three flavours are offered.
 set fillers {}

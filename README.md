@@ -54,17 +54,22 @@ the same figures as p11 and p12.
 review, the RTL and testbench patches (`eco/page/`), the level's design file
 and configuration, and the logic-ECO generator are in place, and CI runs the
 level's bench and early sign-off on the patched sources. Every bench run
-passes on the patched RTL and fails on the frozen RTL, and coverage and the
-mutant bars were met on an earlier version of the patch. The generated cone
+passes on the patched RTL and fails on the frozen RTL. The generated cone
 (789 cells, 50 register inputs, `eco/page/cone.tcl`) is proved by SAT to equal
 the patched RTL's synthesis on every register of the sequential unit. Placed
 and sized in the round, it passes its checkpoint: the unit's changed
 registers keep +10.7 ps or more of setup at SS on placement estimates, with
-988 instances added or moved (1.5%). The route of only the changed nets did
-not finish (191 violations after its first pass of 37 minutes), so the level
-has no routed database, sign-off or hand-off views yet (run pg1,
-`runs/pg1_page_checkpoint.rst`). `make signoff` therefore still makes the
-three released levels.
+988 instances added or moved (1.5%) (run pg1,
+`runs/pg1_page_checkpoint.rst`). The route of only the changed nets was given
+up: the router checks no corner spacing against wires that it holds fixed,
+and a route that kept only the clock wires stalled at 244 violations (run
+pg2, `runs/pg2_page_route.rst`). The routing stage now lays every net again,
+and that route, fill, extraction, sign-off and hand-off of the level have not
+yet finished at this commit. Mutants and coverage on the patched RTL meet
+their bars (28 of 30, 20 of 20 in control, 100% of lines and branches), and
+sign-off's equivalence, gate-level bench, frozen, structure, crossings and
+macros checks pass on the placed round (run pg2). `make signoff` therefore
+still makes the three released levels.
 
 **The 960 MHz base.** Placement, clock tree, global and detailed route, the
 ECO round (five Vt swaps for hold, every route kept), fill and GDS meet
@@ -174,14 +179,13 @@ Open:
 - Sizing with a reroute and useful skew at the leaves were not tried for the
   grade, since Vt swaps alone met it.
 - The page revision (`bigfork_ipf_page`) is not built: its round passes the
-  checkpoint, but the route of only the changed nets is not finished (its
-  script is not in this commit; a first pass of 37 minutes, 23 of them in
-  single-threaded pin access over the whole block, left 191 violations). Fill,
-  extraction, equivalence, sign-off and hand-off of that level have not run,
-  and release 1.2 has not been made. Mutants and coverage last ran on an
-  earlier version of the RTL patch. The cone generator matches the base's
-  nets by function alone, so the resizer has to recover up to 0.5 ns on the
-  unit's paths.
+  checkpoint, but its route is not finished. Laying only the changed nets
+  failed on corner spacing next to held wires, and keeping the clock wires
+  stalled at 244 violations (run pg2), so the stage lays every net again, at
+  the cost of one whole-die detailed route. Fill, extraction, the whole
+  sign-off and hand-off of that level have not run, and release 1.2 has not
+  been made. The cone generator matches the base's nets by function alone,
+  so the resizer has to recover up to 0.5 ns on the unit's paths.
 
 ## Layout of the repository
 
