@@ -712,3 +712,54 @@ sizing. Version B passes, so the layout work went ahead on it. The round added
 and the resizer freed, moved 24 resized cells and left 1,896 nets to route,
 in 579 s on four threads. Added and moved instances are 988, 1.5% of the
 base's 67,860 logic cells, against the 4% goal.
+
+Routed revision and sign-off
+----------------------------
+
+The routed revision (run pg2) shows that the checkpoint on placement
+estimates was too kind. Sign-off reads the unit's ``run_next`` at -186.6 ps,
+so the level is not signed off. The table sets it beside the base, both from
+sign-off with 5% OCV on the extraction (the base's run p13r, the revision's
+run pg2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base, 960 MHz
+     - Page revision
+   * - Placed cells
+     - 67,860
+     - 68,896 (1,084 added, 48 removed, 24 moved; 1.63% touched)
+   * - Cell area
+     - 9,607 um2
+     - 9,701 um2
+   * - Wire
+     - 861 mm
+     - 886 mm, every net laid again (46,452 differ from the base)
+   * - Setup at SS, TT, FF (func)
+     - +14.1, +195.4, +246.0 ps
+     - -186.6, +167.5, +270.5 ps
+   * - Hold at SS, TT, FF
+     - +8.2, +10.2, +2.3 ps
+     - +17.4, +9.6, +1.0 ps
+   * - Slew limit
+     - 0 pins over
+     - 58 pins over at SS, 16 at TT, 8 at FF
+   * - Power at TT, workload
+     - 149.2 mW
+     - 149.5 mW
+   * - Leakage at TT
+     - 2.627 mW
+     - 2.627 mW
+
+Everything else in the level's sign-off passes, with the gate-level bench
+on the revision's netlist, routing rules, DRC, LVS, the grid and IR drop
+(5.38 mV), and so do the revision's own checks. The ``record`` item has no row
+for this level yet, since no run has been recorded with ``--record``.
+
+The failing paths all end in the cone. Its cells were sized on placement
+estimates, several remain at the smallest drive, and the routed wires from
+the cone to the sequential unit's registers are longer than those estimates
+priced them. The next round must size the cone on the routed extraction and
+then lay the level again, which costs another whole-die route.

@@ -66,6 +66,8 @@ eco-page: page-cone
 	@FLOW_BUILD=$(PAGE_BUILD) $(STAGE) page_finish $(PAGE_BUILD)/6_final.odb \
 	    "$(PAGE_BUILD)/eco_routed.odb eco/page/finish.tcl eco/common.tcl $(FLOW_COMMON)" "$(PAGE_PERIOD_PS)" \
 	    $(RUN_PAGE) eco/page/finish.tcl
+	@FLOW_BUILD=$(PAGE_BUILD) $(STAGE) eco_gds $(PAGE_BUILD)/6_final.gds \
+	    "$(PAGE_BUILD)/6_final.def flow/gds.sh" "" env FLOW_BUILD=$(PAGE_BUILD) flow/gds.sh
 	@FLOW_BUILD=$(PAGE_BUILD) $(STAGE) page_report $(PAGE_BUILD)/reports/eco_page.txt \
 	    "$(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.spef $(PAGE_BUILD)/6_final.odb $(PAGE_BUILD)/6_final.spef \
 	    eco/page/groups.tcl eco/common.tcl $(FLOW_COMMON)" "$(PAGE_PERIOD_PS)" \
@@ -74,8 +76,6 @@ eco-page: page-cone
 	        cat $(PAGE_BUILD)/reports/eco_page_logic.txt $(PAGE_BUILD)/reports/eco_page_route.txt \
 	        $(PAGE_BUILD)/reports/groups_base.txt $(PAGE_BUILD)/reports/groups_page.txt > $(PAGE_BUILD)/reports/eco_page.txt'
 	@cat $(PAGE_BUILD)/reports/eco_page.txt
-	@FLOW_BUILD=$(PAGE_BUILD) $(STAGE) eco_gds $(PAGE_BUILD)/6_final.gds \
-	    "$(PAGE_BUILD)/6_final.def flow/gds.sh" "" env FLOW_BUILD=$(PAGE_BUILD) flow/gds.sh
 
 # EQUIVALENCE
 # The ECO's database against the changed RTL's synthesized netlist, and that netlist against the RTL, in a

@@ -121,3 +121,136 @@ the fixed clock wires to be the cause, since the base flow's route of every
 net converges. ``eco/page/route.tcl`` now lays every net again, clock nets
 included; the comment at its head was edited while that run was in progress,
 and no command changed.
+
+Route of every net
+------------------
+
+``eco/page/route.tcl`` as committed, at 14 threads (``/usr/bin/time``:
+1 h 29 min 46 s, 37.3 GB at peak), from its log::
+
+   page route: wires of 68285 nets cleared
+   [INFO GRT-0018] Total wirelength: 1062105 um
+   page route: global routes, WNS -188.2 ps, TNS -6690.9 ps at SS; WHS -10.3 ps at FF, 0.1 ps at SS
+   page route: after hold repair (120 buffers), WNS -188.2 ps, TNS -6690.9 ps at SS; WHS 9.0 ps at FF, 20.4 ps at SS
+   eco route: whole die in 5362 s, 68285 nets laid again; 120 hold buffers; 0 violations, 0 antenna violations
+
+Global routing again had no overflow. The setup figure is again the global
+routes' estimate, with no setup repair made; sign-off below reads the
+extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Detailed route iteration
+     - Every net, 14 threads
+     - Base (p13), every net, 14 threads
+   * - pin access
+     - 1.9 min
+     -
+   * - 0
+     - 16.3 min, 28,111 violations
+     - 13.6 min, 26,746 violations
+   * - 1
+     - 25.0 min, 5,380
+     - 22.0 min, 4,998
+   * - 2
+     - 21.5 min, 4,747
+     - 18.3 min, 4,429
+   * - 3
+     - 12.2 min, 233
+     - 11.1 min, 167
+   * - 4
+     - 4.7 min, 17
+     - 2.1 min, 7
+   * - 5
+     - 0.2 min, 0
+     - 0.2 min, 0
+   * - whole detailed route
+     - 79.8 min
+     - 67.3 min
+
+So the page revision's route costs what the base's own detailed route costs,
+about 1 h 20 min on 14 threads, however small the logic change.
+
+The round's database that this route read is run pg1's, written at 00:44 by
+``eco/page/round.tcl`` as it stood then. The script was edited again in
+commit 2cc9c35, and that run's log was overwritten when ``make eco-page``
+started the round again in this run (its stage key had changed) and was
+stopped, so we cannot show from the log that the committed script and that
+database agree. The round's report of that run (cells added, removed and
+moved, nets to route) has the committed script's format and figures. The
+release run rebuilds the round from the committed script.
+
+Fill, extraction and sign-off
+-----------------------------
+
+``make eco-page`` then ran the finish (63 s, the 789 nets renamed), the GDS
+and the report. The report times the unit's changed registers on each
+level's extraction (worst setup at SS, hold at FF)::
+
+   base  6_final.odb: WNS 12.8 ps, TNS 0.0 ps at SS; WHS 2.3 ps at FF, 8.2 ps at SS
+   page  6_final.odb: WNS -187.2 ps, TNS -5969.0 ps at SS; WHS 1.0 ps at FF, 17.1 ps at SS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Base, setup at SS
+     - Page, setup at SS
+     - Base, hold at FF
+     - Page, hold at FF
+   * - ``run_next``
+     - +54.0 ps
+     - -187.2 ps
+     - +27.4 ps
+     - +37.1 ps
+   * - ``proposal_base``
+     - +47.6 ps
+     - -4.9 ps
+     - +49.2 ps
+     - +36.8 ps
+   * - ``proposal_count``
+     - +86.0 ps
+     - -94.7 ps
+     - +52.9 ps
+     - +50.8 ps
+   * - ``proposal_first_distance``
+     - +93.4 ps
+     - -24.2 ps
+     - +47.2 ps
+     - +81.6 ps
+
+``signoff run signoff/bigfork_ipf_page.toml --only equiv,rtl`` on the final
+database (``--out build/signoff/bigfork_ipf_page_equiv``) passed, 6 of 6
+items each. The whole sign-off (``-j 8``) failed setup and slew::
+
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 58 pins over; worst place9286/A 0.4054 ns (at most 0.32), u_filter.g_entry[18].line[32]$_DFF_P_/D 0.4012 ns (at most 0.32)
+         fail slew/func/TT: 16 pins over; worst place9286/A 0.3726 ns (at most 0.32), _070945_/C 0.3669 ns (at most 0.32)
+         fail slew/func/FF: 8 pins over; worst place9286/A 0.3557 ns (at most 0.32), _070945_/C 0.3512 ns (at most 0.32)
+   FAIL  slack        35 of 36 items passed
+         fail setup/func/SS: -0.18656 ns (at least 0), u_front.u_sequential.second_in$_SDFF_PN0_/QN to u_front.u_sequential.run_next[14]$_DFFE_PP_/D; 98 of 19785 endpoints miss, by 5.875 ns in all
+
+The worst path runs from ``second_in`` through four load buffers and an
+inverter of the base (0.707 ns), then through fourteen cells of the cone to
+``run_next[14]`` (arrival 1.548 ns, required 1.361 ns). Several cone cells
+are still at the smallest drive with long wires: ``page_eco_073051``
+(AO21x1) drives 17.1 fF with a 216 ps slew, and ``page_eco_073346`` (AOI21x1)
+drives the register's D pin through 13.4 fF with a 168 ps slew. The round
+sized the cone on placement estimates, which read +10.7 ps on these
+registers, and the extraction reads 198 ps worse. The slew misses are the
+same kind of net: long wires that the placement estimates priced low.
+
+The ``record`` item failed as well, since ``runs/signoff.csv`` has no row for
+the level yet (no run with ``--record``). The frozen figures of the routed
+level: 1,084 cells added (964 in the round, 120 hold buffers at the route),
+48 removed, 92 resized, 24 moved, 46,452 nets with a wire that differs from
+the base's; ``eco_touched_pct`` 1.63 against the goal of 4.
+
+Hold passes at every corner in both modes, and so do the gate-level bench
+(24 of 24), frozen (5 of 5), lvs, grid, power, macros and corners. The
+project's own checks on the revision all passed: Vt share (SLVT 0% of 68,896
+cells), outline, scan shift through its netlist (8 chains, 9,135 flops),
+four-state reset on its netlist, frozen layout (9,222 registers, 20 macros and
+93,015 supply shapes as in the base), each fault case failing as it should,
+and the hand-off views written.

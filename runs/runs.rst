@@ -354,16 +354,16 @@ stage reached.
      - not routed
      - ``pg1_page_checkpoint.rst``
    * - pg2
-     - page revision, patch version B; pg1's placed round, two versions of ``eco/page/route.tcl``
-     - route of only the changed nets given up; whole-die route keeping the clock wires stopped at 244 violations in its fifth pass; every net laid again
-     - 63,356 synthesized / 68,776 after the round (964 added, 48 removed), 128 hold buffers at the route
-     - not measured
-     - -101.0 on global-route estimates (clock wires kept)
-     - -2.53 on the same estimates
-     - not measured
-     - +9.1 ps at FF on global-route estimates after hold repair
+     - page revision, patch version B; pg1's placed round, three routes by ``eco/page/route.tcl``
+     - route of only the changed nets given up; route keeping the clock wires stopped at 244 violations; every net laid again (0 violations), fill, GDS, whole sign-off: FAIL on setup at SS and slew, every own check passing
+     - 63,356 / 68,896
+     - 9,701
+     - -186.6 sign-off (-187.2 in the flow's report)
+     - -5.9
+     - not timed
+     - +1.0 ps at FF
      - 0
-     - 244 (router, stopped)
+     - 0 (router), 0 (DRC deck)
      - ``pg2_page_route.rst``
 
 From p4 on, the placed report holds ``scan_en`` at 0, as the func mode of

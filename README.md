@@ -60,16 +60,19 @@ the patched RTL's synthesis on every register of the sequential unit. Placed
 and sized in the round, it passes its checkpoint: the unit's changed
 registers keep +10.7 ps or more of setup at SS on placement estimates, with
 988 instances added or moved (1.5%) (run pg1,
-`runs/pg1_page_checkpoint.rst`). The route of only the changed nets was given
-up: the router checks no corner spacing against wires that it holds fixed,
-and a route that kept only the clock wires stalled at 244 violations (run
-pg2, `runs/pg2_page_route.rst`). The routing stage now lays every net again,
-and that route, fill, extraction, sign-off and hand-off of the level have not
-yet finished at this commit. Mutants and coverage on the patched RTL meet
-their bars (28 of 30, 20 of 20 in control, 100% of lines and branches), and
-sign-off's equivalence, gate-level bench, frozen, structure, crossings and
-macros checks pass on the placed round (run pg2). `make signoff` therefore
-still makes the three released levels.
+`runs/pg1_page_checkpoint.rst`). Mutants and coverage on the patched RTL meet
+their bars (28 of 30, 20 of 20 in control, 100% of lines and branches). The
+route of only the changed nets was given up: the router checks no corner
+spacing against wires that it holds fixed, and a route that kept only the
+clock wires stalled at 244 violations. The routing stage lays every net
+again, which took 1 h 30 min on 14 threads and ended with 0 violations. On
+that routed level (run pg2, `runs/pg2_page_route.rst`), equivalence with the
+patched RTL's synthesis and with the RTL, the gate-level bench, hold at every
+corner, frozen, LVS, the grid and every own check pass, but setup at SS
+misses by 186.6 ps on `run_next` (98 endpoints) and 58 pins break the slew
+limit at SS: the round sized the cone on placement estimates, which read
++10.7 ps on those registers. The level is therefore not signed off, and
+`make signoff` still makes the three released levels.
 
 **The 960 MHz base.** Placement, clock tree, global and detailed route, the
 ECO round (five Vt swaps for hold, every route kept), fill and GDS meet
@@ -100,35 +103,38 @@ README's commit.
 
 Base is the 960 MHz revision, `bigfork_ipf`; revision is the 1.0 GHz one,
 `bigfork_ipf_1g0`, and grade the 1.0667 GHz one, `bigfork_ipf_1g067`, both
-built from the base's final database by ECO rounds. Timing is sign-off's, on
+built from the base's final database by ECO rounds. The page revision,
+`bigfork_ipf_page`, is the base with the page limit, built by a functional
+ECO; its figures are sign-off's in run pg2 (the scripts of commit 897c998),
+and it is not signed off. Timing is sign-off's, on
 the extraction with 5% OCV, in both modes. Every figure is sign-off's in runs
 p13 and p13r (commits 38d8630 and 96d1b15) unless the cell names another
 run.
 
-| Target | Specification | Base, 960 MHz | Revision, 1.0 GHz | Grade, 1.0667 GHz | Where |
-|---|---|---|---|---|---|
-| Core clock, setup at SS | 960 MHz (1041.7 ps); 1.0 GHz (1000 ps) and 1.0667 GHz (937.5 ps) by ECO | WNS +14.1 ps (+12.8 ps in the flow's report, -2.2 ps at global route) | WNS +2.7 ps (-28.9 ps before the rounds) | WNS +11.1 ps (-91.4 ps before the rounds, run g0) | sign-off `slack`; `doc/eco.rst` |
-| Hold at SS, TT and FF | 8 ps uncertainty | +8.2 ps at SS, +10.2 ps at TT, +2.3 ps at FF | the same | +4.3 ps at SS, +6.2 ps at TT, +1.9 ps at FF | sign-off `slack` |
-| ECO touch | at most 4% of instances added or moved | 5 Vt swaps, 0 added or moved | 300 Vt swaps, 0 added or moved | 5,322 Vt swaps, 0 added or moved | `reports/eco_round_N.txt` |
-| Clock skew at port registers | within 5% of the period of the registers' mean (52.1, 50.0 and 46.9 ps) | 13.7 ps at worst; clock report -12 to +14 ps at SS, -8 to +10 ps at TT, -7 to +8 ps at FF (p11) | the base's tree | the base's tree | sign-off `clocks`; `scripts/clock_report.tcl` |
-| Scan shift | 100 MHz, eight chains | eight chains of 1,141 to 1,142 flops; the shift simulation passes on the final netlist, 9,135 flops | passes through the revision's netlist | passes through the grade's netlist | `make scan-shift` |
-| Four-state reset | no control output unknown after reset | passes on the synthesized netlist (646 sampled edges) | the base's synthesized netlist | the base's synthesized netlist | `make four-state` |
-| Port budgets | 40% west, 50% east | in the SDC; sdc, constrained and exceptions pass | the same shares of 1.0 ns; the same checks pass | the same shares of 937.5 ps; the same checks pass | sign-off |
-| Outline | about 2:1, 52% starting utilization | die 146.394 x 287.280 um (42,056 um2), core 142.074 x 282.960 um, 52.2% | the base's | the base's | `make outline` |
-| Keep-out | 30 x 30 um at the northeast corner | placement blockage and obstructions on M1 to M7 to the die corner; no cell, pin, rail, strap or wire inside | the base's | the base's | floorplan check, hand-off read-back |
-| Signal layers | M1 to M7 | M2 to M7, 861 mm of wire | the base's wires | the base's wires | sign-off `routing` |
-| Routing, DRC, LVS | clean | router 0 violations, routing rules pass; DRC deck 0 (53,796 markers of stock classes not judged); LVS by tracing passes | the base's wires; routing rules, DRC deck (0) and LVS pass | the base's wires; routing rules, DRC deck (0) and LVS pass | sign-off |
-| Slew and capacitance | Liberty limits | 0 pins over | 0 pins over | 0 pins over | sign-off `electrical` |
-| Power at TT | on the workload; not a target | 149.2 mW, 124.8 mW of it in the macros (an estimate) | 152.9 mW, 127.4 mW of it in the macros (an estimate) | 159.0 mW, 131.7 mW of it in the macros (an estimate) | sign-off `power` |
-| Leakage at TT | not a target; SLVT cells leak more | 2.627 mW | 2.628 mW | 2.645 mW | sign-off `power` |
-| Static IR drop | 2% per rail (14 mV) | 5.38 mV (0.77%) on VDD, 5.12 mV on VSS | 5.52 mV (0.79%) on VDD, 5.34 mV on VSS | 5.75 mV (0.82%) on VDD, 5.69 mV on VSS | sign-off `ir` |
-| SLVT share | at most 25% (the base keeps 10%) | 0% (LVT 29.5%, RVT 70.5%) | 0.11% | 1.38% (LVT 34.85%, RVT 63.78%) | `make vt-share`; round reports |
-| Table hit latency | at most 7 cycles | 6 | 6 | 6 | bench, `hit_latency` |
-| Lookups per cycle | at least 1.99 | 2.00 | 2.00 | 2.00 | bench, `workload` |
-| Prefetches per cycle | at least 0.99 | 1.00 | 1.00 | 1.00 | bench, `workload` |
-| Size | about 61,600 cells at FILTER_ENTRIES 24 (first planned at 50,000) | 61,576 after synthesis (55,758 without buffers and ties), 67,860 placed and routed | 67,860 | 67,860 | the flow's synthesis report (run p11; sign-off's `record` counts 61,556 synthesized cells) |
-| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | the same RTL | the same RTL | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | the same RTL | the same RTL | sign-off `mutants` |
+| Target | Specification | Base, 960 MHz | Revision, 1.0 GHz | Grade, 1.0667 GHz | Page revision, 960 MHz (run pg2, not signed off) | Where |
+|---|---|---|---|---| --- |---|
+| Core clock, setup at SS | 960 MHz (1041.7 ps); 1.0 GHz (1000 ps) and 1.0667 GHz (937.5 ps) by ECO | WNS +14.1 ps (+12.8 ps in the flow's report, -2.2 ps at global route) | WNS +2.7 ps (-28.9 ps before the rounds) | WNS +11.1 ps (-91.4 ps before the rounds, run g0) | WNS -186.6 ps on `run_next` (98 endpoints, TNS -5.9 ns); +167.5 ps at TT | sign-off `slack`; `doc/eco.rst` |
+| Hold at SS, TT and FF | 8 ps uncertainty | +8.2 ps at SS, +10.2 ps at TT, +2.3 ps at FF | the same | +4.3 ps at SS, +6.2 ps at TT, +1.9 ps at FF | +17.4 ps at SS, +9.6 ps at TT, +1.0 ps at FF | sign-off `slack` |
+| ECO touch | at most 4% of instances added or moved | 5 Vt swaps, 0 added or moved | 300 Vt swaps, 0 added or moved | 5,322 Vt swaps, 0 added or moved | 1,084 added, 24 moved, 48 removed (1.63%) | `reports/eco_round_N.txt` |
+| Clock skew at port registers | within 5% of the period of the registers' mean (52.1, 50.0 and 46.9 ps) | 13.7 ps at worst; clock report -12 to +14 ps at SS, -8 to +10 ps at TT, -7 to +8 ps at FF (p11) | the base's tree | the base's tree | the base's tree; sign-off `clocks` passes | sign-off `clocks`; `scripts/clock_report.tcl` |
+| Scan shift | 100 MHz, eight chains | eight chains of 1,141 to 1,142 flops; the shift simulation passes on the final netlist, 9,135 flops | passes through the revision's netlist | passes through the grade's netlist | passes through the revision's netlist | `make scan-shift` |
+| Four-state reset | no control output unknown after reset | passes on the synthesized netlist (646 sampled edges) | the base's synthesized netlist | the base's synthesized netlist | passes on the revision's netlist | `make four-state` |
+| Port budgets | 40% west, 50% east | in the SDC; sdc, constrained and exceptions pass | the same shares of 1.0 ns; the same checks pass | the same shares of 937.5 ps; the same checks pass | the base's; sdc, constrained and exceptions pass | sign-off |
+| Outline | about 2:1, 52% starting utilization | die 146.394 x 287.280 um (42,056 um2), core 142.074 x 282.960 um, 52.2% | the base's | the base's | the base's | `make outline` |
+| Keep-out | 30 x 30 um at the northeast corner | placement blockage and obstructions on M1 to M7 to the die corner; no cell, pin, rail, strap or wire inside | the base's | the base's | the base's | floorplan check, hand-off read-back |
+| Signal layers | M1 to M7 | M2 to M7, 861 mm of wire | the base's wires | the base's wires | M2 to M7, 886 mm, every net laid again | sign-off `routing` |
+| Routing, DRC, LVS | clean | router 0 violations, routing rules pass; DRC deck 0 (53,796 markers of stock classes not judged); LVS by tracing passes | the base's wires; routing rules, DRC deck (0) and LVS pass | the base's wires; routing rules, DRC deck (0) and LVS pass | router 0 violations; routing rules, DRC deck (0) and LVS pass | sign-off |
+| Slew and capacitance | Liberty limits | 0 pins over | 0 pins over | 0 pins over | 58 pins over the slew limit at SS, 16 at TT, 8 at FF | sign-off `electrical` |
+| Power at TT | on the workload; not a target | 149.2 mW, 124.8 mW of it in the macros (an estimate) | 152.9 mW, 127.4 mW of it in the macros (an estimate) | 159.0 mW, 131.7 mW of it in the macros (an estimate) | 149.5 mW (an estimate, as for the base) | sign-off `power` |
+| Leakage at TT | not a target; SLVT cells leak more | 2.627 mW | 2.628 mW | 2.645 mW | 2.627 mW | sign-off `power` |
+| Static IR drop | 2% per rail (14 mV) | 5.38 mV (0.77%) on VDD, 5.12 mV on VSS | 5.52 mV (0.79%) on VDD, 5.34 mV on VSS | 5.75 mV (0.82%) on VDD, 5.69 mV on VSS | 5.38 mV (0.77%) on VDD, 5.13 mV on VSS | sign-off `ir` |
+| SLVT share | at most 25% (the base keeps 10%) | 0% (LVT 29.5%, RVT 70.5%) | 0.11% | 1.38% (LVT 34.85%, RVT 63.78%) | 0% | `make vt-share`; round reports |
+| Table hit latency | at most 7 cycles | 6 | 6 | 6 | 6 | bench, `hit_latency` |
+| Lookups per cycle | at least 1.99 | 2.00 | 2.00 | 2.00 | 2.00 | bench, `workload` |
+| Prefetches per cycle | at least 0.99 | 1.00 | 1.00 | 1.00 | 0.9993 | bench, `workload` |
+| Size | about 61,600 cells at FILTER_ENTRIES 24 (first planned at 50,000) | 61,576 after synthesis (55,758 without buffers and ties), 67,860 placed and routed | 67,860 | 67,860 | 63,356 synthesized, 68,896 placed and routed | the flow's synthesis report (run p11; sign-off's `record` counts 61,556 synthesized cells) |
+| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | the same RTL | the same RTL | 100% of lines, 100% of branches (patched RTL) | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | the same RTL | the same RTL | 28 of 30, 20 of 20 (patched RTL) | sign-off `mutants` |
 
 ## What is closed and what is open
 
@@ -178,14 +184,15 @@ Open:
   (run p10). Design rules are therefore mended before routing.
 - Sizing with a reroute and useful skew at the leaves were not tried for the
   grade, since Vt swaps alone met it.
-- The page revision (`bigfork_ipf_page`) is not built: its round passes the
-  checkpoint, but its route is not finished. Laying only the changed nets
-  failed on corner spacing next to held wires, and keeping the clock wires
-  stalled at 244 violations (run pg2), so the stage lays every net again, at
-  the cost of one whole-die detailed route. Fill, extraction, the whole
-  sign-off and hand-off of that level have not run, and release 1.2 has not
-  been made. The cone generator matches the base's nets by function alone,
-  so the resizer has to recover up to 0.5 ns on the unit's paths.
+- The page revision (`bigfork_ipf_page`) is routed but not signed off
+  (run pg2): setup at SS misses by 186.6 ps (TNS -5.9 ns over 98 endpoints,
+  all in the sequential unit's cone) and 58 pins break the slew limit at SS,
+  8 at FF. Its cone needs sizing on routed parasitics, and every reroute of
+  the level costs a whole-die detailed route (about 80 minutes on 14 threads),
+  because a route of only the changed nets could not be made clean. Its
+  hand-off views were written from the failing database, and release 1.2 has
+  not been made. The cone generator matches the base's nets by function
+  alone, so the resizer has to recover the unit's paths.
 
 ## Layout of the repository
 
