@@ -758,8 +758,10 @@ on the revision's netlist, routing rules, DRC, LVS, the grid and IR drop
 (5.38 mV), and so do the revision's own checks. The ``record`` item has no row
 for this level yet, since no run has been recorded with ``--record``.
 
-The failing paths all end in the cone. Its cells were sized on placement
-estimates, several remain at the smallest drive, and the routed wires from
-the cone to the sequential unit's registers are longer than those estimates
-priced them. The next round must size the cone on the routed extraction and
+The worst failing paths run through the cone to the unit's changed registers,
+whose four groups read -187.2 to -4.9 ps in the flow's report of run pg2. The
+cone's cells were sized on placement estimates, several remain at the
+smallest drive, and the routed wires from the cone to the sequential unit's
+registers are longer than those estimates priced them. The slew misses have
+not been traced yet. The next round must size the cone on the routed extraction and
 then lay the level again, which costs another whole-die route.

@@ -238,8 +238,8 @@ are still at the smallest drive with long wires: ``page_eco_073051``
 (AO21x1) drives 17.1 fF with a 216 ps slew, and ``page_eco_073346`` (AOI21x1)
 drives the register's D pin through 13.4 fF with a 168 ps slew. The round
 sized the cone on placement estimates, which read +10.7 ps on these
-registers, and the extraction reads 198 ps worse. The slew misses are the
-same kind of net: long wires that the placement estimates priced low.
+registers, and the extraction reads 198 ps worse. The slew misses were not
+traced in this run.
 
 The ``record`` item failed as well, since ``runs/signoff.csv`` has no row for
 the level yet (no run with ``--record``). The frozen figures of the routed
@@ -254,3 +254,36 @@ cells), outline, scan shift through its netlist (8 chains, 9,135 flops),
 four-state reset on its netlist, frozen layout (9,222 registers, 20 macros and
 93,015 supply shapes as in the base), each fault case failing as it should,
 and the hand-off views written.
+
+Trial: a round of Vt swaps on the routed revision
+-------------------------------------------------
+
+To see what the next round needs, the 1.0 GHz revision's round 1
+(``eco/round_1.tcl``, Vt swaps judged on the extraction, no wire changed)
+was run unchanged on the revision's final database at 1041.7 ps, into a
+scratch folder (``ECO_BASE=build/flow_page``), four threads. Its log still
+names the 1.0 GHz revision::
+
+   eco 1g0: round 1, core_clk 1041.699951 ps, before, WNS -187.2 ps, TNS -5969.0 ps at SS; WHS 1.0 ps at FF, 17.1 ps at SS
+   eco 1g0: swap pass 1, WNS -0.5 ps, TNS -0.5 ps at SS; WHS 1.0 ps at FF, 17.1 ps at SS, SLVT 0.64%, 443 swaps
+   eco 1g0: swap pass 2, WNS 12.0 ps, TNS 0.0 ps at SS; WHS 1.0 ps at FF, 17.1 ps at SS, SLVT 0.78%, 539 swaps
+   eco 1g0: round 1: WNS 11.7 ps, TNS 0.0 ps at SS; WHS 1.0 ps at FF, 17.1 ps at SS; 469 Vt swaps, SLVT 0.39%; 0 instances added, 0 moved, 0 resized; 0 nets rerouted
+
+``eco/apply_swaps.tcl`` made the 469 swaps on a copy (no net lost its wire),
+and ``signoff run --only slack,electrical`` on it read setup +13.2 ps at SS
+and hold +1.0 ps at FF, but the slew misses stayed (59 pins at SS, the worst
+405.6 ps). Swaps alone therefore close setup and not slew, which needs
+larger drivers or buffers on those nets and so another route. This trial is
+not part of the flow and its database is not the level's.
+
+What failed and what is next
+----------------------------
+
+* Setup at SS and slew fail on the routed revision (listed in
+  ``signoff/pending``). The round's checkpoint on placement estimates
+  read +10.7 ps where the extraction reads -187.2 ps.
+* Next: a round on the routed database that repairs the slew pins by sizing
+  and buffering and swaps Vt for setup, lays the level again (one whole-die
+  route), and is judged by the whole sign-off; then ``--record`` for the
+  level's row in ``runs/signoff.csv``, and release 1.2.
+* A route of only the changed nets remains open.

@@ -186,8 +186,10 @@ Open:
   grade, since Vt swaps alone met it.
 - The page revision (`bigfork_ipf_page`) is routed but not signed off
   (run pg2): setup at SS misses by 186.6 ps (TNS -5.9 ns over 98 endpoints,
-  all in the sequential unit's cone) and 58 pins break the slew limit at SS,
-  8 at FF. Its cone needs sizing on routed parasitics, and every reroute of
+  the worst in the sequential unit's changed registers) and 58 pins break the slew limit at SS,
+  8 at FF. In a trial, Vt swaps alone took setup to +13.2 ps in sign-off
+  (469 swaps, SLVT 0.39%) and left the slew misses, so the next round must
+  also size and buffer. Every reroute of
   the level costs a whole-die detailed route (about 80 minutes on 14 threads),
   because a route of only the changed nets could not be made clean. Its
   hand-off views were written from the failing database, and release 1.2 has
