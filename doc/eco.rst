@@ -762,6 +762,7 @@ The worst failing paths run through the cone to the unit's changed registers,
 whose four groups read -187.2 to -4.9 ps in the flow's report of run pg2. The
 cone's cells were sized on placement estimates, several remain at the
 smallest drive, and the routed wires from the cone to the sequential unit's
-registers are longer than those estimates priced them. The slew misses have
-not been traced yet. The next round must size the cone on the routed extraction and
+registers are longer than those estimates priced them. The slew misses lie
+on the base's own nets, which the base's routes kept within the limit, so
+they come from laying every net again. The next round must size the cone on the routed extraction and
 then lay the level again, which costs another whole-die route.

@@ -238,8 +238,14 @@ are still at the smallest drive with long wires: ``page_eco_073051``
 (AO21x1) drives 17.1 fF with a 216 ps slew, and ``page_eco_073346`` (AOI21x1)
 drives the register's D pin through 13.4 fF with a 168 ps slew. The round
 sized the cone on placement estimates, which read +10.7 ps on these
-registers, and the extraction reads 198 ps worse. The slew misses were not
-traced in this run.
+registers, and the extraction reads 198 ps worse.
+
+The slew misses lie in the base's own logic, not in the cone: the worst are
+``place9286/A`` (405 ps), the ``line[32]`` inputs of six filter entries
+(395 to 401 ps) and ``_070945_/C`` (398 ps), and no cell of the cone is in the
+report. The base's routes of the same nets had none, so they come from laying
+every net again, where the new global routes took other paths than the
+base's.
 
 The ``record`` item failed as well, since ``runs/signoff.csv`` has no row for
 the level yet (no run with ``--record``). The frozen figures of the routed
