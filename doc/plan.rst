@@ -453,7 +453,8 @@ A miss that finds no step trains nothing.
 
 Training requests, and the useful-bit requests of the tracker, wait in a
 4-entry training queue. When more requests arrive than there is room, lane 0's
-is taken first, then lane 1's, then the tracker's, and the rest are dropped.
+is taken first, then lane 1's, then the tracker's, lowest record macro first,
+and the rest are dropped.
 While training is disabled, no request is queued.
 
 The request being worked stays in the queue, as its head, until its write is

@@ -38,7 +38,7 @@ module bigfork_ipf
   config_t config_value;
   logic [5:0] seq_limit_next;
   logic [3:0] depth;
-  useful_request_t useful_request;
+  useful_request_t [RECORD_MACROS-1:0] useful_request;
   candidate_t [CANDIDATES-1:0] candidate_next;
   logic clear_active;
   logic [ROW_BITS-1:0] clear_row;

@@ -21,7 +21,7 @@ module ipf_front
   // configuration and sequential depth
   input  config_t config_value,
   input  logic [3:0] depth,
-  input  useful_request_t useful_request,
+  input  useful_request_t [RECORD_MACROS-1:0] useful_request,
   output candidate_t [CANDIDATES-1:0] candidate_next,
   // admission, for the sequential unit's refusals
   input  logic [CANDIDATES-1:0] room,

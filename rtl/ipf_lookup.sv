@@ -251,13 +251,8 @@ module ipf_lookup
     end
   end
 
-  // A write also waits while its bank has a result on the way into the buffer, so that no
-  // result read before the write can enter the buffer after it. An urgent write does not
-  // wait, and a result of its set is kept out of the buffer instead, whatever the phase. The
-  // operation has not changed for 16 cycles then, so the bank's registered compare holds.
-  assign train_grant = train_request
-                     & (train_urgent
-                        | (~bank_wanted[train_bank] & ~(train_write & result_valid[train_bank])));
+  // Training takes its bank in any cycle in which no lookup wants it, and at once when urgent.
+  assign train_grant = train_request & (train_urgent | ~bank_wanted[train_bank]);
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -322,8 +317,11 @@ module ipf_lookup
   end
 
   // BUFFER UPDATE
-  // A training write removes its set's lines. A new threshold empties the buffer, since every
-  // stored hit was decided with the old one.
+  // A training write removes its set's lines. While a write waits for its bank, and while an
+  // operation is urgent, a result of its set stays out of the buffer, since it may hold the
+  // entry from before the write. The set has not changed since the operation's read, so the
+  // bank's registered compare holds. A new threshold empties the buffer, since every stored
+  // hit was decided with the old one.
   assign flush = threshold != threshold_last;
   assign write_now = train_grant & train_write;
 
@@ -331,7 +329,7 @@ module ipf_lookup
     logic [1:0] rank;
     rank = '0;
     for (int b = 0; b < BANKS; b++) begin
-      insert[b] = result_valid[b] & ~flush & ~(train_urgent & result_trained[b]);
+      insert[b] = result_valid[b] & ~flush & ~((train_urgent | train_write) & result_trained[b]);
       insert_slot[b] = recent_pointer + rank;
       rank = rank + {1'b0, insert[b]};
     end

@@ -17,7 +17,7 @@ module ipf_training
   input  logic [1:0] fetch_valid,
   input  line_t [1:0] fetch_line,
   input  logic training_enable,
-  input  useful_request_t useful_request,
+  input  useful_request_t [RECORD_MACROS-1:0] useful_request,
   // bank arbitration with the lookups
   output logic train_request,
   output logic train_urgent,
@@ -41,6 +41,7 @@ module ipf_training
   localparam int GROUP_SIZE = STEPS / GROUPS;
   localparam int SOURCE_BITS = 29;          // S[28:0] gives bank, row and tag
   localparam int QUEUE = 4;
+  localparam int SOURCES = 2 + RECORD_MACROS;   // lanes 0 and 1, then one a record macro
   localparam int TAG_LOW = 10;
   localparam int TAG_WIDTH = 19;
 
@@ -83,17 +84,17 @@ module ipf_training
   line_t [1:0] request_target;
 
   // training queue
-  logic [2:0] arrive;
-  logic [2:0] accept;
+  logic [SOURCES-1:0] arrive;
+  logic [SOURCES-1:0] accept;
   logic [2:0] taken;
-  logic [1:0] position [3];
-  logic [QUEUE-1:0][2:0] queue_load;
+  logic [1:0] position [SOURCES];
+  logic [QUEUE-1:0][SOURCES-1:0] queue_load;
   logic [1:0] queue_head;
   logic [1:0] head_next;
   logic [1:0][1:0] next_bank;               // set of the head, then of the entry after it
   logic [1:0][ROW_BITS-1:0] next_row;
-  logic [1:0] incoming_bank [3];
-  logic [ROW_BITS-1:0] incoming_row [3];
+  logic [1:0] incoming_bank [SOURCES];
+  logic [ROW_BITS-1:0] incoming_row [SOURCES];
   logic [2:0] queue_count;
   logic queue_useful [QUEUE];               // useful-bit request, else training
   logic [1:0] queue_bank [QUEUE];
@@ -319,31 +320,32 @@ module ipf_training
   end
 
   // TRAINING QUEUE
-  // Lane 0 is taken first, then lane 1, then the tracker, while there is room.
-  assign arrive[0] = request_valid[0];
-  assign arrive[1] = request_valid[1];
-  assign arrive[2] = useful_request.valid & training_enable;
-
+  // Lane 0 is taken first, then lane 1, then the tracker's requests from the lowest record
+  // macro up, while there is room.
   always_comb begin
     for (int k = 0; k < 2; k++) begin
+      arrive[k] = request_valid[k];
       incoming_bank[k] = request_source[k][1:0];
       incoming_row[k] = request_source[k][9:2];
     end
-    incoming_bank[2] = useful_request.location.bank;
-    incoming_row[2] = useful_request.location.row;
+    for (int m = 0; m < RECORD_MACROS; m++) begin
+      arrive[2+m] = useful_request[m].valid & training_enable;
+      incoming_bank[2+m] = useful_request[m].location.bank;
+      incoming_row[2+m] = useful_request[m].location.row;
+    end
   end
 
   always_comb begin
     logic [2:0] room;
     room = 3'(QUEUE) - queue_count;
     taken = '0;
-    for (int s = 0; s < 3; s++) begin
+    for (int s = 0; s < SOURCES; s++) begin
       accept[s] = arrive[s] & (taken < room);
       position[s] = queue_head + queue_count[1:0] + taken[1:0];
       taken = taken + {2'd0, accept[s]};
     end
     for (int q = 0; q < QUEUE; q++) begin
-      for (int s = 0; s < 3; s++) begin
+      for (int s = 0; s < SOURCES; s++) begin
         queue_load[q][s] = accept[s] & (position[s] == q[1:0]);
       end
     end
@@ -361,20 +363,23 @@ module ipf_training
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < QUEUE; q++) begin
-      for (int s = 0; s < 3; s++) begin
+      for (int s = 0; s < SOURCES; s++) begin
         if (queue_load[q][s]) begin
           queue_bank[q] <= incoming_bank[s];
           queue_row[q] <= incoming_row[s];
+        end
+      end
+      for (int m = 0; m < RECORD_MACROS; m++) begin
+        if (queue_load[q][2+m]) begin
+          queue_useful[q] <= 1'b1;
+          queue_way[q] <= useful_request[m].location.way;
+          queue_target[q] <= useful_request[m].target;
         end
       end
       if (queue_load[q][0] | queue_load[q][1]) begin
         queue_useful[q] <= 1'b0;
         queue_tag[q] <= request_source[queue_load[q][1]][TAG_LOW+TAG_WIDTH-1:TAG_LOW];
         queue_target[q] <= request_target[queue_load[q][1]];
-      end else if (queue_load[q][2]) begin
-        queue_useful[q] <= 1'b1;
-        queue_way[q] <= useful_request.location.way;
-        queue_target[q] <= useful_request.target;
       end
     end
   end
@@ -396,7 +401,7 @@ module ipf_training
       slot = queue_head + 2'(n);
       next_bank[n] = queue_bank[slot];
       next_row[n] = queue_row[slot];
-      for (int s = 0; s < 3; s++) begin
+      for (int s = 0; s < SOURCES; s++) begin
         if (queue_load[slot][s]) begin
           next_bank[n] = incoming_bank[s];
           next_row[n] = incoming_row[s];

@@ -19,7 +19,7 @@ module ipf_usefulness
   input  logic depth_write,
   input  logic [3:0] depth_value,
   output logic [3:0] depth,
-  output useful_request_t useful_request
+  output useful_request_t [RECORD_MACROS-1:0] useful_request
 );
 
   localparam int ROWS = 2 ** RECORD_ROW_BITS;
@@ -265,23 +265,19 @@ module ipf_usefulness
     .write_data(write_data)
   );
 
-  // USEFUL-BIT REQUEST
-  // One request a cycle goes to the training queue; when several macros find a
-  // table hit at once, the lowest macro wins and the others are dropped. The
-  // fields load every cycle, since the training queue reads them only with valid,
-  // which keeps a hold select off this path from the record macros.
+  // USEFUL-BIT REQUESTS
+  // Each macro has its own request register, so that table hits found on several macros at
+  // one edge all reach the training queue. The fields load every cycle, since the training
+  // queue reads them only with valid, which keeps a hold select off this path from the record
+  // macros.
   always_ff @(posedge clk) begin
-    useful_request.valid <= |table_hit;
-    useful_request.location <= hit_location[RECORD_MACROS-1];
-    useful_request.target <= hit_target[RECORD_MACROS-1];
-    for (int m = RECORD_MACROS - 2; m >= 0; m--) begin
-      if (table_hit[m]) begin
-        useful_request.location <= hit_location[m];
-        useful_request.target <= hit_target[m];
+    for (int m = 0; m < RECORD_MACROS; m++) begin
+      useful_request[m].valid <= table_hit[m];
+      useful_request[m].location <= hit_location[m];
+      useful_request[m].target <= hit_target[m];
+      if (rst) begin
+        useful_request[m].valid <= 1'b0;
       end
-    end
-    if (rst) begin
-      useful_request.valid <= 1'b0;
     end
   end
 
