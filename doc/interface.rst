@@ -26,7 +26,8 @@ Fetch port
      - it is accepted as one block
    * - two blocks of one edge in the same line
      - both are accepted and make one lookup, one set of candidates and one
-       sequential step
+       sequential step; they take one lookup-queue entry, but ``fb_ready``
+       just after that edge counts them as two blocks
 
 ``fb_ready`` is a register. After reset it is high from the cycle after edge
 X (see Reset), and it stays high while the lookup queue drains as fast as
@@ -237,9 +238,10 @@ Sequential depth and the epoch rule
 -----------------------------------
 
 With the depth D, a block at line L that starts a run is followed by requests
-for L + 1 up to L + D, in ascending order, proposed at four a cycle at most. A
-block that continues a run adds the lines up to its own L + D that were not
-yet proposed. A sequential line that finds no candidate slot, or is refused at
+for L + 1 up to the smaller of L + D and L + 4, in order, and the lines up to
+L + D follow only as later blocks continue the run. A block that continues a
+run adds, at most four a cycle, the lines up to its own L + D that were not yet
+proposed. A sequential line that finds no candidate slot, or is refused at
 admission for lack of room or by SEQ_LIMIT, is proposed again while its run
 lasts and the lookups have not reached it. See the sequential unit in the block
 specification for the exact rule and its timing.
@@ -257,7 +259,8 @@ Each 1,024 events counted by the tracker end an epoch. With U the number of
 first hits and La the number of demand misses that found a valid record of a
 sequential request in that epoch: La >= 32 raises D by one (at most 8); else
 U + La < 16 lowers it by one (at least 1); else D holds. While adaptive depth
-is disabled, D changes only by a DEPTH write.
+is disabled, events are still counted and epochs still end, but D changes only
+by a DEPTH write.
 
 Reset
 =====

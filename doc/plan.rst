@@ -162,7 +162,9 @@ Fetch input
   the buffer never adds latency. A THRESHOLD write empties the buffer. A training write to a set removes that set's lines from the buffer,
   and the buffer is emptied by reset.
 * ``fb_ready`` is registered. It is high when the lookup queue will have room
-  for two more blocks after this cycle's picks.
+  for two more blocks after this cycle's picks. A same-line pair takes one
+  entry, but ``fb_ready`` just after the edge that accepts it counts the pair
+  as two blocks.
 
 Table
 -----
@@ -204,16 +206,16 @@ For each lookup of a cycle, in lane order, with line L:
 
 After a cycle's lookups (the unit proposes nothing in a cycle without one),
 with L the last lookup's line and D the current depth, the unit proposes the
-lines from F + 1 to the smaller of L + D and F + 4, in ascending order, and
-sets F to the last line proposed. It proposes nothing when F + 1 > L + D. The
+lines from F + 1 to the smaller of L + D and F + 4, in order, and sets F to
+the last line proposed. It proposes nothing when F + 1 > L + D. The
 run compares are unsigned, so a run does not continue through line 0. The
 proposed lines are counted modulo 2^42, so a block within D lines of the top
 line is followed by lines from line 0 on. So a new run
 proposes up to four lines at once and catches up to L + D over the following
 cycles, a straight run at two blocks a cycle proposes two new lines a cycle,
 and a loop back into the run proposes nothing. Line arithmetic is modulo 2^42.
-Proposals are suppressed, and the state still tracked, while sequential
-prefetch is disabled.
+While sequential prefetch is disabled, proposals are suppressed and the state
+is still tracked, with F moved to the last line that would have been proposed.
 
 A proposed line that does not reach the queue for lack of room is proposed
 again. The candidates of the blocks accepted at edge a are admitted at edge
@@ -235,8 +237,9 @@ handles the blocks accepted at the same edge e, if there are any, as described
 above, proposals included. Then F becomes R - 1 if the run was valid and
 S <= R <= F before those blocks were handled, and none of them started a new
 run. Otherwise R is forgotten. The next lookup that continues the run proposes
-from R again. A refused line is thus given up only when its run ends or the
-lookups reach it. The refusal is registered at the end of L4 and its lowest
+from R again. Where the refused lines pass the top line, which of them comes
+back first is free. A refused line is thus given up only when its run ends or
+the lookups reach it. The refusal is registered at the end of L4 and its lowest
 line is picked in the following cycle, so L4 carries none of this logic.
 
 Page limit (page revision)
@@ -299,8 +302,10 @@ Candidate stage
 ---------------
 
 The bank results and the sequential proposals of the same lookups reach the
-candidate stage in the same cycle. It fills four candidate slots: table targets
-first, in bank order, then sequential lines in ascending order. Candidates that
+candidate stage in the same cycle, unless a lookup waited for its bank. Its
+table target then joins the candidates of a later cycle, after its block's
+sequential lines. The stage fills four candidate slots: table targets first, in
+bank order, then sequential lines in the order proposed. Candidates that
 do not fit are dropped. A table target dropped here is lost, while a
 sequential line dropped here counts as refused at the admission of these
 candidates and is proposed again, as the sequential unit describes. Table
@@ -441,8 +446,9 @@ The training unit records each non-sequential step of the fetch stream. A
 block's predecessor is the block accepted just before it: for lane 1, lane 0 of
 the same edge; for lane 0, the last block of the previous accepting edge. There
 is no predecessor after reset. A block at line T whose predecessor is at line S
-makes a step (S, T) when T is neither S nor S + 1. The 16-entry discontinuity
-buffer keeps the last 16 steps, two a cycle at most, and overwrites the oldest.
+makes a step (S, T) when T is neither S nor S + 1 (modulo 2^42). The 16-entry
+discontinuity buffer keeps the last 16 steps, two a cycle at most, and
+overwrites the oldest.
 
 A demand miss (``ic_kind`` 0) on line T that finds a step with target T in the
 buffer asks to train the entry for S, using the newest such step. A demand miss
@@ -455,7 +461,8 @@ Training requests, and the useful-bit requests of the tracker, wait in a
 4-entry training queue. When more requests arrive than there is room, lane 0's
 is taken first, then lane 1's, then the tracker's, lowest record macro first,
 and the rest are dropped.
-While training is disabled, no request is queued.
+While training is disabled, no request is queued, but steps are still
+recorded and requests already queued are still worked.
 
 The request being worked stays in the queue, as its head, until its write is
 done or found unnecessary, so it holds one of the four entries. One request is
@@ -525,9 +532,12 @@ depth, U the useful count and La the late count of the epoch:
 * else if U + La < 16, D becomes the larger of D - 1 and 1;
 * otherwise D is unchanged.
 
-The counts then restart from zero. A lookup that completes after the epoch's
-last event counts in the next epoch. The rule applies only while adaptive depth
-is enabled, and a DEPTH write sets D at any time. D is 4 after reset.
+The counts then restart from zero. With the epoch's last event sampled at edge
+k, an event read at edge k - 1 or later counts in the next epoch. While adaptive
+depth is disabled, events are still counted and epochs still end, and only the
+change of D is skipped. A DEPTH write sets D at any time. One sampled at or
+after the edge of an epoch's last event sets D after that epoch's change. D is
+4 after reset.
 
 Clocks, reset and modes
 =======================
@@ -551,7 +561,8 @@ Clocks, reset and modes
 The core clock is 3/10 of the 3.2 GHz DDR5-6400 channel clock and arrives as
 ``clk`` from outside, so the block has no divider. Uncertainty is 30 ps for
 setup and 8 ps for hold in both modes. On-chip variation is 5%, and 10% on the
-macros, whose timing views are typical only. Setup is timed at SS (0.63 V,
+macros, whose timing views are typical only. The 10% applies to the macros'
+own delays, not to their setup and hold checks. Setup is timed at SS (0.63 V,
 100 C) and hold at SS and FF.
 
 Reset

@@ -107,14 +107,16 @@ built from the base's final database by ECO rounds. The page revision,
 `bigfork_ipf_page`, is the base with the page limit, built by a functional
 ECO; its figures are sign-off's in run pg2 (the scripts of commit 897c998),
 and it is not signed off. Timing is sign-off's, on
-the extraction with 5% OCV, in both modes. Every figure is sign-off's in runs
+the extraction with 5% OCV, in both modes. Setup, hold, power and static IR
+drop rest on the macros' typical-only views, so they are marked as estimates
+(integration notes, section Estimates). Every figure is sign-off's in runs
 p13 and p13r (commits 38d8630 and 96d1b15) unless the cell names another
 run.
 
 | Target | Specification | Base, 960 MHz | Revision, 1.0 GHz | Grade, 1.0667 GHz | Page revision, 960 MHz (run pg2, not signed off) | Where |
 |---|---|---|---|---| --- |---|
-| Core clock, setup at SS | 960 MHz (1041.7 ps); 1.0 GHz (1000 ps) and 1.0667 GHz (937.5 ps) by ECO | WNS +14.1 ps (+12.8 ps in the flow's report, -2.2 ps at global route) | WNS +2.7 ps (-28.9 ps before the rounds) | WNS +11.1 ps (-91.4 ps before the rounds, run g0) | WNS -186.6 ps on `run_next` (98 endpoints, TNS -5.9 ns); +167.5 ps at TT | sign-off `slack`; `doc/eco.rst` |
-| Hold at SS, TT and FF | 8 ps uncertainty | +8.2 ps at SS, +10.2 ps at TT, +2.3 ps at FF | the same | +4.3 ps at SS, +6.2 ps at TT, +1.9 ps at FF | +17.4 ps at SS, +9.6 ps at TT, +1.0 ps at FF | sign-off `slack` |
+| Core clock, setup at SS | 960 MHz (1041.7 ps); 1.0 GHz (1000 ps) and 1.0667 GHz (937.5 ps) by ECO | WNS +14.1 ps (+12.8 ps in the flow's report, -2.2 ps at global route) (an estimate) | WNS +2.7 ps (-28.9 ps before the rounds) (an estimate) | WNS +11.1 ps (-91.4 ps before the rounds, run g0) (an estimate) | WNS -186.6 ps on `run_next` (98 endpoints, TNS -5.9 ns); +167.5 ps at TT (an estimate) | sign-off `slack`; `doc/eco.rst` |
+| Hold at SS, TT and FF | 8 ps uncertainty | +8.2 ps at SS, +10.2 ps at TT, +2.3 ps at FF (an estimate) | the same | +4.3 ps at SS, +6.2 ps at TT, +1.9 ps at FF (an estimate) | +17.4 ps at SS, +9.6 ps at TT, +1.0 ps at FF (an estimate) | sign-off `slack` |
 | ECO touch | at most 4% of instances added or moved | 5 Vt swaps, 0 added or moved | 300 Vt swaps, 0 added or moved | 5,322 Vt swaps, 0 added or moved | 1,084 added, 24 moved, 48 removed (1.63%) | `reports/eco_round_N.txt` |
 | Clock skew at port registers | within 5% of the period of the registers' mean (52.1, 50.0 and 46.9 ps) | 13.7 ps at worst; clock report -12 to +14 ps at SS, -8 to +10 ps at TT, -7 to +8 ps at FF (p11) | the base's tree | the base's tree | the base's tree; sign-off `clocks` passes | sign-off `clocks`; `scripts/clock_report.tcl` |
 | Scan shift | 100 MHz, eight chains | eight chains of 1,141 to 1,142 flops; the shift simulation passes on the final netlist, 9,135 flops | passes through the revision's netlist | passes through the grade's netlist | passes through the revision's netlist | `make scan-shift` |
@@ -127,7 +129,7 @@ run.
 | Slew and capacitance | Liberty limits | 0 pins over | 0 pins over | 0 pins over | 58 pins over the slew limit at SS, 16 at TT, 8 at FF | sign-off `electrical` |
 | Power at TT | on the workload; not a target | 149.2 mW, 124.8 mW of it in the macros (an estimate) | 152.9 mW, 127.4 mW of it in the macros (an estimate) | 159.0 mW, 131.7 mW of it in the macros (an estimate) | 149.5 mW (an estimate, as for the base) | sign-off `power` |
 | Leakage at TT | not a target; SLVT cells leak more | 2.627 mW | 2.628 mW | 2.645 mW | 2.627 mW | sign-off `power` |
-| Static IR drop | 2% per rail (14 mV) | 5.38 mV (0.77%) on VDD, 5.12 mV on VSS | 5.52 mV (0.79%) on VDD, 5.34 mV on VSS | 5.75 mV (0.82%) on VDD, 5.69 mV on VSS | 5.38 mV (0.77%) on VDD, 5.13 mV on VSS | sign-off `ir` |
+| Static IR drop | 2% per rail (14 mV) | 5.38 mV (0.77%) on VDD, 5.12 mV on VSS (an estimate) | 5.52 mV (0.79%) on VDD, 5.34 mV on VSS (an estimate) | 5.75 mV (0.82%) on VDD, 5.69 mV on VSS (an estimate) | 5.38 mV (0.77%) on VDD, 5.13 mV on VSS (an estimate) | sign-off `ir` |
 | SLVT share | at most 25% (the base keeps 10%) | 0% (LVT 29.5%, RVT 70.5%) | 0.11% | 1.38% (LVT 34.85%, RVT 63.78%) | 0% | `make vt-share`; round reports |
 | Table hit latency | at most 7 cycles | 6 | 6 | 6 | 6 | bench, `hit_latency` |
 | Lookups per cycle | at least 1.99 | 2.00 | 2.00 | 2.00 | 2.00 | bench, `workload` |
