@@ -19,6 +19,14 @@ bench:
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES) --out $(SIGNOFF_OUT)/function
 
+# Runs that the released bench does not have, carried as a change to a copy of tb/ and run on a copy of
+# BENCH_RTL
+BENCH_RTL ?= rtl
+
+.PHONY: bench-changes
+bench-changes:
+	scripts/bench_changes.sh $(BENCH_RTL) build/bench_changes train_free_cycle useful_macros
+
 # EARLY SIGN-OFF
 # Constraints and taps of the placed design in every mode and corner.
 .PHONY: early
@@ -51,7 +59,7 @@ ci:
 	@$(MAKE) --no-print-directory --jobs=$(CI_JOBS) --output-sync=target --keep-going ci-parts \
 	    NUM_CORES=$$(( $(NUM_CORES) - $(CI_FUNCTION_CORES) )) FUNCTION_CORES=$(CI_FUNCTION_CORES)
 
-ci-parts: function flow-check check-floorplan check-floorplan-fault early early-1g0 early-1g067 page-bench early-page
+ci-parts: function bench-changes flow-check check-floorplan check-floorplan-fault early early-1g0 early-1g067 page-bench early-page
 
 # SIGN-OFF
 # Every stage from synthesis to GDS reruns where its inputs changed, so from a clean checkout this rebuilds
