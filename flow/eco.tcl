@@ -45,6 +45,47 @@ proc slew_violators {} {
     return $pins
 }
 
+# Register clock pins over sign-off's clock slew limit, each with the nearest buffer that its own clock net
+# feeds. Sign-off judges the limit at TT, which this stage does not load; the slow and fast corners' clock
+# slews are the larger (66.7 and 65.7 ps against 64.0 ps on one pin in run p14), so the worst of them is
+# held to it.
+set clock_slew_limit 60.0           ;# ps, sign-off's limit for clock pins at TT
+proc clock_slew_moves {limit} {
+    set moves {}
+    foreach pin [get_pins -quiet -hierarchical */CLK] {
+        set cell [get_cells -of_objects $pin]
+        if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $limit} {
+            continue
+        }
+        set block [ord::get_db_block]
+        set inst [$block findInst [get_full_name $cell]]
+        set net [[$inst findITerm CLK] getNet]
+        lassign [$inst getLocation] x y
+        set nearest ""
+        foreach iterm [$net getITerms] {
+            set buffer [$iterm getInst]
+            if {![regexp {^BUF} [[$buffer getMaster] getName]] || ![$iterm isInputSignal]} {
+                continue
+            }
+            lassign [$buffer getLocation] bx by
+            set distance [expr {abs($bx - $x) + abs($by - $y)}]
+            if {$nearest eq "" || $distance < $nearest_distance} {
+                set nearest $buffer
+                set nearest_distance $distance
+            }
+        }
+        if {$nearest eq ""} {
+            error "eco: [get_full_name $pin] has [format %.1f $slew] ps of clock slew and no buffer on its net"
+        }
+        lappend moves [list [$inst getName] [format %.1f $slew] [[$nearest findITerm Y] getNet]]
+    }
+    return $moves
+}
+
 # The routed stage's own SPEF is read, since an extraction here would drop the router's patches from the
 # database that this stage writes.
 set input_spef $::env(FLOW_BUILD)/$input_stage.spef
@@ -55,11 +96,12 @@ stage_timing $input_stage
 lassign [eco_slack] setup tns fast_hold slow_hold
 set before [format "WNS %.1f ps, TNS %.1f ps at SS; WHS %.1f ps at FF, %.1f ps at SS" $setup $tns $fast_hold $slow_hold]
 set slew_pins [llength [slew_violators]]
-puts "eco: before, $before; $slew_pins pins over the slew limit"
+set clock_moves [clock_slew_moves $clock_slew_limit]
+puts "eco: before, $before; $slew_pins pins over the slew limit, [llength $clock_moves] clock pins over $clock_slew_limit ps"
 
 # PASS-THROUGH
 # A database that meets setup, hold and the slew limits is written back unchanged.
-if {$setup >= 0.0 && $fast_hold >= 0.0 && $slow_hold >= 0.0 && !$slew_pins} {
+if {$setup >= 0.0 && $fast_hold >= 0.0 && $slow_hold >= 0.0 && !$slew_pins && ![llength $clock_moves]} {
     set summary [open $report_dir/5_3_eco_route.txt w]
     puts $summary "eco: nothing to repair ($before), database unchanged"
     close $summary
@@ -131,6 +173,23 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 estimate_parasitics -global_routing
 annotate_parasitics
+
+# CLOCK PIN SLEW
+# In run p14 the tree builder left one register on a trunk net beside the eight leaf buffers that the net
+# feeds, at 64.0 ps at TT, and no threshold of the trunk's driver brought it within the limit (62.8 ps with
+# SLVT), since the slew comes from the wire. Such a register joins the nearest of those buffers, like its
+# neighbours, and both nets are routed again below.
+foreach move $clock_moves {
+    lassign $move name slew leaf_net
+    set iterm [[$block findInst $name] findITerm CLK]
+    $iterm disconnect
+    $iterm connect $leaf_net
+    puts "eco: $name/CLK ($slew ps) moved to [$leaf_net getName]"
+}
+if {[llength $clock_moves]} {
+    estimate_parasitics -global_routing
+    annotate_parasitics
+}
 
 # THRESHOLD SWAPS
 # Setup is repaired first by Vt swaps alone, which need no wire to change. A round that they close keeps
@@ -304,7 +363,7 @@ lassign [eco_slack] setup tns fast_hold slow_hold
 set swapped [format "WNS %.1f ps, TNS %.1f ps at SS; WHS %.1f ps at FF, %.1f ps at SS" $setup $tns $fast_hold $slow_hold]
 set slew_pins [sta::max_slew_violation_count]
 puts "eco: after $swaps threshold swaps, $swapped; $slew_pins pins over the slew limit"
-if {$setup >= 0.0 && $fast_hold >= 0.0 && $slow_hold >= 0.0 && !$slew_pins && !$upsized} {
+if {$setup >= 0.0 && $fast_hold >= 0.0 && $slow_hold >= 0.0 && !$slew_pins && !$upsized && ![llength $clock_moves]} {
     write_swap_list $block $masters $swap_list
     set summary [open $report_dir/5_3_eco_route.txt w]
     puts $summary "eco: before, $before"
