@@ -61,8 +61,7 @@ proc clock_slew_moves {limit} {
         if {$slew eq "" || $slew <= $limit} {
             continue
         }
-        set block [ord::get_db_block]
-        set inst [$block findInst [get_full_name $cell]]
+        set inst [sta::sta_to_db_inst $cell]
         set net [[$inst findITerm CLK] getNet]
         lassign [$inst getLocation] x y
         set nearest ""
