@@ -173,23 +173,6 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 annotate_parasitics
 
-# CLOCK PIN SLEW
-# In run p14 the tree builder left one register on a trunk net beside the eight leaf buffers that the net
-# feeds, at 64.0 ps at TT, and no threshold of the trunk's driver brought it within the limit (62.8 ps with
-# SLVT), since the slew comes from the wire. Such a register joins the nearest of those buffers, like its
-# neighbours, and both nets are routed again below.
-foreach move $clock_moves {
-    lassign $move name slew leaf_net
-    set iterm [[$block findInst $name] findITerm CLK]
-    $iterm disconnect
-    $iterm connect $leaf_net
-    puts "eco: $name/CLK ($slew ps) moved to [$leaf_net getName]"
-}
-if {[llength $clock_moves]} {
-    estimate_parasitics -global_routing
-    annotate_parasitics
-}
-
 # THRESHOLD SWAPS
 # Setup is repaired first by Vt swaps alone, which need no wire to change. A round that they close keeps
 # every route and the input's extraction. The resizer needs the incremental global route open, and with it
@@ -353,6 +336,20 @@ for {set round 0} {$round < 3 && [sta::max_slew_violation_count]} {incr round} {
     incr upsized $changed
     estimate_parasitics -global_routing
     annotate_parasitics
+}
+
+# CLOCK PIN SLEW
+# In run p14 the tree builder left one register on a trunk net beside the eight leaf buffers that the net
+# feeds, at 64.0 ps at TT, and no threshold of the trunk's driver brought it within the limit (62.8 ps with
+# SLVT), since the slew comes from the wire. Such a register joins the nearest of those buffers, like its
+# neighbours, and both nets are routed again below. The move comes after the threshold swaps, since the
+# resizer stops (EST-0104) once a net that carries the extraction is edited; the timing below includes it.
+foreach move $clock_moves {
+    lassign $move name slew leaf_net
+    set iterm [[$block findInst $name] findITerm CLK]
+    $iterm disconnect
+    $iterm connect $leaf_net
+    puts "eco: $name/CLK ($slew ps) moved to [$leaf_net getName]"
 }
 
 set swaps [count_swaps $block $masters]
