@@ -1,7 +1,6 @@
 source flow/settings.tcl
 set flow_corners {slow SS fast FF}
 source flow/load.tcl
-source flow/eco_route.tcl
 set ::clock_tree_built 1
 set input_stage 5_2_detail_route
 if {[info exists ::env(ECO_INPUT)]} {
@@ -466,11 +465,16 @@ puts "eco: [llength $touched_insts] instances touched, wires of $destroyed nets 
 
 # ROUTE
 # On the full design the incremental global route ended with congestion (GRT-0116) around the
-# repaired cells; the detailed router clears such spots, and its DRC count below is the judge. Only the nets
-# near the touched instances are laid again; every other net keeps its wires (flow/eco_route.tcl).
+# repaired cells; the detailed router clears such spots, and its DRC count below is the judge. Every net is
+# laid again from its guides, since a route that held the distant nets' wires as fixed shapes stalled at
+# about 430 spacing violations on M1 and M2 in its first three passes (run p15), as it did for the page
+# revision.
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_3_eco_congestion.rpt
-set eco_route_margin 5.0            ;# um around each touched instance (flow/eco_route.tcl)
-hold_distant_routes $block $touched_insts $eco_route_margin $touched_nets
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 detailed_route \
     -output_drc $report_dir/5_3_eco_drc.rpt \
     -verbose 1

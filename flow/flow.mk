@@ -163,7 +163,7 @@ route-detail: route-global
 # The ECO round repairs what the extracted routed database still misses, and copies it when nothing does.
 eco: route-detail
 	@FLOW_BUILD=$(FLOW_BUILD) $(STAGE) eco $(FLOW_BUILD)/5_3_eco.odb \
-	    "$(FLOW_BUILD)/5_2_detail_route.odb $(FLOW_BUILD)/5_2_detail_route.spef flow/eco.tcl flow/eco_swaps.tcl flow/eco_route.tcl \
+	    "$(FLOW_BUILD)/5_2_detail_route.odb $(FLOW_BUILD)/5_2_detail_route.spef flow/eco.tcl flow/eco_swaps.tcl \
 	    $(FLOW_COMMON)" "" $(RUN_OPENROAD) flow/eco.tcl
 	@cat $(FLOW_BUILD)/reports/5_3_eco_route.txt
 
