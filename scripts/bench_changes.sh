@@ -27,7 +27,7 @@ bench() {
         -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir "$out/obj$name" --cc --main --exe \
         --prefix Vbench --top-module bigfork_ipf_tb -o bench --x-initial unique --x-assign unique \
         --output-groups 4 --output-split-cfuncs 1000 -I"$out/src/tb" -I"$out/src/rtl" "$@" \
-        "$out"/src/tb/models/*.sv $(for file in $sources; do echo "$out/src/$file"; done) > "$out/build$name.log" 2>&1 &&
+        "$out"/src/tb/models/*.sv "$out/src/tb/changes/icg_cell.sv" $(for file in $sources; do echo "$out/src/$file"; done) > "$out/build$name.log" 2>&1 &&
     sed -i -e '/^  Vbench___024root__0 \\$/d' -e '$a VM_CLASSES_SLOW += Vbench___024root__0' "$out/obj$name/Vbench_classes.mk" &&
     make -s -C "$out/obj$name" -f Vbench.mk -j 2 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= >> "$out/build$name.log" 2>&1
     if [ $? -ne 0 ]; then
