@@ -499,6 +499,67 @@ The recovery was undone in both turns, because the worst slack ended below
 its figure before it, so the grade keeps every swap, more than its timing
 needs (``runs/g1_round_1_1g067.rst``). No second attempt was needed.
 
+Runs on base p15
+================
+
+Commit cd1a778 mended two faults of the training unit in the RTL, so the base
+was built again (runs p14 and p15, ``runs/p14_training_fix.rst``) and both
+revisions' rounds ran unchanged on its final database. The base has 68,280
+logic cells, which allows 2,731 added or moved instances. Its ECO stage moved
+one register's clock pin to a leaf buffer and laid every net again, so the
+revisions start from +16.6 ps at 1041.7 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision, round
+     - WNS at SS
+     - TNS at SS
+     - WHS at FF
+     - Vt swaps
+     - SLVT
+     - Added or moved
+   * - 1.0 GHz, before the rounds
+     - -25.1 ps
+     - -624.0 ps
+     - +3.2 ps
+     - 0
+     - 0%
+     - 0
+   * - 1.0 GHz, round 1 (two passes, 175 swaps set back)
+     - +0.5 ps
+     - 0
+     - +0.3 ps
+     - 229
+     - 0.12%
+     - 0
+   * - 1.0 GHz, round 2
+     - +0.5 ps
+     - 0
+     - +0.3 ps
+     - 0 more
+     - 0.12%
+     - 0
+   * - 1.0667 GHz, before the round
+     - -87.6 ps
+     - -34,018.9 ps
+     - +3.2 ps
+     - 0
+     - 0%
+     - 0
+   * - 1.0667 GHz, round 1 (two turns)
+     - +10.1 ps
+     - 0
+     - +3.0 ps
+     - 1,508
+     - 0.53%
+     - 0
+
+Round 1 of the 1.0 GHz revision stops once the extracted WNS is positive, and
+its second pass left hold at FF at -1.9 ps, which setting back 175 swaps
+brought to +0.3 ps. Both revisions keep every wire of the base.
+The revisions' sign-offs on this base are in run p15's record.
+
 The page revision
 =================
 

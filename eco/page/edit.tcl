@@ -145,3 +145,18 @@ proc page_place_new {} {
         set waiting $still
     }
 }
+
+# FROZEN CELLS
+# Registers, clock gates, macros and the clock tree keep their masters in every repair of the revision.
+proc is_frozen {inst} {
+    if {[$inst isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} [[$inst getMaster] getName]]} {
+        return 1
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}

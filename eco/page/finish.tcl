@@ -31,4 +31,6 @@ check_placement -verbose
 global_connect
 
 # VIEWS
-write_views $build/6_final ""
+# The routed revision goes to a folder of its own, from which the threshold rounds start.
+file mkdir $build/routed
+write_views $build/routed/6_final ""

@@ -62,19 +62,6 @@ check_placement -verbose
 # TIMING REPAIR
 # Registers, clock gates, macros and the clock tree keep their masters. The repair may buffer and size the
 # rest, which it touches only where the cone's loads or paths need it.
-proc is_frozen {inst} {
-    if {[$inst isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} [[$inst getMaster] getName]]} {
-        return 1
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-            return 1
-        }
-    }
-    return 0
-}
-
 set frozen {}
 foreach inst [$block getInsts] {
     if {[is_logic $inst] && [is_frozen $inst]} {

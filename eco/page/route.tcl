@@ -1,4 +1,5 @@
 source eco/common.tcl
+source eco/page/edit.tcl
 read_db $build/eco_placed.odb
 setup_design
 set block [ord::get_db_block]
@@ -32,9 +33,14 @@ global_route \
     -congestion_report_file $report_dir/eco_page_congestion.rpt \
     -verbose
 
-# HOLD ON THE GLOBAL ROUTES
-# The round left hold to the routes, as the base flow does at this point, with the same margin and the scan
-# enable free. Only the new buffers move: every other cell is locked around the legalization.
+# REPAIR ON THE GLOBAL ROUTES
+# The steps of the base flow's global-route stage: design rules, setup with the scan enable held at 0, hold
+# with it free, and the design rules again, since timing repair does not keep them. In run pg2 the route
+# repaired hold alone, and sign-off found setup 186.6 ps short on the cone, which the round had sized on
+# placement estimates, and 58 pins over the slew limit on nets laid again. Setup aims at zero rather than
+# the base flow's margin, which would take up every path of the base again, since the base's own repair
+# ends near zero on these estimates (run p13: -2.2 ps here, +14.1 ps in sign-off). Frozen cells keep their
+# masters, and only new and resized cells move.
 # The SDC is read again on the route estimates, since its port delays count from the registers' mean clock
 # arrival when it is read.
 estimate_parasitics -global_routing
@@ -43,28 +49,72 @@ estimate_parasitics -placement
 estimate_parasitics -global_routing
 set before [round_slack]
 puts "page route: global routes, [slack_text $before]"
-set locked {}
+
+set placed [snapshot $block]
+proc legalize {placed report} {
+    global block report_dir
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $placed $name] || [$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        if {[footprint [lindex [dict get $placed $name] 0]] eq [footprint [[$inst getMaster] getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/$report
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    estimate_parasitics -global_routing
+}
+
+# Registers, clock gates and latches keep their masters because every such master is made unavailable,
+# since the resizer stops (RSZ-3006) on a net that it would buffer at a held instance's data pin. The
+# clock cells are held by instance: the resizer does not repair their nets.
+set_dont_use [get_lib_cells {*/SDF* */DFF* */ICG* */DHL* */DLL*}]
+set frozen {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        lappend locked $inst
+    if {[is_logic $inst] && [is_frozen $inst] && ![$inst isBlock]
+            && ![regexp {^(SDF|DFF|ICG|DHL|DLL)} [[$inst getMaster] getName]]} {
+        set_dont_touch [sta::find_instance [$inst getName]]
+        lappend frozen [$inst getName]
     }
 }
 set cells_before [llength [$block getInsts]]
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+legalize $placed eco_page_congestion_design.rpt
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0.0 -verbose
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $route_hold_margin -verbose
-set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
-foreach inst $locked {
-    $inst setPlacementStatus LOCKED
-}
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/eco_page_congestion_hold.rpt
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+legalize $placed eco_page_congestion_repaired.rpt
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+legalize $placed eco_page_congestion_rules.rpt
 check_placement -verbose
-estimate_parasitics -global_routing
+foreach name $frozen {
+    unset_dont_touch [sta::find_instance $name]
+}
+set repair_cells [expr {[llength [$block getInsts]] - $cells_before}]
+set resized 0
+set moved 0
+dict for {name state} [snapshot $block] {
+    if {![dict exists $placed $name]} {
+        continue
+    }
+    if {[lindex [dict get $placed $name] 0] ne [lindex $state 0]} {
+        incr resized
+    }
+    if {[lindex [dict get $placed $name] 1] ne [lindex $state 1]} {
+        incr moved
+    }
+}
 set after [round_slack]
-puts "page route: after hold repair ($hold_buffers buffers), [slack_text $after]"
+puts "page route: after repair ($repair_cells cells added, $resized resized, $moved moved), [slack_text $after]"
 
 # DETAILED ROUTE
 detailed_route \
@@ -78,7 +128,8 @@ if {![design_is_routed]} {
 write_db $build/eco_routed.odb
 
 set channel [open $report_dir/eco_page_route.txt w]
-puts $channel [format "eco route: whole die in %d s, %d nets laid again; %d hold buffers; %d violations, %d antenna violations;\
-    global routes before hold repair %s" \
-    [expr {[clock seconds] - $start}] $cleared $hold_buffers $violations $antennas [slack_text $before]]
+puts $channel [format "eco route: whole die in %d s, %d nets laid again; %d violations, %d antenna violations" \
+    [expr {[clock seconds] - $start}] $cleared $violations $antennas]
+puts $channel "eco route: global routes before repair, [slack_text $before]"
+puts $channel "eco route: after repair ($repair_cells cells added, $resized resized, $moved moved), [slack_text $after]"
 close $channel

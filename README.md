@@ -21,58 +21,47 @@ without its leaf nets in red, and the signal pins as ticks on the die edges.
 
 ## Status
 
-The RTL is frozen at commit 46b39fb (the specification, section Floorplan,
-gives the frozen outline).
+The RTL is frozen at commit cd1a778 (the specification, section Floorplan,
+gives the frozen outline). That commit mended two faults of the training unit
+after release 1.1: a training write waited for its bank's result register to
+empty as well as for a free cycle, so under most fetch streams every write was
+forced after 16 cycles, and the tracker sent one useful-bit request a cycle,
+so first hits on table records of several record macros at one edge lost all
+but the lowest macro's request. Two bench runs show each fault on the RTL of
+release 1.1 and pass on the mended RTL (`make bench-changes`, run f1,
+`runs/f1_training_runs.rst`); they are a change to a copy of the released
+bench, which stays as it was.
 
-**Release 1.1 is commit 96d1b15: all three levels are signed off.** Run
-p13, a clean clone of commit 38d8630 with an empty build folder and an empty
-HOME, on a machine with no earlier database, ran `make signoff NUM_CORES=14
-SIGNOFF_JOBS=4 SIGNOFF_RELEASE=1` uninterrupted in 3 h 18 min. It built the
-base from synthesis to GDS, both revisions' ECO rounds and every level's
-hand-off views, with every figure equal to runs p11, p12 and g1, and gave
-`SIGNOFF PASS` with `--release` and every own check on `bigfork_ipf` and
-`bigfork_ipf_1g0`. The grade's sign-off failed one item, the routing rules,
-whose session the kernel killed when the three sign-offs side by side ran out
-of memory; every other item and every own check of the grade passed. Commit
-96d1b15 makes the sign-offs take turns. Run p13r, `make signoff NUM_CORES=14
-SIGNOFF_JOBS=8 SIGNOFF_RELEASE=1` at 96d1b15 in the same clone, found every
-stage's inputs unchanged and gave `SIGNOFF PASS` with `--release` on all three levels (31 passed each) and every own check, in 69 minutes: `make signoff: LEVEL, signoff exit 0, own checks exit 0` for each (`runs/p13r_release.rst`). The
-commits after 96d1b15 record the runs, fix a Makefile comment and add the
-page revision (`eco/page/`, `eco/page.mk`, its design file and configuration,
-and two CI targets). They change no input of the three released levels'
-stages: on those databases `make page-cone` found every base stage's inputs
-unchanged, and `rtl/`, `tb/`, `flow/`, `constraints/` and `eco/eco.mk` are as
-released.
+**All three levels were built again on the mended RTL (runs p14 and p15,
+`runs/p14_training_fix.rst`).** Run p14, a clean clone of commit cd1a778
+with an empty build folder and an empty HOME, on a machine with no earlier
+database, built the base from synthesis to GDS and both revisions' rounds in
+2 h 22 min. Sign-off then found one clock pin of the base's tree at 63.8 ps
+of slew at TT, over the limit of 60 ps, in all three levels: the tree builder
+had left one register of the training unit's row capture on a trunk net. The
+base's ECO stage now moves such a register to the nearest leaf buffer of its
+clock net and lays every net again, and run p15 ran `make signoff
+NUM_CORES=14 SIGNOFF_RECORD=1` at commit e287b5e on p14's databases from
+the ECO stage on. It gave `SIGNOFF PASS` on the base, `bigfork_ipf` (29 passed, with +17.2 ps of setup at SS and 48.4 ps of clock slew at TT at worst), and every own check of the base passed once the scan shift and four-state checks were run again after commit f6110ef, which moved a bench-only cell model out of their way. The revisions' sign-offs of run p15 were still running at this README's commit, so neither revision is signed off on the mended RTL yet.
+
 Release runs pin `NUM_CORES=14`.
 
-**Release 1.0 is commit 1df7933** (base and 1.0 GHz revision; run p11r, and
-run p12 from a clean checkout, `runs/p12_clean_rebuild.rst`). Release 1.1
-leaves both levels as released: their flow and round scripts did not change, and p13r gives
-the same figures as p11 and p12.
+**Release 1.1 is commit 96d1b15** (runs p13 and p13r, `runs/p13r_release.rst`),
+and **release 1.0 is commit 1df7933** (runs p11r and p12). Both carry the RTL
+of commit 46b39fb, with the two training faults above.
 
 **The page revision, `bigfork_ipf_page` (open).** The specification, its
 review, the RTL and testbench patches (`eco/page/`), the level's design file
 and configuration, and the logic-ECO generator are in place, and CI runs the
-level's bench and early sign-off on the patched sources. Every bench run
-passes on the patched RTL and fails on the frozen RTL. The generated cone
-(789 cells, 50 register inputs, `eco/page/cone.tcl`) is proved by SAT to equal
-the patched RTL's synthesis on every register of the sequential unit. Placed
-and sized in the round, it passes its checkpoint: the unit's changed
-registers keep +10.7 ps or more of setup at SS on placement estimates, with
-988 instances added or moved (1.5%) (run pg1,
-`runs/pg1_page_checkpoint.rst`). Mutants and coverage on the patched RTL meet
-their bars (28 of 30, 20 of 20 in control, 100% of lines and branches). The
-route of only the changed nets was given up: the router checks no corner
-spacing against wires that it holds fixed, and a route that kept only the
-clock wires stalled at 244 violations. The routing stage lays every net
-again, which took 1 h 30 min on 14 threads and ended with 0 violations. On
-that routed level (run pg2, `runs/pg2_page_route.rst`), equivalence with the
-patched RTL's synthesis and with the RTL, the gate-level bench, hold at every
-corner, frozen, LVS, the grid and every own check pass, but setup at SS
-misses by 186.6 ps on `run_next` (98 endpoints) and 58 pins break the slew
-limit at SS: the round sized the cone on placement estimates, which read
-+10.7 ps on those registers. The level is therefore not signed off, and
-`make signoff` still makes the three released levels.
+level's bench and early sign-off on the patched sources, which now start from
+the mended RTL. Every bench run passes on the patched RTL and fails on the
+frozen RTL. On release 1.1's base, the level
+was routed and judged (runs pg1 and pg2, `runs/pg2_page_route.rst`): every
+item passed but setup at SS (-186.6 ps on `run_next`) and slew (58 pins), so
+it was not signed off. The routing stage now repairs on the global routes as
+the base flow does, and the 1.0 GHz revision's threshold rounds follow the
+route. On the mended RTL its mutants and coverage meet their bars again (28 of 30, 20 of 20 in control, 100% of lines and branches), its cone is unchanged, and the route with repair on the global routes reached -33.1 ps at SS on the global routes over p14's base before it was stopped, since that base then changed. The level is not signed off, `make signoff` makes the three
+other levels, and release 1.2 has not been made.
 
 **The 960 MHz base.** Placement, clock tree, global and detailed route, the
 ECO round (five Vt swaps for hold, every route kept), fill and GDS meet
@@ -100,6 +89,9 @@ unless a row names another run, as recorded in `runs/runs.rst` at this
 README's commit.
 
 ## Targets and results
+
+The table still holds release 1.1's figures (runs p13 and p13r); run p15's replace them once its
+revisions' sign-offs end.
 
 Base is the 960 MHz revision, `bigfork_ipf`; revision is the 1.0 GHz one,
 `bigfork_ipf_1g0`, and grade the 1.0667 GHz one, `bigfork_ipf_1g067`, both
@@ -203,7 +195,7 @@ Open:
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; macros, clock gates and the reset synchronizer behind wrappers |
-| `tb/` | self-checking top-level testbench, reference model, and our own simulation models of the two SRAM macros (`tb/models/`) |
+| `tb/` | self-checking top-level testbench, reference model, our own simulation models of the two SRAM macros (`tb/models/`), and the change that adds the training runs to a copy of the bench, with a model of the clock gate (`tb/changes/`) |
 | `constraints/` | SDC for the functional (`func`, `core_clk`) and scan shift (`shift`, `scan_clk`) modes |
 | `flow/` | ORFS synthesis settings and the project's Tcl stages: floorplan, macros, pins, taps, power grid, scan swap, placement, scan stitch, clock tree, global and detailed route, ECO, finish, GDS and hand-off views |
 | `eco/` | the revisions' ECO rounds: the 1.0 GHz revision's in `eco/`, the 1.0667 GHz grade's measurement and round in `eco/1g067/`, the page revision's patches, cone generator, cone script and round in `eco/page/`, and their make targets (`eco/eco.mk`, `eco/page.mk`) |
@@ -229,8 +221,9 @@ stage reruns when the content of its inputs changes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants in `signoff`, run beside the flow through placement with its checks, the floorplan target check and its fault cases, the early sign-off of the placed design on all three levels' configurations, and the page revision's bench and early sign-off on its patched sources |
+| `make ci` | the test command: lock, design, bench, coverage and mutants in `signoff`, run beside the flow through placement with its checks, the floorplan target check and its fault cases, the early sign-off of the placed design on all three levels' configurations, and the page revision's bench and early sign-off on its patched sources, and `make bench-changes` |
 | `make bench` | the testbench on the RTL through `signoff` |
+| `make bench-changes` | the runs `train_free_cycle` and `useful_macros` on a copy of the bench with `tb/changes/training.patch`, at FILTER_ENTRIES 24 and 40; `BENCH_RTL=FOLDER` runs them on another RTL |
 | `make function` | bench, coverage and mutants through `signoff` |
 | `make flow` | synthesis to a placed, scan-stitched database, with timing reports at 1041.7 and 1000 ps and the layout picture |
 | `make backend` | clock tree, global route, detailed route, ECO round and finish, each with its timing and clock report |
@@ -254,5 +247,5 @@ stage reruns when the content of its inputs changes.
 | `make early-page` | `signoff run --early` on the page revision's synthesized netlist |
 | `make page-cone` | writes the logic ECO's cone script from the two synthesized netlists and the base's routed netlist, proves it, and stops if it differs from `eco/page/cone.tcl` |
 | `make page-checkpoint` | runs the cone on the base's final database, places and buffers it, and writes the unit's slack before and after (`reports/checkpoint.txt`) |
-| `make eco-page` | the page revision's round, the route of only the changed nets, fill, extraction and GDS in `build/flow_page/`; stops at the checkpoint while the unit misses by more than 10 ps after sizing (the routing script is not yet in the repository) |
+| `make eco-page` | the page revision's round, the whole-die route with repair on the global routes, fill and extraction into `build/flow_page/routed/`, the 1.0 GHz revision's threshold rounds at 1041.7 ps, GDS and the unit's timing report, in `build/flow_page/`; stops at the checkpoint while the unit misses by more than 10 ps after sizing |
 | `make equiv-page`, `make signoff-page`, `make handoff-page` | the page revision's equivalence and RTL items, its whole sign-off with its own checks, and its hand-off views |
