@@ -49,23 +49,35 @@ page-checkpoint: page-cone
 	@head -n 8 $(PAGE_BUILD)/reports/checkpoint.txt
 
 # The logic round writes the placed database and the nets that it touched. The routing stage lays every
-# net again from new global routes (eco/page/route.tcl says why not only the touched ones), the finish
-# stage fills and extracts, and the report times the unit's changed registers on the base's extraction
-# and on the revision's. The route needs about 31 GB, so it takes turns with the levels' sign-offs through
+# net again from new global routes and repairs on them as the base flow does (eco/page/route.tcl says
+# why not only the touched ones), the finish stage fills and extracts into routed/, the 1.0 GHz
+# revision's threshold rounds close setup on that extraction with every wire kept, and the report times
+# the unit's changed registers on the base's extraction and on the revision's. The route needs about 31 GB, so it takes turns with the levels' sign-offs through
 # their lock.
 PAGE_GROUPS = $(RUN_PAGE) eco/page/groups.tcl
+# The 1.0 GHz revision's threshold rounds, at the base's period, on the routed revision's extraction
+RUN_PAGE_SWAPS = env FLOW_BUILD=$(PAGE_BUILD) ECO_BASE=$(PAGE_BUILD)/routed CORE_PERIOD_PS=$(PAGE_PERIOD_PS) \
+	FLOW_FREE_SCAN_EN=1 $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES)
 
 eco-page: page-cone
 	@FLOW_BUILD=$(PAGE_BUILD) $(STAGE) page_round $(PAGE_BUILD)/eco_placed.odb "$(PAGE_ROUND_INPUTS)" "$(PAGE_PERIOD_PS)" \
 	    $(RUN_PAGE) eco/page/round.tcl
 	@cat $(PAGE_BUILD)/reports/eco_page_logic.txt
 	@$(SIGNOFF_SERIAL) env FLOW_BUILD=$(PAGE_BUILD) $(STAGE) page_route $(PAGE_BUILD)/eco_routed.odb \
-	    "$(PAGE_BUILD)/eco_placed.odb eco/page/route.tcl eco/common.tcl $(FLOW_COMMON)" "$(PAGE_PERIOD_PS)" \
+	    "$(PAGE_BUILD)/eco_placed.odb eco/page/route.tcl eco/page/edit.tcl eco/common.tcl $(FLOW_COMMON)" "$(PAGE_PERIOD_PS)" \
 	    $(RUN_PAGE) eco/page/route.tcl
 	@cat $(PAGE_BUILD)/reports/eco_page_route.txt
-	@FLOW_BUILD=$(PAGE_BUILD) $(STAGE) page_finish $(PAGE_BUILD)/6_final.odb \
+	@FLOW_BUILD=$(PAGE_BUILD) $(STAGE) page_finish $(PAGE_BUILD)/routed/6_final.odb \
 	    "$(PAGE_BUILD)/eco_routed.odb eco/page/finish.tcl eco/common.tcl $(FLOW_COMMON)" "$(PAGE_PERIOD_PS)" \
 	    $(RUN_PAGE) eco/page/finish.tcl
+	@FLOW_BUILD=$(PAGE_BUILD) $(STAGE) page_swaps $(PAGE_BUILD)/eco_1.odb \
+	    "$(PAGE_BUILD)/routed/6_final.odb $(PAGE_BUILD)/routed/6_final.spef eco/round_1.tcl eco/apply_swaps.tcl \
+	    eco/common.tcl $(FLOW_COMMON)" "$(PAGE_PERIOD_PS)" sh -c '$(RUN_PAGE_SWAPS) eco/round_1.tcl && $(RUN_PAGE_SWAPS) eco/apply_swaps.tcl'
+	@cat $(PAGE_BUILD)/reports/eco_round_1.txt
+	@FLOW_BUILD=$(PAGE_BUILD) $(STAGE) page_final $(PAGE_BUILD)/6_final.odb \
+	    "$(PAGE_BUILD)/eco_1.odb $(PAGE_BUILD)/eco_1.spef eco/round_2.tcl eco/common.tcl flow/eco_route.tcl $(FLOW_COMMON)" \
+	    "$(PAGE_PERIOD_PS)" $(RUN_PAGE_SWAPS) eco/round_2.tcl
+	@cat $(PAGE_BUILD)/reports/eco_round_2.txt
 	@FLOW_BUILD=$(PAGE_BUILD) $(STAGE) eco_gds $(PAGE_BUILD)/6_final.gds \
 	    "$(PAGE_BUILD)/6_final.def flow/gds.sh" "" env FLOW_BUILD=$(PAGE_BUILD) flow/gds.sh
 	@FLOW_BUILD=$(PAGE_BUILD) $(STAGE) page_report $(PAGE_BUILD)/reports/eco_page.txt \
