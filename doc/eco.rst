@@ -558,7 +558,9 @@ revisions start from +16.6 ps at 1041.7 ps.
 Round 1 of the 1.0 GHz revision stops once the extracted WNS is positive, and
 its second pass left hold at FF at -1.9 ps, which setting back 175 swaps
 brought to +0.3 ps. Both revisions keep every wire of the base.
-The revisions' sign-offs on this base are in run p15's record.
+Sign-off of run p15 reads +2.1 ps of setup at SS and +0.3 ps of hold at FF
+on the 1.0 GHz revision, and +8.5 ps and +3.0 ps on the grade, and gave
+``SIGNOFF PASS`` on both, with the goal ``eco_touched_pct`` at 0.
 
 The page revision
 =================

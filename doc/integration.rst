@@ -50,7 +50,7 @@ instance. The Liberty libraries are named after the revision and corner
 Outline and pins
 ================
 
-The die is 146.394 um (east to west) by 287.280 um (north to south). Signal
+The die is 146.286 um (east to west) by 287.280 um (north to south). Signal
 pins are 0.192 um deep at the die edge, on M4 and M6 on the west and east
 edges and on M5 and M7 on the south edge. The LEF gives each pin's exact
 place.
@@ -88,7 +88,7 @@ Keep-out
 
 The northeast corner holds the core's droop detector and process monitor. The
 keep-out is the core's northeast 30 x 30 um and the 2.16 um margin beyond it to
-the die corner, so it runs from (114.234, 255.120) um to (146.394, 287.280) um
+the die corner, so it runs from (114.126, 255.120) um to (146.286, 287.280) um
 in the block's coordinates. Inside the block it is a placement blockage with
 routing obstructions on M1 to M7, and it holds no cell, pin, rail, strap or
 wire of the block.
@@ -114,9 +114,9 @@ Power
 * The static drop inside the block is held to 2% of the supply on each rail.
   The block is the only level, so it uses the whole budget. A core grid that
   adds its own drop must share the 2% out between the levels, since the drops
-  add. Sign-off of run p11 read 5.38 mV on VDD and 5.12 mV on VSS at 960 MHz
-  from these landing points, and sign-off of run p13 read 5.75 mV on VDD and
-  5.69 mV on VSS for the 1.0667 GHz grade (estimates, see below).
+  add. Sign-off of run p15 read 5.42 mV on VDD and 5.03 mV on VSS at 960 MHz
+  from these landing points, and 5.80 mV on VDD and 5.58 mV on VSS for the
+  1.0667 GHz grade (estimates, see below).
 
 Clock
 =====
@@ -494,7 +494,7 @@ estimates:
 
 * every timing figure of a path through a macro, at any corner, in sign-off
   and in the hand-off models (the table read stage and the record reads);
-* the macros' power (124.8 mW of the block's 149.2 mW at TT in run p11), which
+* the macros' power (124.8 mW of the block's 149.3 mW at TT in run p15), which
   is their Liberty power plus the 3 mW per macro that the specification sets;
 * the static IR drop, which that power drives.
 

@@ -942,9 +942,11 @@ scan, 52% starting utilization gives a core of about 34,500 um2, or 131 um
 outline from the synthesized netlist, and the figure becomes the die area goal
 at RTL freeze.
 
-The RTL is frozen at commit 46b39fb. Its synthesized netlist (run p6) has
-7,953 um2 of standard cells and 9,137 flops, which with the scan allowance and
-the macros gives the frozen outline at 52.2% starting utilization:
+The RTL is frozen at commit cd1a778, which mended two faults of the training
+unit after the first freeze at commit 46b39fb. Its synthesized netlist (run
+p14) has 7,918 um2 of standard cells and 9,294 flops, which with the scan
+allowance and the macros gives the frozen outline at 52.2% starting
+utilization, 0.108 um narrower than the first freeze's:
 
 .. list-table::
    :header-rows: 1
@@ -952,13 +954,13 @@ the macros gives the frozen outline at 52.2% starting utilization:
    * - Figure
      - Value
    * - die width (east to west)
-     - 146.394 um
+     - 146.286 um
    * - die height (north to south)
      - 287.280 um
    * - die area
-     - 42,056 um2
+     - 42,025 um2
    * - core
-     - 142.074 x 282.960 um, 40,201 um2
+     - 141.966 x 282.960 um, 40,171 um2
 
 After the freeze an RTL change needs a reason from a report, a review or a
 failing test, stated in its commit.

@@ -124,9 +124,27 @@ after the first pass, 0 after the sixth, in about 55 minutes on 14 threads::
 
 The flow's clock report on the final database reads 48.5 ps of clock slew at
 TT at worst. The rounds then ran on the new base (``doc/eco.rst``, section
-Runs on base p15), and the base's sign-off passed::
+Runs on base p15), and the three sign-offs, taking turns at eight jobs,
+passed::
 
    SIGNOFF PASS bigfork_ipf: 29 passed; not applicable: lock, frozen, antenna, levels, record
+   SIGNOFF PASS bigfork_ipf_1g067: 29 passed; not applicable: lock, antenna, levels, faults, record
+   SIGNOFF PASS bigfork_ipf_1g0: 29 passed; not applicable: lock, antenna, levels, faults, record
+
+``lock`` is not applicable in a clone outside the workspace, and ``record``
+wrote each level's figures to ``runs/signoff.csv`` rather than compare them.
+
+The clone was pulled to f6110ef while the revisions' sign-offs ran, so their
+own checks read the moved model. The run ended after 2 h 34 min::
+
+   make signoff: bigfork_ipf, signoff exit 0, own checks exit 2
+   make signoff: bigfork_ipf_1g0, signoff exit 0, own checks exit 0
+   make signoff: bigfork_ipf_1g067, signoff exit 0, own checks exit 0
+
+The base's exit 2 is the scan shift and four-state compile failure above;
+``make -k scan-shift scan-shift-fault four-state four-state-fault`` then passed
+in the same clone (9,292 flops hold their expected bit; 646 edges with no
+unknown control output; both fault cases failed as they should).
 
 Its own scan shift and four-state checks failed to compile, since the clock
 gate model that the bench changes had added to ``tb/models`` (commit cdb4534)
@@ -134,3 +152,65 @@ clashed with the kit's cell model, which those checks read beside every file
 of that folder. Commit f6110ef moved the model to ``tb/changes``, and both
 checks, run again in the same clone, passed, and each fault case failed as it
 should.
+
+Figures
+-------
+
+Sign-off's figures of run p15 (``build/signoff/LEVEL/report.json``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base, 1041.7 ps
+     - 1.0 GHz revision, 1000 ps
+     - 1.0667 GHz grade, 937.5 ps
+   * - setup at SS
+     - +17.2 ps
+     - +2.1 ps
+     - +8.5 ps
+   * - hold at SS, TT, FF
+     - +7.1, +5.8, +3.4 ps
+     - +7.1, +5.8, +0.3 ps
+     - +7.1, +5.8, +3.0 ps
+   * - clock pin slew at TT
+     - 48.4 ps
+     - 48.4 ps
+     - 48.4 ps
+   * - port register skew at SS
+     - 22.5 ps
+     - 22.5 ps
+     - 22.5 ps
+   * - power at TT (macros)
+     - 149.3 mW (124.8 mW)
+     - 152.9 mW (127.4 mW)
+     - 158.9 mW (131.7 mW)
+   * - leakage at TT
+     - 2.626 mW
+     - 2.628 mW
+     - 2.632 mW
+   * - IR drop, VDD and VSS
+     - 5.42, 5.03 mV
+     - 5.57, 5.24 mV
+     - 5.80, 5.58 mV
+   * - wire
+     - 846 mm
+     - 846 mm
+     - 846 mm
+   * - mutants, coverage
+     - 28 of 30, 20 of 20; 100%, 100%
+     - the same RTL
+     - the same RTL
+
+Setup, hold, power and IR drop rest on the macros' typical-only views and are
+estimates. The 1.0 GHz revision's hold at FF, +0.3 ps, is the thinnest margin
+of the three.
+
+Not run
+-------
+
+No run with ``--release`` was made on these databases, and no single run from
+an empty folder covers the final scripts: p14 built everything up to the
+detailed route at cd1a778, and p15 reran the ECO stage and all that follows
+at e287b5e. The page revision was not routed on this base (run pg3).
+

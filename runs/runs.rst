@@ -365,6 +365,42 @@ stage reached.
      - 0
      - 0 (router), 0 (DRC deck)
      - ``pg2_page_route.rst``
+   * - p14
+     - mended RTL; commit cd1a778 from an empty folder on a new machine, NUM_CORES=14
+     - whole ``make signoff`` to GDS and both revisions' rounds (2 h 22 min); sign-offs stopped (``--record`` with ``--release``); again with ``--record``: the 1.0 GHz revision's sign-off failed ``clocks`` on one clock pin at 63.8 ps at TT (limit 60); stopped
+     - 61,336 / 68,280
+     - 9,624
+     - +1.2 routed (+23.6 global route)
+     - 0.0
+     - +4.8 in the 1.0 GHz round; +10.0 at 937.5 ps in the grade's round
+     - +2.0 ps at FF
+     - 0
+     - 0 (router)
+     - ``p14_training_fix.rst``
+   * - p15
+     - mended RTL; p14's databases, commits 0c1ad65 to e287b5e
+     - the base's ECO stage moves the register's clock pin to a leaf buffer; held wires stalled at 436 violations, so every net laid again (0 violations); rounds, fill, GDS, sign-off of three levels with ``--record``: SIGNOFF PASS on all three, every own check passing
+     - 61,336 / 68,280
+     - 9,624
+     - +16.6 final; +17.2 sign-off
+     - 0.0
+     - +0.5 in the 1.0 GHz round, +2.1 sign-off; +8.5 sign-off of the grade at 937.5 ps
+     - +3.4 ps (+3.0 ps in the grade)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - ``p14_training_fix.rst``
+   * - pg3
+     - page revision on the mended RTL; p14's and p15's bases
+     - bench, coverage and mutants pass; cone of 771 cells regenerated; round and checkpoint (+1.0 ps on ``run_next``, placement estimates); route with repair on the global routes reached -33.1 ps at SS there on p14's base, stopped when the base changed
+     - 62,590 / not routed
+     - not measured
+     - -33.1 global route, after repair
+     - -0.3
+     - not timed
+     - +10.0 ps at FF, global route
+     - not measured
+     - not routed
+     - ``pg3_page_mended.rst``
 
 From p4 on, the placed report holds ``scan_en`` at 0, as the func mode of
 sign-off does. Earlier reports left it free, so p1 to p3 also contain

@@ -12,9 +12,9 @@ it by timing ECO. A fourth level, the page revision `bigfork_ipf_page`, in which
 sequential prefetch stops at the 4 KiB page boundary, is being built from the
 base by a functional ECO and is not closed.
 
-![Routed layout of run p11](doc/images/routed.png)
+![Routed layout of run p15](doc/images/routed.png)
 
-Run p11's final database, drawn by `make routed-picture` with
+Run p15's final database, drawn by `make routed-picture` with
 `flow/picture.tcl` and `flow/picture.py`: table macros in blue by bank, record
 macros in purple, the keep-out hatched, cell density in green, the clock tree
 without its leaf nets in red, and the signal pins as ticks on the die edges.
@@ -42,7 +42,7 @@ had left one register of the training unit's row capture on a trunk net. The
 base's ECO stage now moves such a register to the nearest leaf buffer of its
 clock net and lays every net again, and run p15 ran `make signoff
 NUM_CORES=14 SIGNOFF_RECORD=1` at commit e287b5e on p14's databases from
-the ECO stage on. It gave `SIGNOFF PASS` on the base, `bigfork_ipf` (29 passed, with +17.2 ps of setup at SS and 48.4 ps of clock slew at TT at worst), and every own check of the base passed once the scan shift and four-state checks were run again after commit f6110ef, which moved a bench-only cell model out of their way. The revisions' sign-offs of run p15 were still running at this README's commit, so neither revision is signed off on the mended RTL yet.
+the ECO stage on. It gave `SIGNOFF PASS` on all three levels (29 checks passed on each; `record` had nothing to compare, since the run wrote the figures to `runs/signoff.csv`), with +17.2 ps of setup at SS on the base, +2.1 ps on the 1.0 GHz revision and +8.5 ps on the grade, and 48.4 ps of clock slew at TT at worst. Every own check of all three levels passed, the base's scan shift and four-state checks once run again after commit f6110ef, which moved a bench-only cell model out of their way. **The three levels on the mended RTL are signed off by run p15; release 1.2, a single `--release` run from a clean checkout, has not been made.**
 
 Release runs pin `NUM_CORES=14`.
 
@@ -60,135 +60,126 @@ was routed and judged (runs pg1 and pg2, `runs/pg2_page_route.rst`): every
 item passed but setup at SS (-186.6 ps on `run_next`) and slew (58 pins), so
 it was not signed off. The routing stage now repairs on the global routes as
 the base flow does, and the 1.0 GHz revision's threshold rounds follow the
-route. On the mended RTL its mutants and coverage meet their bars again (28 of 30, 20 of 20 in control, 100% of lines and branches), its cone is unchanged, and the route with repair on the global routes reached -33.1 ps at SS on the global routes over p14's base before it was stopped, since that base then changed. The level is not signed off, `make signoff` makes the three
+route. On the mended RTL its bench, mutants (28 of 30, 20 of 20 in control) and coverage (100% of lines and branches) pass, its regenerated cone (771 cells) passes the checkpoint, and the route with repair on the global routes reached -33.1 ps at SS on the global routes of p14's base before it was stopped (run pg3, `runs/pg3_page_mended.rst`); it has not been routed on the mended base. The level is not signed off, `make signoff` makes the three
 other levels, and release 1.2 has not been made.
 
 **The 960 MHz base.** Placement, clock tree, global and detailed route, the
-ECO round (five Vt swaps for hold, every route kept), fill and GDS meet
-960 MHz at SS, with +14.1 ps of setup in sign-off. The global-route stage
-repairs the design rules again after its timing repair, so the routed
-database has no pin over the slew limit. Every own check passes: scan shift,
-four-state reset, Vt share, outline and the hand-off read-back, and each
-one's fault case fails as it should.
+ECO stage (two Vt swaps, one register's clock pin moved to a leaf buffer,
+every net laid again), fill and GDS meet 960 MHz at SS, with +17.2 ps of setup
+in sign-off. The global-route stage repairs the design rules again after its
+timing repair, so the routed database has no pin over the slew limit. Every
+own check passes: scan shift, four-state reset, Vt share, outline and the
+hand-off read-back, and each one's fault case fails as it should.
 
 **The 1.0 GHz revision.** Its rounds take the base's final database from
--28.9 ps to +1.2 ps at SS at 1.0 ns with 300 Vt swaps (SLVT 0.11%) and no
-instance added or moved; sign-off reads +2.7 ps.
+-25.1 ps to +0.5 ps at SS at 1.0 ns with 229 Vt swaps (SLVT 0.12%) and no
+instance added or moved; sign-off reads +2.1 ps.
 
-**The 1.0667 GHz grade, `bigfork_ipf_1g067`.** The base at 937.5 ps misses
-by 91.4 ps (TNS -29.2 ns over 1,457 endpoints, run g0,
-`runs/g0_measure_937ps.rst`). Round 1 of Vt swaps, timed on the base's
-extraction, takes it to +10.2 ps at SS with 5,322 swaps, SLVT 1.38% and no
-instance added or moved (run g1, `runs/g1_round_1_1g067.rst`); sign-off reads
-+11.1 ps.
+**The 1.0667 GHz grade, `bigfork_ipf_1g067`.** Round 1 of Vt swaps, timed on
+the base's extraction, takes the base from -87.6 ps to +10.1 ps at SS at
+937.5 ps with 1,508 swaps, SLVT 0.53% and no instance added or moved; sign-off
+reads +8.5 ps.
 
-Figures come from runs p13 and p13r (commits 38d8630 and 96d1b15), which
-repeat those of runs p11 and p12 on the base and the 1.0 GHz revision and of
-run g1 on the grade,
-unless a row names another run, as recorded in `runs/runs.rst` at this
-README's commit.
+Figures come from runs p14 and p15 (commits cd1a778 and e287b5e) unless a row
+names another run, as recorded in `runs/runs.rst` at this README's commit.
+Release 1.1's layout runs at commit 96d1b15, and the page revision's cone of
+that base (`eco/page/cone.tcl`, 789 cells) and its earlier routing stage at
+commit bec0b3f.
 
 ## Targets and results
-
-The table still holds release 1.1's figures (runs p13 and p13r); run p15's replace them once its
-revisions' sign-offs end.
 
 Base is the 960 MHz revision, `bigfork_ipf`; revision is the 1.0 GHz one,
 `bigfork_ipf_1g0`, and grade the 1.0667 GHz one, `bigfork_ipf_1g067`, both
 built from the base's final database by ECO rounds. The page revision,
 `bigfork_ipf_page`, is the base with the page limit, built by a functional
-ECO; its figures are sign-off's in run pg2 (the scripts of commit 897c998),
-and it is not signed off. Timing is sign-off's, on
-the extraction with 5% OCV, in both modes. Setup, hold, power and static IR
-drop rest on the macros' typical-only views, so they are marked as estimates
-(integration notes, section Estimates). Every figure is sign-off's in runs
-p13 and p13r (commits 38d8630 and 96d1b15) unless the cell names another
-run.
+ECO; its figures are sign-off's in run pg2, on release 1.1's base and RTL
+(the scripts of commit 897c998), and it is not signed off. Timing is
+sign-off's, on the extraction with 5% OCV, in both modes. Setup, hold, power
+and static IR drop rest on the macros' typical-only views, so they are marked
+as estimates (integration notes, section Estimates). Every other figure is
+sign-off's in run p15 (commit e287b5e, with p14's databases up to the detailed
+route) unless the cell names another run.
 
 | Target | Specification | Base, 960 MHz | Revision, 1.0 GHz | Grade, 1.0667 GHz | Page revision, 960 MHz (run pg2, not signed off) | Where |
-|---|---|---|---|---| --- |---|
-| Core clock, setup at SS | 960 MHz (1041.7 ps); 1.0 GHz (1000 ps) and 1.0667 GHz (937.5 ps) by ECO | WNS +14.1 ps (+12.8 ps in the flow's report, -2.2 ps at global route) (an estimate) | WNS +2.7 ps (-28.9 ps before the rounds) (an estimate) | WNS +11.1 ps (-91.4 ps before the rounds, run g0) (an estimate) | WNS -186.6 ps on `run_next` (98 endpoints, TNS -5.9 ns); +167.5 ps at TT (an estimate) | sign-off `slack`; `doc/eco.rst` |
-| Hold at SS, TT and FF | 8 ps uncertainty | +8.2 ps at SS, +10.2 ps at TT, +2.3 ps at FF (an estimate) | the same | +4.3 ps at SS, +6.2 ps at TT, +1.9 ps at FF (an estimate) | +17.4 ps at SS, +9.6 ps at TT, +1.0 ps at FF (an estimate) | sign-off `slack` |
-| ECO touch | at most 4% of instances added or moved | 5 Vt swaps, 0 added or moved | 300 Vt swaps, 0 added or moved | 5,322 Vt swaps, 0 added or moved | 1,084 added, 24 moved, 48 removed (1.63%) | `reports/eco_round_N.txt` |
-| Clock skew at port registers | within 5% of the period of the registers' mean (52.1, 50.0 and 46.9 ps) | 13.7 ps at worst; clock report -12 to +14 ps at SS, -8 to +10 ps at TT, -7 to +8 ps at FF (p11) | the base's tree | the base's tree | the base's tree; sign-off `clocks` passes | sign-off `clocks`; `scripts/clock_report.tcl` |
-| Scan shift | 100 MHz, eight chains | eight chains of 1,141 to 1,142 flops; the shift simulation passes on the final netlist, 9,135 flops | passes through the revision's netlist | passes through the grade's netlist | passes through the revision's netlist | `make scan-shift` |
+|---|---|---|---|---|---|---|
+| Core clock, setup at SS | 960 MHz (1041.7 ps); 1.0 GHz (1000 ps) and 1.0667 GHz (937.5 ps) by ECO | WNS +17.2 ps, an estimate (+16.6 ps in the flow's report, +23.6 ps at global route) | WNS +2.1 ps, an estimate (-25.1 ps before the rounds) | WNS +8.5 ps, an estimate (-87.6 ps before the round) | WNS -186.6 ps on `run_next` (98 endpoints, TNS -5.9 ns); +167.5 ps at TT (an estimate) | sign-off `slack`; `doc/eco.rst` |
+| Hold at SS, TT and FF | 8 ps uncertainty | +7.1 ps at SS, +5.8 ps at TT, +3.4 ps at FF (an estimate) | +7.1 ps at SS, +5.8 ps at TT, +0.3 ps at FF (an estimate) | +7.1 ps at SS, +5.8 ps at TT, +3.0 ps at FF (an estimate) | +17.4 ps at SS, +9.6 ps at TT, +1.0 ps at FF (an estimate) | sign-off `slack` |
+| ECO touch | at most 4% of instances added or moved | 2 Vt swaps and one register's clock pin moved to a leaf buffer, every net laid again; 0 added or moved | 229 Vt swaps, 0 added or moved | 1,508 Vt swaps, 0 added or moved | 1,084 added, 24 moved, 48 removed (1.63%) | `reports/5_3_eco_route.txt`, `reports/eco_round_N.txt` |
+| Clock skew at port registers | within 5% of the period of the registers' mean (52.1, 50.0 and 46.9 ps) | 22.5 ps at worst; clock report -12.8 to +22.6 ps at SS, -10.2 to +18.6 ps at TT, -13.4 to +16.3 ps at FF | the base's tree; sign-off `clocks` passes | the base's tree; sign-off `clocks` passes | release 1.1's tree; sign-off `clocks` passes | sign-off `clocks`; `scripts/clock_report.tcl` |
+| Clock pin slew | 60 ps at TT | 48.4 ps at worst (63.8 ps in run p14, mended by the ECO stage) | 48.4 ps | 48.4 ps | passes | sign-off `clocks` |
+| Scan shift | 100 MHz, eight chains | eight chains of 1,161 to 1,162 flops; the shift simulation passes on the final netlist, 9,292 flops | passes through the revision's netlist | passes through the grade's netlist | passes through the revision's netlist | `make scan-shift` |
 | Four-state reset | no control output unknown after reset | passes on the synthesized netlist (646 sampled edges) | the base's synthesized netlist | the base's synthesized netlist | passes on the revision's netlist | `make four-state` |
 | Port budgets | 40% west, 50% east | in the SDC; sdc, constrained and exceptions pass | the same shares of 1.0 ns; the same checks pass | the same shares of 937.5 ps; the same checks pass | the base's; sdc, constrained and exceptions pass | sign-off |
-| Outline | about 2:1, 52% starting utilization | die 146.394 x 287.280 um (42,056 um2), core 142.074 x 282.960 um, 52.2% | the base's | the base's | the base's | `make outline` |
+| Outline | about 2:1, 52% starting utilization | die 146.286 x 287.280 um (42,025 um2), core 141.966 x 282.960 um, 52.2% | the base's | the base's | release 1.1's, 146.394 x 287.280 um | `make outline` |
 | Keep-out | 30 x 30 um at the northeast corner | placement blockage and obstructions on M1 to M7 to the die corner; no cell, pin, rail, strap or wire inside | the base's | the base's | the base's | floorplan check, hand-off read-back |
-| Signal layers | M1 to M7 | M2 to M7, 861 mm of wire | the base's wires | the base's wires | M2 to M7, 886 mm, every net laid again | sign-off `routing` |
-| Routing, DRC, LVS | clean | router 0 violations, routing rules pass; DRC deck 0 (53,796 markers of stock classes not judged); LVS by tracing passes | the base's wires; routing rules, DRC deck (0) and LVS pass | the base's wires; routing rules, DRC deck (0) and LVS pass | router 0 violations; routing rules, DRC deck (0) and LVS pass | sign-off |
+| Signal layers | M1 to M7 | M2 to M7, 846 mm of wire | the base's wires | the base's wires | M2 to M7, 886 mm, every net laid again | sign-off `routing` |
+| Routing, DRC, LVS | clean | router 0 violations, routing rules pass; DRC deck 0 (51,979 markers of stock classes not judged); LVS by tracing passes | the base's wires; routing rules, DRC deck (0) and LVS pass | the base's wires; routing rules, DRC deck (0) and LVS pass | router 0 violations; routing rules, DRC deck (0) and LVS pass | sign-off |
 | Slew and capacitance | Liberty limits | 0 pins over | 0 pins over | 0 pins over | 58 pins over the slew limit at SS, 16 at TT, 8 at FF | sign-off `electrical` |
-| Power at TT | on the workload; not a target | 149.2 mW, 124.8 mW of it in the macros (an estimate) | 152.9 mW, 127.4 mW of it in the macros (an estimate) | 159.0 mW, 131.7 mW of it in the macros (an estimate) | 149.5 mW (an estimate, as for the base) | sign-off `power` |
-| Leakage at TT | not a target; SLVT cells leak more | 2.627 mW | 2.628 mW | 2.645 mW | 2.627 mW | sign-off `power` |
-| Static IR drop | 2% per rail (14 mV) | 5.38 mV (0.77%) on VDD, 5.12 mV on VSS (an estimate) | 5.52 mV (0.79%) on VDD, 5.34 mV on VSS (an estimate) | 5.75 mV (0.82%) on VDD, 5.69 mV on VSS (an estimate) | 5.38 mV (0.77%) on VDD, 5.13 mV on VSS (an estimate) | sign-off `ir` |
-| SLVT share | at most 25% (the base keeps 10%) | 0% (LVT 29.5%, RVT 70.5%) | 0.11% | 1.38% (LVT 34.85%, RVT 63.78%) | 0% | `make vt-share`; round reports |
+| Power at TT | on the workload; not a target | 149.3 mW, 124.8 mW of it in the macros (an estimate) | 152.9 mW, 127.4 mW of it in the macros (an estimate) | 158.9 mW, 131.7 mW of it in the macros (an estimate) | 149.5 mW (an estimate, as for the base) | sign-off `power` |
+| Leakage at TT | not a target; SLVT cells leak more | 2.626 mW | 2.628 mW | 2.632 mW | 2.627 mW | sign-off `power` |
+| Static IR drop | 2% per rail (14 mV) | 5.42 mV (0.77%) on VDD, 5.03 mV on VSS (an estimate) | 5.57 mV (0.80%) on VDD, 5.24 mV on VSS (an estimate) | 5.80 mV (0.83%) on VDD, 5.58 mV on VSS (an estimate) | 5.38 mV (0.77%) on VDD, 5.13 mV on VSS (an estimate) | sign-off `ir` |
+| SLVT share | at most 25% (the base keeps 10%) | 0% (LVT 28.0%, RVT 72.0%) | 0.12% | 0.53% | 0% | `make vt-share`; round reports |
 | Table hit latency | at most 7 cycles | 6 | 6 | 6 | 6 | bench, `hit_latency` |
 | Lookups per cycle | at least 1.99 | 2.00 | 2.00 | 2.00 | 2.00 | bench, `workload` |
 | Prefetches per cycle | at least 0.99 | 1.00 | 1.00 | 1.00 | 0.9993 | bench, `workload` |
-| Size | about 61,600 cells at FILTER_ENTRIES 24 (first planned at 50,000) | 61,576 after synthesis (55,758 without buffers and ties), 67,860 placed and routed | 67,860 | 67,860 | 63,356 synthesized, 68,896 placed and routed | the flow's synthesis report (run p11; sign-off's `record` counts 61,556 synthesized cells) |
-| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | the same RTL | the same RTL | 100% of lines, 100% of branches (patched RTL) | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | the same RTL | the same RTL | 28 of 30, 20 of 20 (patched RTL) | sign-off `mutants` |
+| Size | about 61,600 cells at FILTER_ENTRIES 24 (first planned at 50,000) | 61,336 after synthesis (55,657 without buffers and ties), 68,280 placed and routed | 68,280 | 68,280 | 63,356 synthesized, 68,896 placed and routed | the flow's synthesis report (run p14; sign-off's `record` counts 61,316 synthesized cells) |
+| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | the same RTL | the same RTL | 100% of lines, 100% of branches (patched RTL, run pg3) | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | the same RTL | the same RTL | 28 of 30, 20 of 20 (patched RTL, run pg3) | sign-off `mutants` |
 
 ## What is closed and what is open
 
 Closed: the specification, interface specification, integration notes and
-design review (the plan's two reviews and the page revision's); the full-size RTL, frozen; the self-checking
-testbench (fifteen runs, all passing), coverage and mutants, which run in CI;
-the constraints of both modes; the flow from synthesis through scan, clock
-tree, global and detailed routing, the ECO round, fill, GDS and hand-off
-views on the frozen outline; the 1.0 GHz revision's ECO rounds, which meet
-1.0 GHz at SS by Vt swaps alone (0.11% SLVT, nothing added or moved); the
-1.0667 GHz grade's round, which meets 937.5 ps at SS by Vt swaps alone (1.38%
-SLVT, nothing added or moved); one uninterrupted `make signoff` of all three
-levels from a clean checkout and an empty build folder (run p13), with the
-grade's sign-off passed in p13r on its databases; and releases 1.0 and 1.1.
+design review (the plan's two reviews and the page revision's); the full-size
+RTL, frozen again at commit cd1a778 after two training faults were mended; the
+self-checking testbench (fifteen runs, all passing), coverage and mutants,
+which run in CI, and the two training runs carried as a change to a copy of
+it (`make bench-changes`, also in CI); the constraints of both modes; the flow
+from synthesis through scan, clock tree, global and detailed routing, the ECO
+stage, fill, GDS and hand-off views on the frozen outline; the 1.0 GHz
+revision's rounds and the 1.0667 GHz grade's round, which meet their periods
+at SS by Vt swaps alone; the three levels' sign-off on the mended RTL (run
+p15); and releases 1.0 and 1.1 on the first RTL.
 
 Open:
 
-- The 1.0 GHz revision's setup margin is thin (+2.7 ps at SS), because
-  round 1's passes stop once the extracted WNS is positive. The grade's round
-  aims at +10 ps instead.
-- The grade's recovery step was undone in both turns of its round, since the
-  worst slack ended 0.1 ps or more below its figure before it. The grade
-  keeps all 5,322 swaps, most of them from the first pass, which swaps every
-  cell of each worst path, so it carries more LVT and SLVT cells, and more
-  leakage, than its timing needs.
-- Hold at FF is about 2 ps in all three levels (+2.3 ps in the base and the
-  1.0 GHz revision, +2.1 ps in the grade's round, +1.9 ps in the grade's
-  sign-off), which the ECO rounds' hold floor of 2 ps sets. It is met, but
-  with little room.
-- The registers' clock arrivals spread over 154 ps at SS in p11 (145 ps in
-  p7). The balance works on branches and leaves the leaves inside a gate's
-  subtree as built. After the scan reorder the spread costs few hold buffers.
+- The three levels on the mended RTL come from two runs, p14 from a clean
+  clone and p15 on p14's databases from the ECO stage on, and sign-off wrote
+  their figures with `--record`. No release run with `--release` has been
+  made on them; release 1.2 is open.
+- The 1.0 GHz revision's margins are thin (+0.5 ps of setup at SS in the
+  round, and +0.3 ps of hold at FF after 175 swaps were set back for hold),
+  because round 1's passes stop once the extracted WNS is positive. The
+  grade's round aims at +10 ps instead.
+- The base's ECO stage lays every net again once it changes a connection,
+  which took about 55 minutes on 14 threads in run p15, because a route that
+  holds the other nets' wires stalls at spacing violations on M1 and M2
+  (runs p15 and pg2). The clock tree builder left one register on a trunk
+  net in run p14; the stage mends that after routing rather than the tree
+  stage before it.
+- The registers' clock arrivals spread over 153 ps at SS in p15. The
+  balance works on branches and leaves the leaves inside a gate's subtree as
+  built.
 - Two mutants survive and no test can kill them. An inverted record write
   clock only moves a write half a cycle earlier, which only a same-row read at
   that edge could see, and that read finds nothing by rule. The filter's
   wrap-lane select, stuck at 1, selects the same line at 24 entries. The bar
   is met.
+- The training runs are not in the released bench, so sign-off's bench,
+  coverage, mutants and gate-level runs do not include them. They see the
+  write only through its requests, and the buffer rounds depend on the write
+  landing at k + 9 (run f1 lists what they do not reach).
 - The DRC deck ran on 87 of the die's 435 windows, as the command chooses.
-- A whole `make signoff` of the three levels took 3 h 18 min on 14 threads
-  on this machine with the sign-offs side by side (run p13), 71 minutes of it
-  in detailed routing. Run p13r, the three sign-offs taking turns at eight
-  jobs with every own check and no stage to rebuild, took 69 minutes. A whole
-  run from an empty folder with the sign-offs taking turns has not been made,
-  so its time is not measured.
-- No footprint can change after routing within a session: the detailed
-  router walks the whole die on every pass, even with a routing window
-  (run p10). Design rules are therefore mended before routing.
 - Sizing with a reroute and useful skew at the leaves were not tried for the
   grade, since Vt swaps alone met it.
-- The page revision (`bigfork_ipf_page`) is routed but not signed off
-  (run pg2): setup at SS misses by 186.6 ps (TNS -5.9 ns over 98 endpoints,
-  the worst in the sequential unit's changed registers) and 58 pins break the slew limit at SS,
-  8 at FF. In a trial, Vt swaps alone took setup to +13.2 ps in sign-off
-  (469 swaps, SLVT 0.39%) and left the slew misses, so the next round must
-  also size and buffer. Every reroute of
-  the level costs a whole-die detailed route (about 80 minutes on 14 threads),
-  because a route of only the changed nets could not be made clean. Its
-  hand-off views were written from the failing database, and release 1.2 has
-  not been made. The cone generator matches the base's nets by function
-  alone, so the resizer has to recover the unit's paths.
+- The page revision (`bigfork_ipf_page`) is not signed off. On release 1.1's
+  base (run pg2) setup at SS missed by 186.6 ps on the sequential unit's
+  changed registers and 58 pins broke the slew limit. On the mended base its
+  bench, coverage and mutants pass and its cone placed passes the checkpoint
+  (run pg3), and the routing stage now repairs on the global routes
+  (-33.1 ps after repair, on p14's base) and the threshold rounds follow it,
+  but it has not been routed on the mended base: its whole-die route takes
+  about 1 h 30 min on 14 threads and 37 GB. Its hand-off views and the rows
+  in `signoff/pending` are run pg2's.
 
 ## Layout of the repository
 
