@@ -95,7 +95,7 @@ min = 0.99
 figure = "bench_hit_latency_cycles"
 max = 7
 
-# frozen outline at RTL freeze: die 146.394 x 287.280 um from 52% starting utilization
+# frozen outline at RTL freeze: die 146.286 x 287.280 um from 52% starting utilization
 [[goal]]
 figure = "die_area_um2"
-max = 42057
+max = 42026
