@@ -942,11 +942,10 @@ scan, 52% starting utilization gives a core of about 34,500 um2, or 131 um
 outline from the synthesized netlist, and the figure becomes the die area goal
 at RTL freeze.
 
-The RTL is frozen at commit cd1a778, which mended two faults of the training
-unit after the first freeze at commit 46b39fb. Its synthesized netlist (run
+The RTL is frozen at commit cd1a778. Its synthesized netlist (run
 p14) has 7,918 um2 of standard cells and 9,294 flops, which with the scan
 allowance and the macros gives the frozen outline at 52.2% starting
-utilization, 0.108 um narrower than the first freeze's:
+utilization:
 
 .. list-table::
    :header-rows: 1

@@ -22,33 +22,22 @@ without its leaf nets in red, and the signal pins as ticks on the die edges.
 ## Status
 
 The RTL is frozen at commit cd1a778 (the specification, section Floorplan,
-gives the frozen outline). That commit mended two faults of the training unit
-after release 1.1: a training write waited for its bank's result register to
-empty as well as for a free cycle, so under most fetch streams every write was
-forced after 16 cycles, and the tracker sent one useful-bit request a cycle,
-so first hits on table records of several record macros at one edge lost all
-but the lowest macro's request. Two bench runs show each fault on the RTL of
-release 1.1 and pass on the mended RTL (`make bench-changes`, run f1,
-`runs/f1_training_runs.rst`); they are a change to a copy of the released
-bench, which stays as it was.
-
-**All three levels were built again on the mended RTL (runs p14 and p15,
-`runs/p14_training_fix.rst`).** Run p14, a clean clone of commit cd1a778
-with an empty build folder and an empty HOME, on a machine with no earlier
-database, built the base from synthesis to GDS and both revisions' rounds in
-2 h 22 min. Sign-off then found one clock pin of the base's tree at 63.8 ps
-of slew at TT, over the limit of 60 ps, in all three levels: the tree builder
-had left one register of the training unit's row capture on a trunk net. The
-base's ECO stage now moves such a register to the nearest leaf buffer of its
-clock net and lays every net again, and run p15 ran `make signoff
-NUM_CORES=14 SIGNOFF_RECORD=1` at commit e287b5e on p14's databases from
-the ECO stage on. It gave `SIGNOFF PASS` on all three levels (29 checks passed on each; `record` had nothing to compare, since the run wrote the figures to `runs/signoff.csv`), with +17.2 ps of setup at SS on the base, +2.1 ps on the 1.0 GHz revision and +8.5 ps on the grade, and 48.4 ps of clock slew at TT at worst. Every own check of all three levels passed, the base's scan shift and four-state checks once run again after commit f6110ef, which moved a bench-only cell model out of their way. **The three levels on the mended RTL are signed off by run p15; release 1.2, a single `--release` run from a clean checkout, has not been made.**
+gives the outline). The three levels on it pass sign-off in run p15, on run
+p14's databases up to the detailed route (`runs/p14_training_fix.rst`):
+`SIGNOFF PASS` on each, with +17.2 ps of setup at SS on the base, +2.1 ps on
+the 1.0 GHz revision and +8.5 ps on the 1.0667 GHz grade. They are signed off
+only once one `make signoff` from a clean checkout passes every level, and
+that run has not been made. The two training runs are a change to a copy of
+the released bench (`make bench-changes`).
 
 Release runs pin `NUM_CORES=14`.
 
 **Release 1.1 is commit 96d1b15** (runs p13 and p13r, `runs/p13r_release.rst`),
 and **release 1.0 is commit 1df7933** (runs p11r and p12). Both carry the RTL
-of commit 46b39fb, with the two training faults above.
+of commit 46b39fb, with two training faults: under most fetch streams a
+training write waits until it takes its bank by force, and when several record
+macros find table hits at one edge, only the lowest macro's useful-bit request
+reaches the training queue.
 
 **The page revision, `bigfork_ipf_page` (open).** The specification, its
 review, the RTL and testbench patches (`eco/page/`), the level's design file
@@ -106,7 +95,7 @@ route) unless the cell names another run.
 | Hold at SS, TT and FF | 8 ps uncertainty | +7.1 ps at SS, +5.8 ps at TT, +3.4 ps at FF (an estimate) | +7.1 ps at SS, +5.8 ps at TT, +0.3 ps at FF (an estimate) | +7.1 ps at SS, +5.8 ps at TT, +3.0 ps at FF (an estimate) | +17.4 ps at SS, +9.6 ps at TT, +1.0 ps at FF (an estimate) | sign-off `slack` |
 | ECO touch | at most 4% of instances added or moved | 2 Vt swaps and one register's clock pin moved to a leaf buffer, every net laid again; 0 added or moved | 229 Vt swaps, 0 added or moved | 1,508 Vt swaps, 0 added or moved | 1,084 added, 24 moved, 48 removed (1.63%) | `reports/5_3_eco_route.txt`, `reports/eco_round_N.txt` |
 | Clock skew at port registers | within 5% of the period of the registers' mean (52.1, 50.0 and 46.9 ps) | 22.5 ps at worst; clock report -12.8 to +22.6 ps at SS, -10.2 to +18.6 ps at TT, -13.4 to +16.3 ps at FF | the base's tree; sign-off `clocks` passes | the base's tree; sign-off `clocks` passes | release 1.1's tree; sign-off `clocks` passes | sign-off `clocks`; `scripts/clock_report.tcl` |
-| Clock pin slew | 60 ps at TT | 48.4 ps at worst (63.8 ps in run p14, mended by the ECO stage) | 48.4 ps | 48.4 ps | passes | sign-off `clocks` |
+| Clock pin slew | 60 ps at TT | 48.4 ps at worst | 48.4 ps | 48.4 ps | passes | sign-off `clocks` |
 | Scan shift | 100 MHz, eight chains | eight chains of 1,161 to 1,162 flops; the shift simulation passes on the final netlist, 9,292 flops | passes through the revision's netlist | passes through the grade's netlist | passes through the revision's netlist | `make scan-shift` |
 | Four-state reset | no control output unknown after reset | passes on the synthesized netlist (646 sampled edges) | the base's synthesized netlist | the base's synthesized netlist | passes on the revision's netlist | `make four-state` |
 | Port budgets | 40% west, 50% east | in the SDC; sdc, constrained and exceptions pass | the same shares of 1.0 ns; the same checks pass | the same shares of 937.5 ps; the same checks pass | the base's; sdc, constrained and exceptions pass | sign-off |
@@ -130,14 +119,14 @@ route) unless the cell names another run.
 
 Closed: the specification, interface specification, integration notes and
 design review (the plan's two reviews and the page revision's); the full-size
-RTL, frozen again at commit cd1a778 after two training faults were mended; the
+RTL, frozen at commit cd1a778; the
 self-checking testbench (fifteen runs, all passing), coverage and mutants,
 which run in CI, and the two training runs carried as a change to a copy of
 it (`make bench-changes`, also in CI); the constraints of both modes; the flow
 from synthesis through scan, clock tree, global and detailed routing, the ECO
 stage, fill, GDS and hand-off views on the frozen outline; the 1.0 GHz
 revision's rounds and the 1.0667 GHz grade's round, which meet their periods
-at SS by Vt swaps alone; the three levels' sign-off on the mended RTL (run
+at SS by Vt swaps alone; the three levels' passing sign-off runs on the mended RTL (run
 p15); and releases 1.0 and 1.1 on the first RTL.
 
 Open:
