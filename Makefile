@@ -83,16 +83,17 @@ signoff-base: backend handoff routed-picture
 	mkdir -p $(SIGNOFF_OUT); echo "signoff exit $$status, own checks exit $$own" | tee $(SIGNOFF_OUT)/bigfork_ipf.exit; \
 	test $$status -eq 0 -a $$own -eq 0
 
-# The three released levels are made in one make run with -k, so that a miss in the base's sign-off does
-# not stop the revisions, while a base that could not be built is not built again for them. Three jobs let
-# the base's sign-off and hand-off run beside both revisions' rounds once the base's final database exists.
-# A level without an exit file did not reach its sign-off, and -k still makes the whole run fail. The page
-# revision joins once its round passes its checkpoint; until then it is made by make signoff-page.
-LEVELS := bigfork_ipf bigfork_ipf_1g0 bigfork_ipf_1g067
+# The four levels are made in one make run with -k, so that a miss in the base's sign-off does not stop the
+# revisions, while a base that could not be built is not built again for them. Four jobs let the base's
+# sign-off and hand-off run beside the revisions' rounds once the base's final database exists. The page
+# revision's round and route wait for the two threshold revisions' rounds (PAGE_AFTER), since its route
+# needs about 37 GB and takes turns with the sign-offs alone. A level without an exit file did not reach
+# its sign-off, and -k still makes the whole run fail.
+LEVELS := bigfork_ipf bigfork_ipf_1g0 bigfork_ipf_1g067 bigfork_ipf_page
 
 signoff:
 	@rm -f $(foreach level,$(LEVELS),$(SIGNOFF_OUT)/$(level).exit)
-	@$(MAKE) -k -j3 signoff-base signoff-1g0 signoff-1g067; status=$$?; \
+	@$(MAKE) -k -j4 signoff-base signoff-1g0 signoff-1g067 signoff-page PAGE_AFTER="eco-1g0 eco-1g067"; status=$$?; \
 	for level in $(LEVELS); do \
 	    echo "make signoff: $$level, $$(cat $(SIGNOFF_OUT)/$$level.exit 2>/dev/null || echo 'no sign-off, not built')"; \
 	done; \

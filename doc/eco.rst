@@ -148,18 +148,17 @@ three flavours and extracts.
 The detailed router lays again every net that has a global-route guide, over
 the whole die, even on a routed database. In run p9 the base's own ECO round
 upsized one buffer, and the router's first pass over the whole die ended with
-401 violations, at about 20 minutes a pass. Both that round and round 2 now
-keep guides only on the nets whose wires were destroyed and on the nets whose
-guides come within 5 um of an added, resized or moved instance
-(``flow/eco_route.tcl``). Every other net keeps its wires, which the router
-treats as fixed shapes. On the kit's small example design, one buffer upsized
-so was routed with 0 violations, with 282 of 431 nets left routable. On this
-design it did not make the reroute cheap (run p10, ``runs/p10_clean_rebuild.rst``):
-1,306 nets kept their guides, pin access still ran over the whole die, and
-the first pass still visited every worker, with 236 violations at 70% after
-28 minutes. A footprint change after routing therefore costs at least one
-whole pass of the router here, and the flow mends design rules before
-routing instead.
+401 violations, at about 20 minutes a pass. Both that round and round 2 then
+kept guides only on the nets whose wires were destroyed and on the nets whose
+guides came within 5 um of an added, resized or moved instance, and every
+other net kept its wires as fixed shapes. On this design that did not make
+the reroute cheap (run p10, ``runs/p10_clean_rebuild.rst``), and it did not
+converge: the base's ECO stage stalled at about 430 spacing violations on M1
+and M2 (run p15), and the page revision's round 2, with four hold buffers on
+eight nets, at 361 (run pg4). Both now destroy every regular net's wires and
+lay every net again from its guides, which took about 55 minutes on 14
+threads on the base. A footprint change after routing therefore costs a whole
+detailed route here, and the flow mends design rules before routing instead.
 
 Four OpenROAD traps shape the scripts:
 

@@ -17,7 +17,7 @@ eco-1g0: $(if $(filter $(FLOW_BUILD),$(ECO_BASE)),finish)
 	    $(FLOW_COMMON)" "$(ECO_PERIOD_PS)" sh -c '$(RUN_ECO) eco/round_1.tcl && $(RUN_ECO) eco/apply_swaps.tcl'
 	@cat $(ECO_BUILD)/reports/eco_round_1.txt
 	@FLOW_BUILD=$(ECO_BUILD) $(STAGE) eco_round_2 $(ECO_BUILD)/6_final.odb \
-	    "$(ECO_BUILD)/eco_1.odb $(ECO_BUILD)/eco_1.spef eco/round_2.tcl eco/common.tcl flow/eco_route.tcl $(FLOW_COMMON)" \
+	    "$(ECO_BUILD)/eco_1.odb $(ECO_BUILD)/eco_1.spef eco/round_2.tcl eco/common.tcl $(FLOW_COMMON)" \
 	    "$(ECO_PERIOD_PS)" $(RUN_ECO) eco/round_2.tcl
 	@cat $(ECO_BUILD)/reports/eco_round_2.txt
 	@FLOW_BUILD=$(ECO_BUILD) $(STAGE) eco_gds $(ECO_BUILD)/6_final.gds \

@@ -59,7 +59,9 @@ PAGE_GROUPS = $(RUN_PAGE) eco/page/groups.tcl
 RUN_PAGE_SWAPS = env FLOW_BUILD=$(PAGE_BUILD) ECO_BASE=$(PAGE_BUILD)/routed CORE_PERIOD_PS=$(PAGE_PERIOD_PS) \
 	FLOW_FREE_SCAN_EN=1 $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES)
 
-eco-page: page-cone
+# PAGE_AFTER names targets that must be made first; make signoff names the threshold revisions' rounds.
+PAGE_AFTER ?=
+eco-page: page-cone | $(PAGE_AFTER)
 	@FLOW_BUILD=$(PAGE_BUILD) $(STAGE) page_round $(PAGE_BUILD)/eco_placed.odb "$(PAGE_ROUND_INPUTS)" "$(PAGE_PERIOD_PS)" \
 	    $(RUN_PAGE) eco/page/round.tcl
 	@cat $(PAGE_BUILD)/reports/eco_page_logic.txt
@@ -75,7 +77,7 @@ eco-page: page-cone
 	    eco/common.tcl $(FLOW_COMMON)" "$(PAGE_PERIOD_PS)" sh -c '$(RUN_PAGE_SWAPS) eco/round_1.tcl && $(RUN_PAGE_SWAPS) eco/apply_swaps.tcl'
 	@cat $(PAGE_BUILD)/reports/eco_round_1.txt
 	@FLOW_BUILD=$(PAGE_BUILD) $(STAGE) page_final $(PAGE_BUILD)/6_final.odb \
-	    "$(PAGE_BUILD)/eco_1.odb $(PAGE_BUILD)/eco_1.spef eco/round_2.tcl eco/common.tcl flow/eco_route.tcl $(FLOW_COMMON)" \
+	    "$(PAGE_BUILD)/eco_1.odb $(PAGE_BUILD)/eco_1.spef eco/round_2.tcl eco/common.tcl $(FLOW_COMMON)" \
 	    "$(PAGE_PERIOD_PS)" $(RUN_PAGE_SWAPS) eco/round_2.tcl
 	@cat $(PAGE_BUILD)/reports/eco_round_2.txt
 	@FLOW_BUILD=$(PAGE_BUILD) $(STAGE) eco_gds $(PAGE_BUILD)/6_final.gds \

@@ -1,5 +1,4 @@
 source eco/common.tcl
-source flow/eco_route.tcl
 open_round $build/eco_1.odb $build/eco_1.spef
 set block [ord::get_db_block]
 set before [round_slack]
@@ -128,8 +127,14 @@ foreach name [dict keys $touched_nets] {
 }
 puts "eco 1g0: $added instances added, $moved moved, $resized resized, wires of $rerouted nets destroyed"
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_round_2_congestion.rpt
-# Only the nets near the touched instances are laid again; every other net keeps its wires.
-hold_distant_routes $block $touched_insts 5.0 $touched_nets
+# Every net is laid again from its guides, as in the base's ECO stage: with the distant nets' wires held as
+# fixed shapes, the page revision's round 2 (four hold buffers, eight nets) stalled at 361 spacing
+# violations on M1 and M2 in its first three passes (run pg4), as the base's ECO stage had at about 430.
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 detailed_route -output_drc $report_dir/eco_round_2_drc.rpt -verbose 1
 if {![design_is_routed]} {
     error "the round left unrouted nets"

@@ -116,6 +116,9 @@ dict for {name state} [snapshot $block] {
 set after [round_slack]
 puts "page route: after repair ($repair_cells cells added, $resized resized, $moved moved), [slack_text $after]"
 
+# The repaired database, from which a detailed route can be tried again without the repair
+write_db $build/eco_repaired.odb
+
 # DETAILED ROUTE
 detailed_route \
     -output_drc $report_dir/eco_page_route_drc.rpt \
