@@ -401,6 +401,18 @@ stage reached.
      - not measured
      - not routed
      - ``pg3_page_mended.rst``
+   * - pg4
+     - page revision on the mended RTL; p15's base, commits b8942cb and 77ea958
+     - round, whole-die route with repair (0 violations), threshold rounds at 1041.7 ps (81 swaps; round 2 with held wires stalled at 361 violations, then every net laid again, 0), fill, GDS, sign-off with ``--record``: SIGNOFF FAIL on ``clocks`` alone (clock pin slew 132.1 ps at TT, port skew 76.5 ps at SS)
+     - 62,570 / not counted
+     - 9,792 (sign-off)
+     - -58.7 global route after repair; -46.5 routed; +7.1 final; +9.7 sign-off
+     - 0.0
+     - not timed
+     - +5.5 ps at FF
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - ``pg4_page_routed.rst``
 
 From p4 on, the placed report holds ``scan_en`` at 0, as the func mode of
 sign-off does. Earlier reports left it free, so p1 to p3 also contain

@@ -49,3 +49,20 @@ bigfork_ipf_1g067,setup_slack_ns,0.008535
 bigfork_ipf_1g067,synth_cells,61316
 bigfork_ipf_1g067,timed_endpoints,40312
 bigfork_ipf_1g067,wire_length_um,845850
+bigfork_ipf_page,bench_hit_latency_cycles,6
+bigfork_ipf_page,bench_lookups_per_cycle,2
+bigfork_ipf_page,bench_prefetches_per_cycle,0.9993
+bigfork_ipf_page,cell_area_um2,9791.88
+bigfork_ipf_page,core_area_um2,40170.7
+bigfork_ipf_page,die_area_um2,42025
+bigfork_ipf_page,eco_touched_pct,2.31547
+bigfork_ipf_page,excepted_endpoints,4
+bigfork_ipf_page,exceptions,6
+bigfork_ipf_page,hold_slack_ns,0.005512
+bigfork_ipf_page,max_delays_ns,22.0834
+bigfork_ipf_page,period_ns,1.0417
+bigfork_ipf_page,power_mw,149.622
+bigfork_ipf_page,setup_slack_ns,0.009743
+bigfork_ipf_page,synth_cells,62570
+bigfork_ipf_page,timed_endpoints,40312
+bigfork_ipf_page,wire_length_um,865979

@@ -42,15 +42,21 @@ reaches the training queue.
 **The page revision, `bigfork_ipf_page` (open).** The specification, its
 review, the RTL and testbench patches (`eco/page/`), the level's design file
 and configuration, and the logic-ECO generator are in place, and CI runs the
-level's bench and early sign-off on the patched sources, which now start from
-the mended RTL. Every bench run passes on the patched RTL and fails on the
-frozen RTL. On release 1.1's base, the level
-was routed and judged (runs pg1 and pg2, `runs/pg2_page_route.rst`): every
-item passed but setup at SS (-186.6 ps on `run_next`) and slew (58 pins), so
-it was not signed off. The routing stage now repairs on the global routes as
-the base flow does, and the 1.0 GHz revision's threshold rounds follow the
-route. On the mended RTL its bench, mutants (28 of 30, 20 of 20 in control) and coverage (100% of lines and branches) pass, its regenerated cone (771 cells) passes the checkpoint, and the route with repair on the global routes reached -33.1 ps at SS on the global routes of p14's base before it was stopped (run pg3, `runs/pg3_page_mended.rst`); it has not been routed on the mended base. The level is not signed off, `make signoff` makes the three
-other levels, and release 1.2 has not been made.
+level's bench and early sign-off on the patched sources. Every bench run
+passes on the patched RTL and fails on the frozen RTL. Run pg4
+(`runs/pg4_page_routed.rst`) built it on run p15's base with `make eco-page`
+at commit 77ea958: the round, the whole-die route with repair on the global
+routes, the 1.0 GHz revision's threshold rounds at 1041.7 ps (81 Vt swaps,
+then four hold buffers and one setup buffer, with every net laid again), fill
+and GDS. `make signoff-page SIGNOFF_RECORD=1` then passed 29 items, with
++9.7 ps of setup at SS and +5.5 ps of hold at FF, and failed `clocks`: one
+register's clock pin at 132.1 ps of slew at TT (limit 60 ps) and another
+register's clock 76.5 ps from the port registers' mean at SS (limit 52.1 ps),
+both after the stages that lay every net again. Those two items stand in
+`signoff/pending`. Of its own checks, the Vt share's fault case could not run
+(the revision's database keeps the clock cells dont-touch, ODB-0368). The
+level is not signed off, and release 1.2 has not been made. `make signoff`
+now makes it as a fourth level.
 
 **The 960 MHz base.** Placement, clock tree, global and detailed route, the
 ECO stage (two Vt swaps, one register's clock pin moved to a leaf buffer,
@@ -89,29 +95,29 @@ as estimates (integration notes, section Estimates). Every other figure is
 sign-off's in run p15 (commit e287b5e, with p14's databases up to the detailed
 route) unless the cell names another run.
 
-| Target | Specification | Base, 960 MHz | Revision, 1.0 GHz | Grade, 1.0667 GHz | Page revision, 960 MHz (run pg2, not signed off) | Where |
+| Target | Specification | Base, 960 MHz | Revision, 1.0 GHz | Grade, 1.0667 GHz | Page revision, 960 MHz (run pg4, not signed off) | Where |
 |---|---|---|---|---|---|---|
-| Core clock, setup at SS | 960 MHz (1041.7 ps); 1.0 GHz (1000 ps) and 1.0667 GHz (937.5 ps) by ECO | WNS +17.2 ps, an estimate (+16.6 ps in the flow's report, +23.6 ps at global route) | WNS +2.1 ps, an estimate (-25.1 ps before the rounds) | WNS +8.5 ps, an estimate (-87.6 ps before the round) | WNS -186.6 ps on `run_next` (98 endpoints, TNS -5.9 ns); +167.5 ps at TT (an estimate) | sign-off `slack`; `doc/eco.rst` |
-| Hold at SS, TT and FF | 8 ps uncertainty | +7.1 ps at SS, +5.8 ps at TT, +3.4 ps at FF (an estimate) | +7.1 ps at SS, +5.8 ps at TT, +0.3 ps at FF (an estimate) | +7.1 ps at SS, +5.8 ps at TT, +3.0 ps at FF (an estimate) | +17.4 ps at SS, +9.6 ps at TT, +1.0 ps at FF (an estimate) | sign-off `slack` |
-| ECO touch | at most 4% of instances added or moved | 2 Vt swaps and one register's clock pin moved to a leaf buffer, every net laid again; 0 added or moved | 229 Vt swaps, 0 added or moved | 1,508 Vt swaps, 0 added or moved | 1,084 added, 24 moved, 48 removed (1.63%) | `reports/5_3_eco_route.txt`, `reports/eco_round_N.txt` |
-| Clock skew at port registers | within 5% of the period of the registers' mean (52.1, 50.0 and 46.9 ps) | 22.5 ps at worst; clock report -12.8 to +22.6 ps at SS, -10.2 to +18.6 ps at TT, -13.4 to +16.3 ps at FF | the base's tree; sign-off `clocks` passes | the base's tree; sign-off `clocks` passes | release 1.1's tree; sign-off `clocks` passes | sign-off `clocks`; `scripts/clock_report.tcl` |
-| Clock pin slew | 60 ps at TT | 48.4 ps at worst | 48.4 ps | 48.4 ps | passes | sign-off `clocks` |
+| Core clock, setup at SS | 960 MHz (1041.7 ps); 1.0 GHz (1000 ps) and 1.0667 GHz (937.5 ps) by ECO | WNS +17.2 ps, an estimate (+16.6 ps in the flow's report, +23.6 ps at global route) | WNS +2.1 ps, an estimate (-25.1 ps before the rounds) | WNS +8.5 ps, an estimate (-87.6 ps before the round) | WNS +9.7 ps at SS in sign-off (-46.5 ps routed, before the threshold rounds) | sign-off `slack`; `doc/eco.rst` |
+| Hold at SS, TT and FF | 8 ps uncertainty | +7.1 ps at SS, +5.8 ps at TT, +3.4 ps at FF (an estimate) | +7.1 ps at SS, +5.8 ps at TT, +0.3 ps at FF (an estimate) | +7.1 ps at SS, +5.8 ps at TT, +3.0 ps at FF (an estimate) | +5.5 ps at FF in sign-off; +9.3 ps at SS in the final stage (an estimate) | sign-off `slack` |
+| ECO touch | at most 4% of instances added or moved | 2 Vt swaps and one register's clock pin moved to a leaf buffer, every net laid again; 0 added or moved | 229 Vt swaps, 0 added or moved | 1,508 Vt swaps, 0 added or moved | 2.32% in sign-off (round: 771 cone cells and 142 repair cells added, 36 removed; route repair 597 added, 402 resized; round 2, 5 added) | `reports/5_3_eco_route.txt`, `reports/eco_round_N.txt` |
+| Clock skew at port registers | within 5% of the period of the registers' mean (52.1, 50.0 and 46.9 ps) | 22.5 ps at worst; clock report -12.8 to +22.6 ps at SS, -10.2 to +18.6 ps at TT, -13.4 to +16.3 ps at FF | the base's tree; sign-off `clocks` passes | the base's tree; sign-off `clocks` passes | fails: u_front.u_lookup.line[2][38] 76.5 ps from the mean at SS (limit 52.1 ps), pending | sign-off `clocks`; `scripts/clock_report.tcl` |
+| Clock pin slew | 60 ps at TT | 48.4 ps at worst | 48.4 ps | 48.4 ps | fails: 132.1 ps at TT on 2 pins, pending | sign-off `clocks` |
 | Scan shift | 100 MHz, eight chains | eight chains of 1,161 to 1,162 flops; the shift simulation passes on the final netlist, 9,292 flops | passes through the revision's netlist | passes through the grade's netlist | passes through the revision's netlist | `make scan-shift` |
 | Four-state reset | no control output unknown after reset | passes on the synthesized netlist (646 sampled edges) | the base's synthesized netlist | the base's synthesized netlist | passes on the revision's netlist | `make four-state` |
 | Port budgets | 40% west, 50% east | in the SDC; sdc, constrained and exceptions pass | the same shares of 1.0 ns; the same checks pass | the same shares of 937.5 ps; the same checks pass | the base's; sdc, constrained and exceptions pass | sign-off |
-| Outline | about 2:1, 52% starting utilization | die 146.286 x 287.280 um (42,025 um2), core 141.966 x 282.960 um, 52.2% | the base's | the base's | release 1.1's, 146.394 x 287.280 um | `make outline` |
+| Outline | about 2:1, 52% starting utilization | die 146.286 x 287.280 um (42,025 um2), core 141.966 x 282.960 um, 52.2% | the base's | the base's | the base's, 146.286 x 287.280 um | `make outline` |
 | Keep-out | 30 x 30 um at the northeast corner | placement blockage and obstructions on M1 to M7 to the die corner; no cell, pin, rail, strap or wire inside | the base's | the base's | the base's | floorplan check, hand-off read-back |
-| Signal layers | M1 to M7 | M2 to M7, 846 mm of wire | the base's wires | the base's wires | M2 to M7, 886 mm, every net laid again | sign-off `routing` |
-| Routing, DRC, LVS | clean | router 0 violations, routing rules pass; DRC deck 0 (51,979 markers of stock classes not judged); LVS by tracing passes | the base's wires; routing rules, DRC deck (0) and LVS pass | the base's wires; routing rules, DRC deck (0) and LVS pass | router 0 violations; routing rules, DRC deck (0) and LVS pass | sign-off |
-| Slew and capacitance | Liberty limits | 0 pins over | 0 pins over | 0 pins over | 58 pins over the slew limit at SS, 16 at TT, 8 at FF | sign-off `electrical` |
-| Power at TT | on the workload; not a target | 149.3 mW, 124.8 mW of it in the macros (an estimate) | 152.9 mW, 127.4 mW of it in the macros (an estimate) | 158.9 mW, 131.7 mW of it in the macros (an estimate) | 149.5 mW (an estimate, as for the base) | sign-off `power` |
-| Leakage at TT | not a target; SLVT cells leak more | 2.626 mW | 2.628 mW | 2.632 mW | 2.627 mW | sign-off `power` |
-| Static IR drop | 2% per rail (14 mV) | 5.42 mV (0.77%) on VDD, 5.03 mV on VSS (an estimate) | 5.57 mV (0.80%) on VDD, 5.24 mV on VSS (an estimate) | 5.80 mV (0.83%) on VDD, 5.58 mV on VSS (an estimate) | 5.38 mV (0.77%) on VDD, 5.13 mV on VSS (an estimate) | sign-off `ir` |
-| SLVT share | at most 25% (the base keeps 10%) | 0% (LVT 28.0%, RVT 72.0%) | 0.12% | 0.53% | 0% | `make vt-share`; round reports |
+| Signal layers | M1 to M7 | M2 to M7, 846 mm of wire | the base's wires | the base's wires | M2 to M7, 866 mm, every net laid again | sign-off `routing` |
+| Routing, DRC, LVS | clean | router 0 violations, routing rules pass; DRC deck 0 (51,979 markers of stock classes not judged); LVS by tracing passes | the base's wires; routing rules, DRC deck (0) and LVS pass | the base's wires; routing rules, DRC deck (0) and LVS pass | router 0 violations; routing rules, DRC deck and LVS pass | sign-off |
+| Slew and capacitance | Liberty limits | 0 pins over | 0 pins over | 0 pins over | passes (electrical, 13 of 13) | sign-off `electrical` |
+| Power at TT | on the workload; not a target | 149.3 mW, 124.8 mW of it in the macros (an estimate) | 152.9 mW, 127.4 mW of it in the macros (an estimate) | 158.9 mW, 131.7 mW of it in the macros (an estimate) | 149.6 mW (an estimate, as for the base) | sign-off `power` |
+| Leakage at TT | not a target; SLVT cells leak more | 2.626 mW | 2.628 mW | 2.632 mW | 2.628 mW | sign-off `power` |
+| Static IR drop | 2% per rail (14 mV) | 5.42 mV (0.77%) on VDD, 5.03 mV on VSS (an estimate) | 5.57 mV (0.80%) on VDD, 5.24 mV on VSS (an estimate) | 5.80 mV (0.83%) on VDD, 5.58 mV on VSS (an estimate) | 5.43 mV (0.77%) on VDD (an estimate) | sign-off `ir` |
+| SLVT share | at most 25% (the base keeps 10%) | 0% (LVT 28.0%, RVT 72.0%) | 0.12% | 0.53% | 0.09% | `make vt-share`; round reports |
 | Table hit latency | at most 7 cycles | 6 | 6 | 6 | 6 | bench, `hit_latency` |
 | Lookups per cycle | at least 1.99 | 2.00 | 2.00 | 2.00 | 2.00 | bench, `workload` |
 | Prefetches per cycle | at least 0.99 | 1.00 | 1.00 | 1.00 | 0.9993 | bench, `workload` |
-| Size | about 61,600 cells at FILTER_ENTRIES 24 (first planned at 50,000) | 61,336 after synthesis (55,657 without buffers and ties), 68,280 placed and routed | 68,280 | 68,280 | 63,356 synthesized, 68,896 placed and routed | the flow's synthesis report (run p14; sign-off's `record` counts 61,316 synthesized cells) |
+| Size | about 61,600 cells at FILTER_ENTRIES 24 (first planned at 50,000) | 61,336 after synthesis (55,657 without buffers and ties), 68,280 placed and routed | 68,280 | 68,280 | 62,570 synthesized (sign-off's count); placed and routed not counted in run pg4 | the flow's synthesis report (run p14; sign-off's `record` counts 61,316 synthesized cells) |
 | Coverage | 90% of lines and branches | 100% of lines, 100% of branches | the same RTL | the same RTL | 100% of lines, 100% of branches (patched RTL, run pg3) | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | the same RTL | the same RTL | 28 of 30, 20 of 20 (patched RTL, run pg3) | sign-off `mutants` |
 
@@ -160,15 +166,19 @@ Open:
 - The DRC deck ran on 87 of the die's 435 windows, as the command chooses.
 - Sizing with a reroute and useful skew at the leaves were not tried for the
   grade, since Vt swaps alone met it.
-- The page revision (`bigfork_ipf_page`) is not signed off. On release 1.1's
-  base (run pg2) setup at SS missed by 186.6 ps on the sequential unit's
-  changed registers and 58 pins broke the slew limit. On the mended base its
-  bench, coverage and mutants pass and its cone placed passes the checkpoint
-  (run pg3), and the routing stage now repairs on the global routes
-  (-33.1 ps after repair, on p14's base) and the threshold rounds follow it,
-  but it has not been routed on the mended base: its whole-die route takes
-  about 1 h 30 min on 14 threads and 37 GB. Its hand-off views and the rows
-  in `signoff/pending` are run pg2's.
+- The page revision (`bigfork_ipf_page`) is not signed off (run pg4 on
+  p15's base). Sign-off's `clocks` fails on two registers' clock pins, one at
+  132.1 ps of slew at TT and one 76.5 ps from the port registers' mean at SS,
+  after the route stage and round 2 lay every net, clock nets included, again
+  from new guides; the cause is not yet found. Both items stand in
+  `signoff/pending`. The Vt share's fault case could not run on its database,
+  which keeps the clock cells dont-touch (ODB-0368). Setup at SS (+9.7 ps) and
+  hold at FF (+5.5 ps) pass. The whole-die route takes 1 h 14 min on 14
+  threads and 35.5 GB, and round 2's reroute 1 h 8 min.
+- Round 2 of the 1.0 GHz revision and the grade now lays every net again when
+  it routes (commit 77ea958). Both levels' round 2 passed round 1's database
+  through in run p15 and routed nothing, and they were not run again at that
+  commit.
 
 ## Layout of the repository
 
@@ -213,7 +223,7 @@ stage reruns when the content of its inputs changes.
 | `make handoff-check` | reads the views back as an integrator would (`doc/integration.rst`); `handoff-check-1g0` and `handoff-check-1g067` for the revisions |
 | `make own-checks` | the project's own checks and their fault cases |
 | `make signoff-base` | rebuilds what changed up to GDS and the hand-off views, then runs `signoff run` in both modes at every corner and the project's own checks |
-| `make signoff` | `signoff-base`, `signoff-1g0` and `signoff-1g067`, each run to its end (the page revision is not among them yet); prints the three levels' exit lines and fails if any fails; `SIGNOFF_RECORD=1` writes the figures to `runs/signoff.csv`, `SIGNOFF_RELEASE=1` runs `signoff run --release` |
+| `make signoff` | `signoff-base`, `signoff-1g0`, `signoff-1g067` and `signoff-page` (after both threshold revisions' rounds), each run to its end; prints the four levels' exit lines and fails if any fails; `SIGNOFF_RECORD=1` writes the figures to `runs/signoff.csv`, `SIGNOFF_RELEASE=1` runs `signoff run --release` |
 | `make eco-1g0` | the 1.0 GHz revision's ECO rounds on the base's final database (`doc/eco.rst`) |
 | `make signoff-1g0` | `signoff` on the revision and the own checks that apply to it, the frozen layout against the base among them |
 | `make measure-1g067` | times the base's final database at 937.5 ps and writes the failing endpoints by path class (`eco/1g067/measure.tcl`) |
