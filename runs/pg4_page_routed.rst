@@ -89,7 +89,8 @@ that lay every net, clock nets included, again from new guides; which of the
 two, and why, was not found in this run. The two items stand in
 ``signoff/pending``.
 
-Own checks: Vt share (SLVT 0.09%), outline, scan shift, four-state reset and
+Own checks: Vt share (SLVT 0.09%), outline, scan shift, four-state reset,
+the hand-off read-back and
 frozen layout pass, and the frozen layout's fault case fails as it should.
 The Vt share's fault case could not run: its swap stops with ODB-0368 on
 ``clkbuf_0_u_queue.g_entry[7].entry_clock``, which the revision's database
