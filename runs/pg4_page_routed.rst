@@ -84,9 +84,13 @@ figures went to ``runs/signoff.csv``.
 
 Both registers' clock pins keep the base's nets (``6_final.v`` of the base,
 of the routed revision and of the final one name the same leaf nets). The
-base's own sign-off passed both items, so the misses come with the stages
-that lay every net, clock nets included, again from new guides; which of the
-two, and why, was not found in this run. The two items stand in
+base's own sign-off passed both items. The leaf net of the slew miss,
+``clknet_2_2__leaf_u_filter.g_entry[15].entry_clock``, has 74 lines of
+routing in the base's DEF (27 M2, 18 M3, 8 M4 and 7 M5 segment lines) and
+115 in the routed revision's (53, 24, 8 and 11), the same after round 2: the
+route stage's whole-die reroute made it longer, and round 2 did not change
+it. Why the router laid it so, and the port skew register's net, were not
+read in this run. The two items stand in
 ``signoff/pending``.
 
 Own checks: Vt share (SLVT 0.09%), outline, scan shift, four-state reset,
