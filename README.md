@@ -44,8 +44,8 @@ review, the RTL and testbench patches (`eco/page/`), the level's design file
 and configuration, and the logic-ECO generator are in place, and CI runs the
 level's bench and early sign-off on the patched sources. Every bench run
 passes on the patched RTL and fails on the frozen RTL. Run pg4
-(`runs/pg4_page_routed.rst`) built it on run p15's base with `make eco-page`
-at commit 77ea958: the round, the whole-die route with repair on the global
+(`runs/pg4_page_routed.rst`) built it on run p15's base with `make eco-page`:
+the round, the whole-die route with repair on the global
 routes, the 1.0 GHz revision's threshold rounds at 1041.7 ps (81 Vt swaps,
 then four hold buffers and one setup buffer, with every net laid again), fill
 and GDS. `make signoff-page SIGNOFF_RECORD=1` then passed 29 items, with
@@ -77,9 +77,6 @@ reads +8.5 ps.
 
 Figures come from runs p14 and p15 (commits cd1a778 and e287b5e) unless a row
 names another run, as recorded in `runs/runs.rst` at this README's commit.
-Release 1.1's layout runs at commit 96d1b15, and the page revision's cone of
-that base (`eco/page/cone.tcl`, 789 cells) and its earlier routing stage at
-commit bec0b3f.
 
 ## Targets and results
 
@@ -87,8 +84,8 @@ Base is the 960 MHz revision, `bigfork_ipf`; revision is the 1.0 GHz one,
 `bigfork_ipf_1g0`, and grade the 1.0667 GHz one, `bigfork_ipf_1g067`, both
 built from the base's final database by ECO rounds. The page revision,
 `bigfork_ipf_page`, is the base with the page limit, built by a functional
-ECO; its figures are sign-off's in run pg2, on release 1.1's base and RTL
-(the scripts of commit 897c998), and it is not signed off. Timing is
+ECO; its figures are sign-off's in run pg4, on run p15's base (commits b8942cb
+and 77ea958), and it is not signed off. Timing is
 sign-off's, on the extraction with 5% OCV, in both modes. Setup, hold, power
 and static IR drop rest on the macros' typical-only views, so they are marked
 as estimates (integration notes, section Estimates). Every other figure is
