@@ -37,11 +37,9 @@ proc is_frozen {inst} {
     return 0
 }
 
-set held {}
 foreach inst [$block getInsts] {
     if {[is_logic $inst] && ([[$inst getMaster] isBlock] || [is_frozen $inst])} {
         set_dont_touch [sta::find_instance [$inst getName]]
-        lappend held [$inst getName]
     }
 }
 
@@ -52,11 +50,6 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $repair_setup_margin
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $eco_hold_margin
-# The database is written without dont-touch flags, which would stop any later swap of a master (ODB-0368,
-# as the page revision's Vt share fault case did in run pg4).
-foreach name $held {
-    unset_dont_touch [sta::find_instance $name]
-}
 
 # LEGALIZE
 # Every cell whose footprint is unchanged is locked, so that only new and resized cells move. Registers and

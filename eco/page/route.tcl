@@ -5,48 +5,12 @@ setup_design
 set block [ord::get_db_block]
 set start [clock seconds]
 
-# CLOCK NETS' GUIDES
-# The clock nets are laid again along the base's own global routes, which the placed database still holds.
-# Laid along new global routes with the signal nets in run pg4, one leaf net took a longer path to a
-# register 40 um from its buffer (115 lines of routing in the DEF against the base's 74), whose clock pin
-# reached 132 ps of slew at TT, and a branch above a port register came 57 ps later than in the base, 76 ps
-# from the port registers' mean at SS; the base passes both with its routes. A clock net keeps the base's
-# guides where its pins, their cells' masters and places are the base's; any other is laid along its new
-# global route.
-proc pin_signature {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-            [$inst getLocation] [$inst getOrient]]
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
-}
-set clock_guides {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    set guides {}
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-            [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
-    }
-    dict set clock_guides [$net getName] [list [pin_signature $net] $guides]
-}
-puts "page route: guides of [dict size $clock_guides] clock nets kept"
-
 # WHOLE-DIE ROUTE
 # The router checks no corner spacing against wires that it holds fixed as special shapes, so a route of
 # the changed nets alone among the base's wires left Corner_Spacing violations that sign-off's routing
 # rules find (82 after 306 nets on the base). With the clock nets' wires kept and every signal net laid
 # again, 244 spacing violations on M1 and M2 stayed from the fourth pass on. Every net is therefore laid
-# again, with the base flow's settings, and the power grid stays: the signal nets along new global routes
-# and the clock nets along the base's (above).
+# again from new global routes, with the base flow's settings, and the power grid stays.
 set cleared 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
@@ -135,29 +99,6 @@ check_placement -verbose
 foreach name $frozen {
     unset_dont_touch [sta::find_instance $name]
 }
-
-# The clock nets' guides are put back after the last global route, since every incremental route renews
-# the guides of the nets that it changes.
-set kept_clock_nets 0
-set new_clock_nets {}
-dict for {name record} $clock_guides {
-    lassign $record signature guides
-    set net [$block findNet $name]
-    if {$net eq "NULL" || ![llength $guides] || [pin_signature $net] ne $signature} {
-        lappend new_clock_nets $name
-        continue
-    }
-    $net clearGuides
-    foreach guide $guides {
-        lassign $guide layer via x0 y0 x1 y1 congested term jumper
-        set copy [odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-        $copy setIsConnectedToTerm $term
-        $copy setIsJumper $jumper
-    }
-    incr kept_clock_nets
-}
-puts "page route: $kept_clock_nets clock nets on the base's guides, [llength $new_clock_nets] on new ones:\
-    [lrange $new_clock_nets 0 19]"
 set repair_cells [expr {[llength [$block getInsts]] - $cells_before}]
 set resized 0
 set moved 0
@@ -194,5 +135,4 @@ puts $channel [format "eco route: whole die in %d s, %d nets laid again; %d viol
     [expr {[clock seconds] - $start}] $cleared $violations $antennas]
 puts $channel "eco route: global routes before repair, [slack_text $before]"
 puts $channel "eco route: after repair ($repair_cells cells added, $resized resized, $moved moved), [slack_text $after]"
-puts $channel "eco route: $kept_clock_nets clock nets laid on the base's guides, [llength $new_clock_nets] on new ones"
 close $channel
